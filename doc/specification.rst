@@ -1,0 +1,459 @@
+Leyte-ROF specification
+=======================
+
+Leyte-ROF is the readout formatter of a calorimeter front-end trigger ASIC in IHP SG13G2. One chip
+serves 48 towers. It writes every crossing's tower energies into a 512-crossing latency buffer, reads a
+window of 1 to 5 crossings on each Level-1 accept, keeps the towers that pass their thresholds, and
+sends one framed, CRC-protected record per accept to the DAQ link. The ports, record formats and
+registers are given in the interface page (doc/interface.rst). This page gives the structure, the
+rules that the logic keeps, the clocking and resets, the floorplan and the derived sizes.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - SRAM macros
+   * - partition
+     - ``rof_partition``
+     - ``u_part0`` to ``u_part3``, west to east, all R0
+     - 4 x ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+   * - top
+     - ``rof_top``
+     - one
+     - 2 x ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+
+The partition is hardened once and placed four times. Its derandomizer depth is the parameter
+``DERAND_DEPTH`` of ``rof_partition``, set by its default value and never overridden at an instance.
+
+Memories, clock gates and synchronizers are reached only through wrappers: ``rof_sram_512x32``,
+``rof_sram_256x32``, ``rof_clock_gate`` (``sg13g2_slgcp_1``), ``rof_sync`` (two flip-flops) and
+``rof_reset_sync`` (asynchronous assertion, release through two flip-flops). Every SRAM has ``A_DLY``
+and ``B_DLY`` tied to 1 and its BIST inputs tied off.
+
+Data flow in a partition
+------------------------
+
+``rof_capture`` (bc_clk)
+   Registers the tower bus at the south edge and writes one 128-bit row per crossing into the four
+   SRAMs, at row *c* [8:0] for crossing count *c*. The write happens on every crossing whether or not
+   ``tower_valid`` is high, so the rows stay in step with the crossing count.
+
+``rof_latency_buffer``
+   Holds the four ``rof_sram_512x32``. Port A writes at bc_clk and port B reads at core_clk. The SRAM
+   is the only bc to core crossing inside a partition, and it has no collision logic.
+
+``rof_read_sequencer`` (core_clk)
+   Takes a read command and reads the window's rows, one per core cycle, into a free window store. It
+   checks each row's parity and tag, and whether the row has been written since the partition's last
+   bc reset. It returns ``rd_credit`` when the packer frees a store.
+
+``rof_zero_suppress`` (core_clk)
+   Compares every sample with its tower's threshold as the rows arrive and builds the 12-bit bitmap.
+   It has two window stores of 12 lanes x 5 samples x 10 bits, used alternately, so one window is read
+   and tested while the other is packed.
+
+``rof_packer`` (core_clk)
+   Emits the fragment header, then the kept towers' samples as 64-bit words. It takes one tower per
+   cycle (up to 50 bits) into a 128-bit accumulator and writes one word whenever 64 bits are pending,
+   so a full fragment of 11 words takes 13 cycles. It stalls while the derandomizer is full.
+
+``rof_derandomizer`` (core_clk)
+   A flip-flop FIFO of ``DERAND_DEPTH`` words of 64 bits with a last-word flag. It counts complete
+   fragments, and after a ``frag_grant`` it streams the next complete fragment with no gap.
+
+``rof_partition_regs`` (core_clk)
+   Holds the 12 thresholds and the error counters behind the configuration port, and drives
+   ``part_ready``.
+
+SRAM row format
+~~~~~~~~~~~~~~~
+
+Row *r* of SRAM *k* (*k* = 0 to 3) holds towers 3 *k* to 3 *k* + 2 of the crossing written there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - SRAM 0
+     - SRAM 1
+     - SRAM 2
+     - SRAM 3
+   * - 9:0, 19:10, 29:20
+     - towers 0, 1, 2
+     - towers 3, 4, 5
+     - towers 6, 7, 8
+     - towers 9, 10, 11
+   * - 30
+     - parity
+     - parity
+     - parity
+     - parity
+   * - 31
+     - ``tower_valid``
+     - tag bit 0
+     - tag bit 1
+     - tag bit 2
+
+The tag is *c* [11:9], so with the row address it identifies the crossing modulo 4096. The parity bit
+makes each 32-bit word even (it is the XOR of bits 31 and 29:0).
+
+Read checks
+~~~~~~~~~~~
+
+For a window that starts at crossing count *S*, row *j* (0 to *W* − 1) is crossing *S* + *j*. It is read
+from row (*S* + *j*) [8:0], and its tag must equal (*S* + *j*) [11:9]. A failed parity check sets
+``PARITY`` and a failed tag check sets ``TAG``, and each increments its counter once per row. A row
+with ``tower_valid`` low reads as zero samples and sets ``INVALID``.
+
+Refill rule. SRAM contents survive every reset. After a partition's bc reset is released, ``rof_capture``
+records the crossing count *F* of its first write and, after 512 writes, raises ``filled``. Both reach
+the core domain through a synchronized flag (``first_written`` qualifies *F*, which holds from then on).
+A window row *S* + *j* counts as written when ``filled`` is set, or when ``first_written`` is set and
+(*S* + *j* − *F*) mod 8192 < 512. A window with any unwritten row sets ``UNWRITTEN``, sends no samples,
+and increments ``UNWRITTEN_READS``.
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core cycle
+     - Stage
+   * - 0
+     - ``rd_valid`` registered at the partition's pin
+   * - 1 to *W*
+     - SRAM port B address and enable launched from flip-flops without reset, one row a cycle
+   * - 2 to *W* + 1
+     - ``B_DOUT`` captured in flip-flops beside the SRAM pins, with no logic before them
+   * - 3 to *W* + 2
+     - parity, tag and written checks, threshold compare, store write
+   * - *W* + 3
+     - window store complete, handed to the packer
+   * - *W* + 4 onwards
+     - packer: header, then one tower a cycle
+
+Data flow in the top
+--------------------
+
+``rof_trigger`` (bc_clk)
+   Registers ``ttc_accept`` and ``ttc_bc0``, keeps the crossing count, the crossing number and the
+   accept count, writes one entry per accept into the accept FIFO, and drives ``ttc_busy``.
+
+``rof_accept_fifo`` (bc_clk to core_clk)
+   Eight entries of flip-flops, each with the accept count (24 bits), the crossing number (12) and the
+   crossing count (13) of the accept. Gray pointers.
+
+``rof_event_builder`` (core_clk)
+   Takes each accept, applies the age rule, and issues a read command to every partition in the mask
+   once each has a credit. It then takes the fragments in partition order, checks their sequence
+   numbers, and writes the record into the output FIFO. It keeps ``LATENCY``, ``WINDOW``, ``RUN`` and
+   the event status registers.
+
+``rof_crc32`` (core_clk)
+   CRC-32 over 64 bits a cycle, and over the trailer's upper 32 bits.
+
+``rof_output_fifo`` (core_clk to link_clk)
+   Two ``rof_sram_256x32`` side by side, 256 words of 64 bits, with a two-word prefetch stage and the
+   DAQ port. The write pointer is published only at the end of a record.
+
+``rof_ahb_slave`` (hclk)
+   The AHB-Lite slave and the hclk half of the request and acknowledge bridge to the core domain.
+
+``rof_clock_reset_ctrl``
+   The four reset synchronizers, the eight partition root clock gates, the partition resets and the
+   stop and restart sequencer.
+
+Read commands and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition port is registered at both ends, so no valid and ready loop crosses the boundary. The
+event builder holds two credits for each partition, one for each window store. A read command costs
+one credit in every partition of the mask, and ``rd_credit`` returns it when the packer has finished
+with that store. The builder issues an event only when every partition of the mask has a credit. It
+gives partition *p* sequence numbers 0, 1, 2 and so on modulo 16, and checks that each fragment carries
+the one expected. The credits and sequence numbers of a partition are set to 2 and 0 when its core
+reset is released.
+
+Fragments and grants
+~~~~~~~~~~~~~~~~~~~~
+
+The builder pulses ``frag_grant`` to one partition only when the output FIFO has room for a full
+fragment of 11 words and the trailer. The partition sends its next complete fragment at any time after
+the grant, with ``frag_valid`` high on every word and ``frag_last`` on the last. The builder takes words
+only from the partition that it has granted. It writes the event header last, at the address it kept
+for it, and then publishes the write pointer.
+
+Accept to first read
+~~~~~~~~~~~~~~~~~~~~
+
+With nothing queued, an accept reaches the first SRAM read in at most 2 crossings plus 7 core cycles:
+one crossing to register the accept and write the FIFO, then about one crossing and 2 core cycles of
+synchronizer, 2 core cycles in the builder, one cycle at each end of the command port and the first
+read.
+
+Age rule
+~~~~~~~~
+
+The builder holds a 13-bit Gray copy *N* of the crossing count, synchronized into the core domain. The
+accept at the head of the accept FIFO is tested in every core cycle. With *S* = (*A* − *L*) mod 8192 for
+its crossing count *A*, it is dropped as aged as soon as (*N* − *S*) mod 8192 + *W* > 504, even while the
+builder is stalled. Because the head is always the oldest entry and is tested in every cycle, an entry
+is dropped before its age can wrap, however long the DAQ link stalls. A dropped entry is never read and
+is counted in the next delivered trailer. With *N* late by at most 2 crossings, the rows of an issued
+window stay at least 4 crossings ahead of the row being written.
+
+Rate and buffering
+~~~~~~~~~~~~~~~~~~
+
+A full five-crossing event is 46 words: the header, 4 fragments of 11 words and the trailer. The builder
+takes 47 core cycles for it (400 ns) and the DAQ port 46 link cycles (575 ns), so the link limits the
+sustained rate to 1.74 MHz of full events. Under the trigger rules of the interface page, the densest
+sequence is 3 accepts in 25 crossings followed by 75 quiet crossings, which is 1.2 MHz on average.
+
+The downstream storage is the output FIFO (5 full records), the derandomizer (2 full fragments at
+depth 24) and the two window stores. At latency 480 and window 5, an accept may wait 19 crossings
+before it is issued. Three full accepts within 25 crossings are issued at once (two stores) and after
+about 13 core cycles (the first store freed), so none waits more than 2 crossings. At 1 MHz on average
+the link is busy 57.5% of the time, so the output FIFO holds the backlog of a dense burst. The testbench
+run at 1 MHz and latency 480 checks that no event is lost.
+
+Lost events
+~~~~~~~~~~~
+
+Accepts dropped at the accept FIFO never get an entry, but they take an accept count. Accepts dropped by
+the age rule leave the FIFO without a record. The builder keeps the accept count of the last delivered
+record, and for each new record writes the gap to it into the trailer, plus 1 when the record carries an
+``UNWRITTEN`` or ``STOPPED`` fragment. So every lost accept is counted exactly in the next delivered
+trailer, and nothing but the core domain's own registers needs to survive for it.
+
+The builder keeps a ledger of the records in the output FIFO that the link has not yet finished, with
+the accept count and cause flags of each (16 entries, and the builder waits while it is full). The link
+side publishes a Gray pointer of the words it has delivered, and a record leaves the ledger when that
+pointer passes its end. A link reset discards the records of the ledger. Their cause flags go back into
+the pending flags, with ``LINK_RESET``, and the next record's lost count runs from the last delivered
+record, so their accepts are counted.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (ns)
+     - Enters at
+     - Domain
+     - Insertion limit
+     - Reset
+   * - ``bc_clk``
+     - 24.950
+     - north edge, centre
+     - capture, buffer write, trigger
+     - 5.1 ns into partitions
+     - ``bc_rst_n``
+   * - ``core_clk``
+     - 8.510
+     - north edge, centre
+     - buffer read to event builder
+     - 5.1 ns into partitions
+     - ``core_rst_n``
+   * - ``link_clk``
+     - 12.500
+     - east edge, north end
+     - output FIFO read, DAQ port
+     - 3.0 ns
+     - ``link_rst_n``
+   * - ``hclk``
+     - 20.000
+     - north edge
+     - AHB slave
+     - 3.0 ns
+     - ``hresetn``
+
+The four clocks are asynchronous to each other. Setup uncertainty is 3% of the period and hold
+uncertainty 50 ps. Each partition's bc_clk and core_clk are gated copies of the top's, through one
+``sg13g2_slgcp_1`` each beside the clock root, so a partition is synchronous with the top in both
+domains. Of the 5.1 ns insertion into a partition, the top's trunk takes 1.4 ns and the partition's
+own tree 3.4 ns, both at the slow corner with the 5% late derate, which leaves 0.3 ns. Skew is at most
+0.6 ns within a partition and 0.8 ns across the block, measured over every sink with the SRAM clock
+pins included. The top's own bc and core registers are balanced to the partitions' latency, because
+the fragment, command and configuration paths cross the boundary in one cycle.
+
+In scan shift (mode ``shift``) all four clocks run at 40 ns, ``scan_en`` and ``test_mode`` are 1, every
+clock gate is forced on and every reset is held off by ``test_mode``. Chains never mix clock domains,
+so no lock-up latch is needed.
+
+Crossings between clocks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - What crosses
+     - Scheme
+   * - bc
+     - core, in a partition
+     - SRAM rows; ``first_written``, ``filled`` and the held count *F*
+     - SRAM port; synchronizers; held data
+   * - bc
+     - core, in the top
+     - accept FIFO pointer and entries; crossing count *N*; bc reset state
+     - Gray pointer; Gray count; synchronizer
+   * - core
+     - bc
+     - accept FIFO read pointer; partition bc gate enables and stop requests
+     - Gray pointer; synchronizers
+   * - core
+     - link
+     - output FIFO write pointer; restart acknowledge; SRAM words
+     - Gray pointer; synchronizer; held data
+   * - link
+     - core
+     - delivered pointer; restart request
+     - Gray pointer; synchronizer
+   * - hclk
+     - core
+     - bridge request with address and data
+     - 4-phase handshake, held data
+   * - core
+     - hclk
+     - bridge acknowledge with read data and response; core reset state
+     - 4-phase handshake, held data; synchronizer
+
+Every crossing is bounded in timing by ``set_max_delay -ignore_clock_latency`` of at most 8.51 ns, the
+shortest period that it reaches, with ``set_false_path -hold``. A Gray pointer changes by one step per
+cycle of its own clock, and every destination clock is faster than or close to its source, so a bound
+of one destination period keeps its bits within one sample.
+
+Resets
+------
+
+Every reset is asserted asynchronously and released through a ``rof_reset_sync`` next to its clock
+root. Each partition gets its own bc and core reset from ``rof_clock_reset_ctrl`` (the external reset
+or its software stop) and synchronizes them again locally. Recovery and removal are met in one cycle on
+every reset flop.
+
+A reset of one domain clears that domain and the near side of every crossing it owns. The far side of a
+crossing is brought back by a synchronized copy of the reset or by a handshake, never by an asynchronous
+clear in the middle of its own cycle. Pointers that cross between clocks, and the flip-flops that drive
+SRAM enables, addresses and data, have no asynchronous reset. The SRAM controls are cleared at a clock
+edge by the synchronized reset, resampled by two more flip-flops, so an asynchronous reset can never
+move an SRAM address or enable near a clock edge.
+
+What each reset alone does
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``bc_rst_n``
+   Clears the trigger (crossing count, crossing number, accept count) and every partition's capture.
+   ``ttc_busy`` is high during the reset and for 16 crossings after it, and accepts in that time are
+   dropped. The event builder sees the synchronized bc reset and discards every entry of the accept
+   FIFO (they refer to crossings of the old count) by moving its read pointer to the synchronized
+   write pointer, which holds still during the reset. In the first crossing after the release the
+   trigger clears its write pointer, and the builder keeps discarding for 16 core cycles after it sees
+   the release, so it takes up the cleared pointer before any new accept is written. Events already
+   issued finish normally, with ``UNWRITTEN`` where their rows were not yet written again. The
+   partitions refill, and the builder leaves each partition out of events until it has refilled. The
+   next trailer carries ``BC_RESET``.
+
+``core_rst_n``
+   Clears the event builder, the read and packing side of every partition (thresholds included) and the
+   core registers, and sets ``CORE_RESET``. The builder's open record is abandoned, and the output
+   FIFO's published pointer holds, so the link side finishes every committed record. After the release
+   the builder takes its write address from the published pointer and discards the accept FIFO by
+   taking the synchronized write pointer. ``RUN`` is 0 after the reset, so software must load the
+   thresholds and set ``RUN`` again.
+
+``link_rst_n``
+   Ends the record on the DAQ port at once (``daq_valid`` goes low) and clears the link side, except its
+   published pointer. After the release the link side raises a restart request. The builder stops
+   publishing, moves the records of its ledger back into the pending flags, sets ``LINK_RESET`` and
+   acknowledges. The link side then takes the synchronized write pointer as its read and delivered
+   pointers, which drops every record behind the one that was cut, and drops its request. The builder
+   waits until it sees the new delivered pointer equal to its published pointer, then drops its
+   acknowledge and goes on. The first record after the reset carries ``LINK_RESET`` and counts the
+   dropped records in its lost count.
+
+``hresetn``
+   Clears the AHB slave and the hclk half of the bridge. An open bridge request is abandoned. The core
+   half sees the request fall and completes its side of the handshake. No event is lost, so there is no
+   cause flag.
+
+All resets together (power-on) give the same state as each alone. At power-on the pointers are
+undefined, and they are made equal by the steps above: the trigger clears its write pointer, the
+builder takes it as its read pointer, the builder clears its output-FIFO pointers while it is in its
+first cycles after reset and sees a link restart request, and the link side takes them.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+A reset must stay low, with its own clock running, for at least:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum
+     - Set by
+   * - ``bc_rst_n``
+     - 16 bc_clk cycles (400 ns)
+     - the top and partition synchronizers (2 + 2), the SRAM control resampling (2), and 3 core cycles
+       for the builder to see it
+   * - ``core_rst_n``
+     - 32 core_clk cycles (272 ns)
+     - the top and partition synchronizers and SRAM control resampling (6 cycles), and the hclk side's
+       synchronizer (2 hclk cycles, 40 ns)
+   * - ``link_rst_n``
+     - 16 link_clk cycles (200 ns)
+     - the synchronizer, the prefetch stage and 3 core cycles for the builder
+   * - ``hresetn``
+     - 16 hclk cycles (320 ns)
+     - the synchronizer and the core half's view of the request
+
+Partition stop and restart
+--------------------------
+
+Writing 1 to ``STOP`` bit *p* stops partition *p*:
+
+1. The builder leaves the partition out of every new event. An event issued in the same cycle still
+   names it.
+2. The controller waits until every issued fragment of the partition has been taken, with a time-out of
+   2048 core cycles.
+3. On a time-out it sets the drain time-out bit and ``STOP_TIMEOUT``, and the builder replaces each
+   outstanding fragment of the partition with a header that has ``STOPPED`` set, and counts each such
+   event as lost. The builder never grants the partition again before its restart.
+4. The controller closes both clock gates and asserts both partition resets. ``PART_STATUS`` shows the
+   partition stopped.
+
+Writing 0 to ``STOP`` bit *p* restarts it. The controller asserts the resets for 16 core cycles with
+the gates open, releases them, and waits for ``part_ready``. The builder sets the partition's credits
+to 2 and its sequence number to 0. Software may now load the thresholds. The partition rejoins events
+once its ``RUN`` bit is set and it has refilled, which the controller marks 520 crossings after the
+release of its bc reset. Stopping one partition never disturbs the others.
+
+Verification
+------------
+
+A Python model (model/) gives the expected records from the tower data, accepts, thresholds, latency and
+window. The self-checking testbench (tb/) drives ``rof_top`` and checks every record on the DAQ port.
+The runs and the review findings that they cover are listed in the review table
+(doc/design_review.rst).
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle with the four partitions in a row along the south edge, 30 um above it, with
+channels of at most 40 um between them. The top's own logic lies in a strip along the north edge and
+in the channels. The dimensions are derived from the first synthesis below.
+
+Derived sizes
+~~~~~~~~~~~~~
+
+Derived from the first synthesis: to be completed.
