@@ -350,7 +350,8 @@ Trailer word:
    * - 31:0
      - CRC-32
 
-Cause flags (sticky in the core domain, cleared when written into a trailer that is delivered):
+Cause flags are sticky in the core domain. Each is cleared when it is written into a trailer, and set
+again if a link reset discards that trailer before it is delivered.
 
 .. list-table::
    :header-rows: 1
