@@ -1,0 +1,248 @@
+# Leyte-ROF build
+
+ROOT := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := $(ROOT)/build/flow
+PLATFORM_RESULTS = results/ihp-sg13g2
+
+# Threads for each flow run and each OpenROAD session
+NUM_CORES ?= 4
+OPENROAD ?= openroad
+OPENROAD_RUN = $(OPENROAD) -no_init -threads $(NUM_CORES) -exit
+
+# Cells the flow may not use
+# The platform bars both clock gates, so the list is given whole to release sg13g2_slgcp_1 for
+# rof_clock_gate. The flops without Q_N are barred so that every flop maps to sg13g2_dfrbp_1,
+# which has a scan twin.
+DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2
+
+# run-flow BLOCK WORK_HOME VARIANT TARGETS EXTRA
+define run-flow
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk ROF_ROOT=$(ROOT) \
+	  WORK_HOME=$(2) FLOW_VARIANT=$(3) NUM_CORES=$(NUM_CORES) \
+	  DONT_USE_CELLS="$(DONT_USE)" $(5) $(4)
+endef
+
+# Liberty views by level and corner
+PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+PARTITION_SLOW_LIBS = $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_LIB)/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+PARTITION_FAST_LIBS = $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_LIB)/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+PARTITION_TYP_LIBS = $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(SRAM_LIB)/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+TOP_SLOW_LIBS = $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_LIB)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(PARTITION_RESULTS)/rof_partition_slow.lib
+TOP_FAST_LIBS = $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_LIB)/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(PARTITION_RESULTS)/rof_partition_fast.lib
+
+# Work folders
+PARTITION_WORK = $(BUILD)/rof_partition
+PARTITION_RESULTS = $(PARTITION_WORK)/$(PLATFORM_RESULTS)/rof_partition/base
+TOP_WORK = $(BUILD)/rof_top
+TOP_RESULTS = $(TOP_WORK)/$(PLATFORM_RESULTS)/rof_top/base
+
+# Flow inputs of each level
+# ORFS follows the sources but not its settings, hook scripts or the views of macros, so a
+# change to any of them starts the level again from synthesis.
+FLOW_LIB = $(addprefix $(ROOT)/flow/lib/,tracks.tcl scan.tcl macros.tcl pins.tcl connect.tcl fixed_macros.tcl)
+PARTITION_INPUTS = $(wildcard $(ROOT)/flow/rof_partition/*) $(FLOW_LIB) \
+  $(wildcard $(ROOT)/constraints/rof_partition/*.sdc)
+TOP_INPUTS = $(wildcard $(ROOT)/flow/rof_top/*) $(FLOW_LIB) \
+  $(wildcard $(ROOT)/constraints/rof_top/*.sdc) $(PARTITION_RESULTS)/rof_partition.lef
+
+$(PARTITION_WORK)/inputs.stamp: $(PARTITION_INPUTS)
+	rm -rf $(PARTITION_WORK)
+	mkdir -p $(PARTITION_WORK)
+	touch $@
+
+$(TOP_WORK)/inputs.stamp: $(TOP_INPUTS)
+	rm -rf $(TOP_WORK)
+	mkdir -p $(TOP_WORK)
+	touch $@
+
+.PHONY: all partition-synth partition-floorplan partition-place partition-abstract \
+        top-synth top-floorplan top-place place partition-timing top-timing partition-eco top-eco cells derand-sizing \
+        ci-flow ci-top-synth check-floorplan check-floorplan-top check-floorplan-selftest ci-checks-selftest clean-flow
+
+all: place
+
+# Partition
+partition-synth: $(PARTITION_WORK)/inputs.stamp
+	$(call run-flow,rof_partition,$(PARTITION_WORK),base,synth)
+
+partition-floorplan: $(PARTITION_WORK)/inputs.stamp
+	$(call run-flow,rof_partition,$(PARTITION_WORK),base,floorplan)
+
+partition-place: partition-floorplan
+	$(call run-flow,rof_partition,$(PARTITION_WORK),base,place)
+
+# Abstract of the placed partition for the top
+# Each timing view is written in a session of its own, since with both corners loaded the fast
+# view takes the slow corner's clock-to-output.
+PARTITION_ABSTRACT = $(PARTITION_RESULTS)/rof_partition.lef
+partition-abstract: partition-place
+	$(MAKE) --no-print-directory $(PARTITION_ABSTRACT)
+
+$(PARTITION_ABSTRACT): $(PARTITION_RESULTS)/3_place.odb
+	$(call write-abstract,$<,$(PARTITION_RESULTS))
+
+# write-abstract ODB FOLDER
+define write-abstract
+	$(call write-view,$(1),$(2),fast,$(PARTITION_FAST_LIBS))
+	$(call write-view,$(1),$(2),typ,$(PARTITION_TYP_LIBS))
+	$(call write-view,$(1),$(2),slow,$(PARTITION_SLOW_LIBS))
+endef
+
+# write-view ODB FOLDER CORNER LIBS
+define write-view
+	ROF_STAGE_ODB=$(1) ROF_OUT=$(2) ROF_CORNER=$(3) ROF_LIBS="$(4)" ROF_DONT_USE="$(DONT_USE)" \
+	  ROF_SDC=$(ROOT)/constraints/rof_partition/rof_partition.sdc \
+	  $(OPENROAD_RUN) $(ROOT)/flow/lib/abstract.tcl
+endef
+
+# Top
+TOP_VIEWS = PARTITION_VIEWS=$(PARTITION_RESULTS)
+
+top-synth: partition-abstract
+	$(MAKE) --no-print-directory $(TOP_WORK)/inputs.stamp
+	$(call run-flow,rof_top,$(TOP_WORK),base,synth,$(TOP_VIEWS))
+
+top-floorplan: partition-abstract
+	$(MAKE) --no-print-directory $(TOP_WORK)/inputs.stamp
+	$(call run-flow,rof_top,$(TOP_WORK),base,floorplan,$(TOP_VIEWS))
+
+top-place: top-floorplan
+	$(call run-flow,rof_top,$(TOP_WORK),base,place,$(TOP_VIEWS))
+
+place: partition-place top-place
+
+# Placed timing at the slow corner
+partition-timing:
+	ROF_STAGE_ODB=$(PARTITION_RESULTS)/3_place.odb ROF_SLOW_LIBS="$(PARTITION_SLOW_LIBS)" \
+	  ROF_SDC=$(ROOT)/constraints/rof_partition/rof_partition.sdc \
+	  $(OPENROAD_RUN) $(ROOT)/flow/lib/timing_report.tcl
+
+top-timing:
+	ROF_STAGE_ODB=$(TOP_RESULTS)/3_place.odb ROF_SLOW_LIBS="$(TOP_SLOW_LIBS)" \
+	  ROF_SDC=$(ROOT)/constraints/rof_top/rof_top.sdc \
+	  $(OPENROAD_RUN) $(ROOT)/flow/lib/timing_report.tcl
+
+# Placement ECO rounds, on a copy of each level's placed database
+partition-eco:
+	ROF_STAGE_ODB=$(PARTITION_RESULTS)/3_place.odb ROF_ECO_ODB=$(PARTITION_RESULTS)/3_eco.odb \
+	  ROF_SLOW_LIBS="$(PARTITION_SLOW_LIBS)" ROF_FAST_LIBS="$(PARTITION_FAST_LIBS)" ROF_DONT_USE="$(DONT_USE)" \
+	  ROF_SDC=$(ROOT)/constraints/rof_partition/rof_partition.sdc \
+	  $(OPENROAD_RUN) $(ROOT)/flow/rof_partition/eco.tcl
+
+top-eco:
+	ROF_STAGE_ODB=$(TOP_RESULTS)/3_place.odb ROF_ECO_ODB=$(TOP_RESULTS)/3_eco.odb \
+	  ROF_SLOW_LIBS="$(TOP_SLOW_LIBS)" ROF_FAST_LIBS="$(TOP_FAST_LIBS)" ROF_DONT_USE="$(DONT_USE)" \
+	  ROF_SDC=$(ROOT)/constraints/rof_top/rof_top.sdc \
+	  $(OPENROAD_RUN) $(ROOT)/flow/rof_top/eco.tcl
+
+# Cell counts at the first synthesis of each level
+cells: partition-synth top-synth
+	ROF_STAGE_ODB=$(PARTITION_RESULTS)/1_synth.odb $(OPENROAD_RUN) $(ROOT)/flow/lib/cell_report.tcl
+	ROF_STAGE_ODB=$(TOP_RESULTS)/1_synth.odb $(OPENROAD_RUN) $(ROOT)/flow/lib/cell_report.tcl
+
+# Derandomizer sizing
+# Scratch syntheses at the ends of the accepted range, with the depth passed to the
+# elaboration only. The committed default is never changed.
+SIZING_WORK = $(BUILD)/sizing
+derand-sizing:
+	$(call run-flow,rof_partition,$(SIZING_WORK),depth16,synth,VERILOG_TOP_PARAMS="DERAND_DEPTH 16")
+	$(call run-flow,rof_partition,$(SIZING_WORK),depth30,synth,VERILOG_TOP_PARAMS="DERAND_DEPTH 30")
+	ROF_SIZING=$(SIZING_WORK)/$(PLATFORM_RESULTS)/rof_partition $(OPENROAD_RUN) \
+	  $(ROOT)/flow/lib/derand_sizing.tcl
+
+# Continuous integration
+# The partition from a clean folder through global placement, then its checks.
+CI_WORK = $(BUILD)/ci
+CI_RESULTS = $(CI_WORK)/$(PLATFORM_RESULTS)/rof_partition/base
+ci-flow:
+	rm -rf $(CI_WORK)
+	$(call run-flow,rof_partition,$(CI_WORK),base,$(CI_RESULTS)/3_3_place_gp.odb)
+	$(call run-checks,$(CI_RESULTS)/3_3_place_gp.odb,$(PARTITION_SLOW_LIBS),$(ROOT)/constraints/rof_partition/rof_partition.sdc)
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$(CI_RESULTS)/3_3_place_gp.odb
+
+# The top's synthesized netlist for the early sign-off run of the top, on views of the
+# partition that CI placed
+ci-top-synth: ci-flow
+	$(call write-abstract,$(CI_RESULTS)/3_3_place_gp.odb,$(CI_RESULTS))
+	$(call run-flow,rof_top,$(CI_WORK),base,synth,PARTITION_VIEWS=$(CI_RESULTS))
+
+# run-checks ODB LIBS SDC
+# A constraint that matches nothing shows only as a timer warning, so the log is searched.
+define run-checks
+	ROF_STAGE_ODB=$(1) ROF_SLOW_LIBS="$(2)" ROF_SDC=$(3) \
+	  $(OPENROAD_RUN) $(ROOT)/flow/lib/ci_checks.tcl > $(1).checks.log 2>&1; \
+	  status=$$?; cat $(1).checks.log; \
+	  if grep -E '(WARNING|ERROR) STA-[0-9]+\].*not found' $(1).checks.log; then \
+	    echo "Checks: a constraint matches nothing"; exit 1; fi; \
+	  exit $$status
+endef
+
+# Floorplan and scan targets
+FLOORPLAN_ODB ?= $(PARTITION_RESULTS)/3_place.odb
+FLOORPLAN_CONFIG ?= $(ROOT)/flow/rof_partition/config.mk
+check-floorplan:
+	ROF_STAGE_ODB=$(FLOORPLAN_ODB) ROF_CONFIG=$(FLOORPLAN_CONFIG) ROF_ROOT=$(ROOT) \
+	  ROF_PARTITION_ODB=$(PARTITION_RESULTS)/3_place.odb \
+	  $(OPENROAD_RUN) $(ROOT)/scripts/check_floorplan.tcl
+
+check-floorplan-top:
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$(TOP_RESULTS)/3_place.odb \
+	  FLOORPLAN_CONFIG=$(ROOT)/flow/rof_top/config.mk
+
+# Self-tests of the checks
+# Each check must reject its bad inputs: the floorplan check a configuration whose top routing
+# layer is TopMetal1 and a database with one SRAM mirrored, the database checks a constraint
+# file with an unmatched port and an unconstrained input, and a database with a macro moved off
+# the grid onto another and a cell's supply pin open.
+SELFTEST = $(BUILD)/selftest
+check-floorplan-selftest:
+	rm -rf $(SELFTEST)/floorplan
+	mkdir -p $(SELFTEST)/floorplan
+	sed 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = TopMetal1/' \
+	  $(ROOT)/flow/rof_partition/config.mk > $(SELFTEST)/floorplan/layer.mk
+	if $(MAKE) --no-print-directory check-floorplan FLOORPLAN_CONFIG=$(SELFTEST)/floorplan/layer.mk; then \
+	  echo "check-floorplan-selftest: a top layer of TopMetal1 was not rejected"; exit 1; fi
+	ROF_STAGE_ODB=$(FLOORPLAN_ODB) ROF_BAD_DIR=$(SELFTEST)/floorplan \
+	  $(OPENROAD_RUN) $(ROOT)/flow/lib/bad_inputs.tcl
+	cp $(dir $(FLOORPLAN_ODB))/2_floorplan.odb $(SELFTEST)/floorplan/
+	if $(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$(SELFTEST)/floorplan/mirrored.odb; then \
+	  echo "check-floorplan-selftest: a mirrored SRAM was not rejected"; exit 1; fi
+	@echo "check-floorplan-selftest: both bad inputs rejected"
+
+CHECKS_ODB ?= $(PARTITION_RESULTS)/3_place.odb
+ci-checks-selftest:
+	rm -rf $(SELFTEST)/checks
+	mkdir -p $(SELFTEST)/checks
+	sed -e 's/tower_valid wr_count\[\*\]/tower_valid/' -e 's/frag_valid frag_last/frag_valid frag_lst/' \
+	  $(ROOT)/constraints/rof_partition/rof_partition.sdc > $(SELFTEST)/checks/bad.sdc
+	ROF_STAGE_ODB=$(CHECKS_ODB) ROF_BAD_DIR=$(SELFTEST)/checks \
+	  $(OPENROAD_RUN) $(ROOT)/flow/lib/bad_inputs.tcl
+	if ( $(call run-checks,$(CHECKS_ODB),$(PARTITION_SLOW_LIBS),$(SELFTEST)/checks/bad.sdc) ); then \
+	  echo "ci-checks-selftest: the bad constraints were not rejected"; exit 1; fi
+	if ( $(call run-checks,$(SELFTEST)/checks/broken.odb,$(PARTITION_SLOW_LIBS),$(ROOT)/constraints/rof_partition/rof_partition.sdc) ); then \
+	  echo "ci-checks-selftest: the broken database was not rejected"; exit 1; fi
+	@echo "ci-checks-selftest: both bad inputs rejected"
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# Tests
+.PHONY: bench model test
+bench:
+	bash $(ROOT)/scripts/run_bench.sh
+
+model:
+	python3 -m pytest -q $(ROOT)/model
+
+test:
+	python3 -m pytest -q $(ROOT)/tests

@@ -1,0 +1,305 @@
+// Output FIFO and DAQ port
+
+module rof_output_fifo (
+  // core side
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        write_valid,
+  input  logic [7:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic        commit_valid,
+  input  logic [8:0]  commit_pointer,
+  input  logic        pointer_clear,
+  output logic [8:0]  committed_pointer,
+  output logic        publish_idle,
+  output logic [8:0]  delivered_pointer,
+  output logic        restart_request,
+  input  logic        restart_ack,
+
+  // link side
+  input  logic        link_clk,
+  input  logic        link_rst_n,
+  output logic [63:0] daq_data,
+  output logic        daq_valid,
+  input  logic        daq_ready
+);
+
+  localparam logic [2:0] PREFETCH_DEPTH = 3'd4;
+
+  function automatic logic [8:0] to_gray(input logic [8:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [8:0] from_gray(input logic [8:0] gray);
+    logic [8:0] value;
+    value[8] = gray[8];
+    for (int i = 7; i >= 0; i--) begin
+      value[i] = value[i+1] ^ gray[i];
+    end
+    return value;
+  endfunction
+
+  // The SRAM write controls have no asynchronous reset. The core reset is resampled twice and
+  // clears the enable at a clock edge.
+  logic write_run_resample;
+  logic write_running;
+
+  always_ff @(posedge core_clk) begin
+    write_run_resample <= core_rst_n;
+    write_running      <= write_run_resample;
+  end
+
+  logic        sram_write_enable;
+  logic [7:0]  sram_write_address;
+  logic [63:0] sram_write_data;
+
+  always_ff @(posedge core_clk) begin
+    sram_write_enable  <= write_valid && write_running;
+    sram_write_address <= write_address;
+    sram_write_data    <= write_data;
+  end
+
+  // The commit target and the published pointer cross to the link side and survive a core reset,
+  // so the link side can finish every committed record. Neither has a reset.
+  logic [8:0] commit_target;
+  logic [8:0] published;
+  logic [8:0] published_next;
+  logic [8:0] published_gray;
+
+  always_ff @(posedge core_clk) begin
+    if (pointer_clear) begin
+      commit_target <= '0;
+    end else if (commit_valid) begin
+      commit_target <= commit_pointer;
+    end
+  end
+
+  // Walk the published pointer one step a cycle, so its Gray copy changes one bit at a time.
+  always_comb begin
+    if (pointer_clear) begin
+      published_next = '0;
+    end else if (published != commit_target) begin
+      published_next = published + 9'd1;
+    end else begin
+      published_next = published;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    published      <= published_next;
+    published_gray <= to_gray(published_next);
+  end
+
+  assign committed_pointer = commit_target;
+  assign publish_idle = published == commit_target;
+
+  // delivered pointer and restart request from the link side
+  logic [8:0] delivered_gray;
+  logic [8:0] delivered_gray_core;
+  logic       link_request;
+
+  rof_sync #(
+    .WIDTH (9)
+  ) u_delivered_sync (
+    .clk      (core_clk),
+    .rst_n    (1'b1),
+    .data_in  (delivered_gray),
+    .data_out (delivered_gray_core)
+  );
+
+  always_ff @(posedge core_clk) begin
+    delivered_pointer <= from_gray(delivered_gray_core);
+  end
+
+  rof_sync u_request_sync (
+    .clk      (core_clk),
+    .rst_n    (core_rst_n),
+    .data_in  (link_request),
+    .data_out (restart_request)
+  );
+
+  // published pointer and restart acknowledge in the link domain
+  logic [8:0] published_gray_link;
+  logic [8:0] available_pointer;
+  logic       ack_link;
+
+  rof_sync #(
+    .WIDTH (9)
+  ) u_published_sync (
+    .clk      (link_clk),
+    .rst_n    (1'b1),
+    .data_in  (published_gray),
+    .data_out (published_gray_link)
+  );
+
+  always_ff @(posedge link_clk) begin
+    available_pointer <= from_gray(published_gray_link);
+  end
+
+  rof_sync u_ack_sync (
+    .clk      (link_clk),
+    .rst_n    (link_rst_n),
+    .data_in  (restart_ack),
+    .data_out (ack_link)
+  );
+
+  // restart handshake
+  typedef enum logic [1:0] {
+    LINK_REQUEST,
+    LINK_TAKE,
+    LINK_DROP,
+    LINK_RUN
+  } link_state_t;
+
+  link_state_t link_state;
+  logic        take_pointers;
+
+  assign take_pointers = link_state == LINK_REQUEST && ack_link;
+
+  always_ff @(posedge link_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      link_state   <= LINK_REQUEST;
+      link_request <= 1'b0;
+    end else begin
+      case (link_state)
+        LINK_REQUEST: begin
+          if (ack_link) begin
+            link_state <= LINK_TAKE;
+          end
+        end
+        LINK_TAKE: begin
+          link_state <= LINK_DROP;
+        end
+        LINK_DROP: begin
+          if (!ack_link) begin
+            link_state <= LINK_RUN;
+          end
+        end
+        default: begin
+        end
+      endcase
+
+      // drop the request one cycle after the pointers are taken
+      link_request <= link_state == LINK_REQUEST;
+    end
+  end
+
+  // SRAM reads ahead of the port
+  logic       read_pending;
+  logic       read_returning;
+  logic [2:0] prefetch_count;
+  logic [2:0] occupancy;
+  logic       read_start;
+  logic       transfer;
+  logic       load_output;
+  logic [8:0] read_pointer;
+  logic [8:0] delivered;
+  logic [8:0] delivered_next;
+
+  assign occupancy = prefetch_count + 3'(read_pending) + 3'(read_returning);
+  assign read_start = link_state == LINK_RUN && read_pointer != available_pointer
+                 && occupancy < PREFETCH_DEPTH;
+  assign transfer = daq_valid && daq_ready;
+
+  // Read and delivered pointers cross to the core side and survive a link reset. The link side
+  // takes the published pointer for both when the core acknowledges its restart request.
+  always_comb begin
+    if (take_pointers) begin
+      delivered_next = available_pointer;
+    end else if (transfer) begin
+      delivered_next = delivered + 9'd1;
+    end else begin
+      delivered_next = delivered;
+    end
+  end
+
+  always_ff @(posedge link_clk) begin
+    if (take_pointers) begin
+      read_pointer <= available_pointer;
+    end else if (read_start) begin
+      read_pointer <= read_pointer + 9'd1;
+    end
+    delivered      <= delivered_next;
+    delivered_gray <= to_gray(delivered_next);
+  end
+
+  // SRAM read controls, cleared at a clock edge by the resampled link reset
+  logic read_run_resample;
+  logic read_running;
+  logic sram_read_enable;
+  logic [7:0] sram_read_address;
+
+  always_ff @(posedge link_clk) begin
+    read_run_resample <= link_rst_n;
+    read_running      <= read_run_resample;
+    sram_read_enable  <= read_start && read_running;
+    sram_read_address <= read_pointer[7:0];
+  end
+
+  // two SRAMs side by side, low half first
+  logic [63:0] sram_read_data;
+
+  for (genvar half = 0; half < 2; half++) begin : sram
+    rof_sram_256x32 u_sram (
+      .write_clk     (core_clk),
+      .write_enable  (sram_write_enable),
+      .write_address (sram_write_address),
+      .write_data    (sram_write_data[32*half +: 32]),
+      .read_clk      (link_clk),
+      .read_enable   (sram_read_enable),
+      .read_address  (sram_read_address),
+      .read_data     (sram_read_data[32*half +: 32])
+    );
+  end
+
+  // prefetch buffer
+  logic [63:0] prefetch [4];
+  logic [1:0]  prefetch_write;
+  logic [1:0]  prefetch_read;
+
+  assign load_output = prefetch_count != 3'd0 && (!daq_valid || daq_ready);
+
+  always_ff @(posedge link_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      read_pending   <= 1'b0;
+      read_returning <= 1'b0;
+      prefetch_write <= '0;
+      prefetch_read  <= '0;
+      prefetch_count <= '0;
+      daq_valid      <= 1'b0;
+    end else begin
+      read_pending   <= read_start;
+      read_returning <= read_pending;
+
+      if (read_returning) begin
+        prefetch_write <= prefetch_write + 2'd1;
+      end
+
+      if (load_output) begin
+        prefetch_read <= prefetch_read + 2'd1;
+      end
+
+      prefetch_count <= prefetch_count + 3'(read_returning) - 3'(load_output);
+
+      if (load_output) begin
+        daq_valid <= 1'b1;
+      end else if (daq_ready) begin
+        daq_valid <= 1'b0;
+      end
+
+      prefetch_overrun: assert (!(read_returning && prefetch_count == PREFETCH_DEPTH && !load_output))
+        else $error("output FIFO prefetch buffer overrun");
+    end
+  end
+
+  // prefetch and output words
+  always_ff @(posedge link_clk) begin
+    if (read_returning) begin
+      prefetch[prefetch_write] <= sram_read_data;
+    end
+    if (load_output) begin
+      daq_data <= prefetch[prefetch_read];
+    end
+  end
+
+endmodule
