@@ -1600,7 +1600,8 @@ module rof_tb;
     #(250000.0);
     accept_mode = ACCEPT_OFF;
     progress($sformatf("%0d accepts in %0.1f us, %0.3f MHz", accepts_driven - first_accepts,
-                       ($realtime - start) / 1000.0, (accepts_driven - first_accepts) / (($realtime - start) / 1000.0)));
+                       ($realtime - start) / 1000.0,
+                       (accepts_driven - first_accepts) / (($realtime - start) / 1000.0)));
     wait_quiet(3000.0, 100000.0);
     expect_read(REG_EVENT_STATUS, 32'h0, AHB_OKAY);
     expect_read(REG_EVENT_COUNT, 32'(records_received), AHB_OKAY);
@@ -2135,7 +2136,8 @@ module rof_tb;
     int mismatches;
     foreach (names[c]) begin
       stem = {"tests/cases/", names[c]};
-      if (!file_exists({stem, ".cfg.hex"}) || !file_exists({stem, ".stim.hex"}) || !file_exists({stem, ".expect.hex"})) begin
+      if (!file_exists({stem, ".cfg.hex"}) || !file_exists({stem, ".stim.hex"})
+          || !file_exists({stem, ".expect.hex"})) begin
         progress({"no case files for ", names[c]});
         continue;
       end
