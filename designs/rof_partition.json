@@ -86,8 +86,7 @@
   "flow": {
     "config": "flow/rof_partition/config.mk",
     "sdc": [
-      "constraints/rof_partition/func.sdc",
-      "constraints/rof_partition/shift.sdc"
+      "constraints/rof_partition/rof_partition.sdc"
     ]
   },
   "goal": {

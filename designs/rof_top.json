@@ -100,14 +100,14 @@
   "model": "model/rof_model.py",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
-    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "rof_partition"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/rof_top/config.mk",
     "sdc": [
-      "constraints/rof_top/func.sdc",
-      "constraints/rof_top/shift.sdc"
+      "constraints/rof_top/rof_top.sdc"
     ]
   },
   "goal": {

@@ -3,7 +3,7 @@
 set -u
 
 cd "$(dirname "$0")/.."
-out=build/tb
+out=${ROF_TB_OUT:-build/tb}
 jobs=4
 period=8.510
 runs=(workload random_1mhz stop_restart resets ahb model_cases r1_r2_r4 r3_bursts r5_refill r6_core_stop

@@ -3,23 +3,58 @@ design = "designs/rof_partition.json"
 patience = 4
 
 [files]
-synth = "build/flow/rof_partition/results/ihp-sg13g2/rof_partition/base/1_synth.v"
-odb = "build/flow/rof_partition/results/ihp-sg13g2/rof_partition/base/6_final.odb"
-gds = "build/flow/rof_partition/results/ihp-sg13g2/rof_partition/base/6_final.gds"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+synth = "build/flow/rof_partition/results/ihp-sg13g2/rof_partition/base/1_2_yosys.v"
+odb = "build/flow/rof_partition/results/ihp-sg13g2/rof_partition/base/3_place.odb"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/rof_partition/func.sdc"]
+sdc = ["constraints/rof_partition/rof_partition.sdc", "constraints/rof_partition/func.sdc"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/rof_partition/shift.sdc"]
 
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after synthesis; functional mode holds scan_en and test_mode low"
+reason = "scan flops are swapped in at the floorplan and stitched after global placement"
+
+# every port: the top's buffer and load
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["tower_data*", "tower_valid", "wr_count*", "scan_in[0]"]
+modes = ["func"]
+input_ns = [0.0, 12.475]
+
+[[timing.port]]
+name = ["scan_out[0]"]
+modes = ["func"]
+output_ns = [0.0, 12.475]
+
+[[timing.port]]
+name = ["rd_valid", "rd_start*", "rd_window*", "rd_seq*", "frag_grant", "cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*", "scan_in[1]", "scan_in[2]", "scan_in[3]"]
+modes = ["func"]
+input_ns = [0.0, 4.255]
+
+[[timing.port]]
+name = ["rd_credit", "frag_data*", "frag_valid", "frag_last", "cfg_rdata*", "part_ready", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
+modes = ["func"]
+output_ns = [0.0, 4.255]
+
+[[timing.port]]
+name = ["tower_data*", "tower_valid", "wr_count*", "rd_valid", "rd_start*", "rd_window*", "rd_seq*", "frag_grant", "cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["rd_credit", "frag_data*", "frag_valid", "frag_last", "cfg_rdata*", "part_ready", "scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 20.0]

@@ -1,4 +1,4 @@
-# Macro placement helpers
+# Macro placement procedures
 
 # Return the instances of a master in name order, and stop unless there are exactly count.
 proc rof_macros {master count} {

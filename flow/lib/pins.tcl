@@ -1,4 +1,4 @@
-# Pin placement helpers
+# Pin placement procedures
 
 # Expand port patterns into port names, keeping bus bits in index order.
 proc rof_ports {patterns} {

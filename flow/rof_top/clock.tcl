@@ -7,7 +7,7 @@ read_sdc $::env(ROF_SDC)
 estimate_parasitics -placement
 
 # Repair timing against the propagated clocks, then legalize
-repair_timing_helper
+repair_timing -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint
 detailed_placement
 check_placement -verbose
 
