@@ -211,7 +211,9 @@ partition does not know its own index, because it is hardened once and placed fo
 Crossings and accepts
 ---------------------
 
-``rof_trigger`` numbers the rising edges of ``bc_clk`` from the release of the bc reset. The crossing
+``rof_trigger`` numbers the rising edges of ``bc_clk`` from the release of the bc reset. Crossing 0
+is the first edge after the synchronized release, 2 or 3 edges after ``bc_rst_n`` rises at the pin,
+so a receiver should align on ``ttc_bc0`` rather than on the reset. The crossing
 count *c* of the edge is 13 bits wide and wraps at 8192. The tower sample taken at the tower pins on an
 edge belongs to that edge's crossing. The crossing number (BCID) is 12 bits. It is 0 on the edge at
 which ``ttc_bc0`` is sampled high and counts to 3563, then wraps to 0. After a bc reset it starts at 0
@@ -401,9 +403,10 @@ of unused bits return 0.
 Registers marked *hclk* answer in one wait state. The others live in the core domain and are reached
 through a request and acknowledge bridge. Such a transfer takes about 6 to 12 ``hclk`` cycles. It ends
 with ERROR at once, without a request, while the core domain is in reset, and after a time-out of 64
-``hclk`` cycles if the core does not answer. A transfer that ended by time-out may or may not have
-been carried out. The bridge takes one request at a time, and a transfer that arrives while a timed-out
-request is still open ends with ERROR at once.
+``hclk`` cycles, counted from the address phase, if the core does not answer. A transfer that ended by time-out may or may not have
+been carried out. The bridge takes one request at a time. A timed-out request stays open until the core answers it or
+enters reset, and a transfer that arrives while it is open ends with ERROR at once. A register write
+takes effect one core cycle after the core half sees the request.
 
 .. list-table::
    :header-rows: 1
@@ -431,13 +434,13 @@ request is still open ends with ERROR at once.
      - core
      - RW
      - 100
-     - bits 8:0, latency *L*; a write outside 8 to 480 ends with ERROR
+     - bits 8:0, latency *L*; a write whose 32-bit value lies outside 8 to 480 ends with ERROR
    * - 0x014
      - ``WINDOW``
      - core
      - RW
      - 5
-     - bits 2:0, window length *W*; a write outside 1 to 5 ends with ERROR
+     - bits 2:0, window length *W*; a write whose 32-bit value lies outside 1 to 5 ends with ERROR
    * - 0x018
      - ``RUN``
      - core

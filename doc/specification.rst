@@ -60,15 +60,21 @@ Data flow in a partition
 ``rof_packer`` (core_clk)
    Emits the fragment header, then the kept towers' samples as 64-bit words. It takes one tower per
    cycle (up to 50 bits) into a 128-bit accumulator and writes one word whenever 64 bits are pending,
-   so a full fragment of 11 words takes 13 cycles. It stalls while the derandomizer is full.
+   so a full fragment of 11 words takes 14 cycles from its header. It starts a fragment only when the
+   derandomizer has room for the whole fragment, so it never stalls inside one. This needs
+   ``DERAND_DEPTH`` of at least 11.
 
 ``rof_derandomizer`` (core_clk)
    A flip-flop FIFO of ``DERAND_DEPTH`` words of 64 bits with a last-word flag. It counts complete
-   fragments, and after a ``frag_grant`` it streams the next complete fragment with no gap.
+   fragments. A grant is remembered until a complete fragment is stored, and the fragment's first
+   word leaves on the second edge after the edge that samples the grant. Fragments are streamed with
+   no gap inside them and at least one idle cycle between them.
 
 ``rof_partition_regs`` (core_clk)
    Holds the 12 thresholds and the error counters behind the configuration port, and drives
-   ``part_ready``.
+   ``part_ready``, which rises on the 5th core edge after ``core_rst_n`` is released. Read data is
+   valid from the second edge after the edge that samples ``cfg_valid`` and holds until the next
+   read. Requests are taken only while ``part_ready`` is high.
 
 SRAM row format
 ~~~~~~~~~~~~~~~
@@ -115,7 +121,13 @@ records the crossing count *F* of its first write and, after 512 writes, raises 
 the core domain through a synchronized flag (``first_written`` qualifies *F*, which holds from then on).
 A window row *S* + *j* counts as written when ``filled`` is set, or when ``first_written`` is set and
 (*S* + *j* − *F*) mod 8192 < 512. A window with any unwritten row sets ``UNWRITTEN``, sends no samples,
-and increments ``UNWRITTEN_READS``.
+and increments ``UNWRITTEN_READS`` once. Rows that count as unwritten get no parity, tag or valid
+check, because they hold data from before the reset. ``PARITY_ERRORS`` and ``TAG_ERRORS`` count once
+per row, however many of its four words fail.
+
+The partition writes its first row on the 4th bc edge after its ``bc_rst_n`` rises, and *F* and
+``first_written`` are recorded on the edge of that write. Rows are written in every crossing,
+whatever ``tower_valid`` is.
 
 Pipeline
 ~~~~~~~~
@@ -135,8 +147,21 @@ Pipeline
      - parity, tag and written checks, threshold compare, store write
    * - *W* + 3
      - window store complete, handed to the packer
-   * - *W* + 4 onwards
-     - packer: header, then one tower a cycle
+   * - *W* + 3, *W* + 4
+     - packer: fragment size from the bitmap, room check in the derandomizer
+   * - *W* + 5 onwards
+     - packer: header, then one kept tower a cycle, and a last word where the stream runs over
+
+``rd_credit`` pulses in the cycle after the packer takes the last kept tower of a store (or the
+header of a fragment with no samples), and the store can be filled again from then on. A command
+that arrives while a window is being read waits in a one-entry slot and starts with no gap. A third
+command, which the credits never allow, fires an assertion.
+
+The crossing count on ``wr_count`` comes from a flip-flop in ``rof_trigger`` that holds *c* (*k*)
+after bc edge *k*, the count of the crossing whose tower sample the partition's pins take on that
+same edge. The partition samples ``wr_count`` on edge *k* + 1 together with the tower sample delayed
+by one flip-flop, loads the SRAM input flip-flops on edge *k* + 2, and the SRAM writes row
+*c* (*k*) [8:0] on edge *k* + 3.
 
 Data flow in the top
 --------------------
@@ -159,8 +184,11 @@ Data flow in the top
    CRC-32 over 64 bits a cycle, and over the trailer's upper 32 bits.
 
 ``rof_output_fifo`` (core_clk to link_clk)
-   Two ``rof_sram_256x32`` side by side, 256 words of 64 bits, with a two-word prefetch stage and the
-   DAQ port. The write pointer is published only at the end of a record.
+   Two ``rof_sram_256x32`` side by side, 256 words of 64 bits, with a four-word prefetch stage and
+   the DAQ port (two words cannot keep ``daq_valid`` high through a record, because the SRAM read and
+   the pointer compare take two cycles each). The write pointer is published only at the end of a
+   record. The published Gray pointer walks to each new record end one step per core cycle, so only
+   one bit changes at a time.
 
 ``rof_ahb_slave`` (hclk)
    The AHB-Lite slave and the hclk half of the request and acknowledge bridge to the core domain.
@@ -183,8 +211,8 @@ reset is released.
 Fragments and grants
 ~~~~~~~~~~~~~~~~~~~~
 
-The builder pulses ``frag_grant`` to one partition only when the output FIFO has room for a full
-fragment of 11 words and the trailer. The partition sends its next complete fragment at any time after
+The builder pulses ``frag_grant`` to one partition only when the output FIFO has at least 13 free
+words, room for a full fragment of 11 words, the trailer and the header slot. The partition sends its next complete fragment at any time after
 the grant, with ``frag_valid`` high on every word and ``frag_last`` on the last. The builder takes words
 only from the partition that it has granted. It writes the event header last, at the address it kept
 for it, and then publishes the write pointer.
@@ -205,7 +233,8 @@ accept at the head of the accept FIFO is tested in every core cycle. With *S* = 
 its crossing count *A*, it is dropped as aged as soon as (*N* − *S*) mod 8192 + *W* > 504, even while the
 builder is stalled. Because the head is always the oldest entry and is tested in every cycle, an entry
 is dropped before its age can wrap, however long the DAQ link stalls. A dropped entry is never read and
-is counted in the next delivered trailer. With *N* late by at most 2 crossings, the rows of an issued
+is counted in the next delivered trailer. The test uses *N* two core cycles after the synchronizer,
+to shorten the path. With *N* late by at most 2 crossings, the rows of an issued
 window stay at least 4 crossings ahead of the row being written.
 
 Rate and buffering
@@ -233,11 +262,26 @@ record, and for each new record writes the gap to it into the trailer, plus 1 wh
 trailer, and nothing but the core domain's own registers needs to survive for it.
 
 The builder keeps a ledger of the records in the output FIFO that the link has not yet finished, with
-the accept count and cause flags of each (16 entries, and the builder waits while it is full). The link
+the lost count, cause flags and a bit that says whether the record counted itself as lost (16
+entries, and the builder waits while it is full). A discarded record adds its lost count, plus 1
+unless it already counted itself, to the next trailer. The link
 side publishes a Gray pointer of the words it has delivered, and a record leaves the ledger when that
 pointer passes its end. A link reset discards the records of the ledger. Their cause flags go back into
 the pending flags, with ``LINK_RESET``, and the next record's lost count runs from the last delivered
 record, so their accepts are counted.
+
+After a bc reset the accept count restarts, so the first record's lost count is its accept count
+(plus 1 for its own ``UNWRITTEN`` or ``STOPPED`` fragment), and the first record of the new count
+carries ``BC_RESET`` as well as any records of the old count that finish after the reset. While the
+partitions refill, events are issued with the refilling partitions left out of the mask. Such records
+are delivered and are not counted as lost. A core reset clears the pending ``BC_RESET`` and
+``LINK_RESET`` flags with the rest of the core domain, and ``CORE_RESET`` stands for them. The bc
+reset and ``ORBIT_ERROR`` reach the core through handshakes, so a bc reset during a core reset is
+still reported.
+
+``EVENT_COUNT`` counts records written into the output FIFO, including records that a link reset
+later drops. ``LOST_COUNT`` adds the lost counts of the trailers written, so the loss of a dropped
+record is counted again with the next trailer.
 
 Clocks
 ------
@@ -384,12 +428,17 @@ What each reset alone does
 ``hresetn``
    Clears the AHB slave and the hclk half of the bridge. An open bridge request is abandoned. The core
    half sees the request fall and completes its side of the handshake. No event is lost, so there is no
-   cause flag.
+   cause flag. ``hreadyout`` is held low from the reset until two hclk edges after its release, by a
+   flip-flop that the ``hresetn`` pin sets (and ``test_mode`` holds off), so that no transfer is taken
+   while the synchronized reset is still active.
 
 All resets together (power-on) give the same state as each alone. At power-on the pointers are
 undefined, and they are made equal by the steps above: the trigger clears its write pointer, the
-builder takes it as its read pointer, the builder clears its output-FIFO pointers while it is in its
-first cycles after reset and sees a link restart request, and the link side takes them.
+builder takes it as its read pointer, the builder clears its output-FIFO pointers when a link restart
+request arrives before its first record after a core reset, and the link side takes them.
+
+The partition resets from ``rof_clock_reset_ctrl`` are forced high by ``test_mode``, because the
+sequencer's flip-flops shift in scan.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -429,12 +478,16 @@ Writing 1 to ``STOP`` bit *p* stops partition *p*:
 3. On a time-out it sets the drain time-out bit and ``STOP_TIMEOUT``, and the builder replaces each
    outstanding fragment of the partition with a header that has ``STOPPED`` set, and counts each such
    event as lost. The builder never grants the partition again before its restart.
-4. The controller closes both clock gates and asserts both partition resets. ``PART_STATUS`` shows the
-   partition stopped.
+4. The controller asserts both partition resets, and 32 core cycles later closes both clock gates.
+   ``PART_STATUS`` shows the partition draining during steps 2 and 3, and stopped once the gates are
+   closed.
 
-Writing 0 to ``STOP`` bit *p* restarts it. The controller asserts the resets for 16 core cycles with
-the gates open, releases them, and waits for ``part_ready``. The builder sets the partition's credits
-to 2 and its sequence number to 0. Software may now load the thresholds. The partition rejoins events
+A ``STOPPED`` header that the builder makes carries the sequence number that the partition was
+expected to send, and does not advance it.
+
+Writing 0 to ``STOP`` bit *p* restarts it. The controller opens the gates with the resets asserted
+for 32 core cycles, which covers the crossing of the bc gate enable, releases them, and waits for ``part_ready``. The builder holds the partition's credits
+at 2 and its sequence number at 0 while its ``part_ready`` is low. Software may now load the thresholds. The partition rejoins events
 once its ``RUN`` bit is set and it has refilled, which the controller marks 520 crossings after the
 release of its bc reset. Stopping one partition never disturbs the others.
 
@@ -456,4 +509,56 @@ in the channels. The dimensions are derived from the first synthesis below.
 Derived sizes
 ~~~~~~~~~~~~~
 
-Derived from the first synthesis: to be completed.
+The sizes below come from the first synthesis of the full RTL (``make cells``, ``make derand-sizing``
+and the floorplan stage of ``make place``). Standard-cell areas count the scan flip-flops
+(``sg13g2_sdfrbp_1``, 68.95 um2) and the tie cells, and leave out buffers, which the flow adds later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top (own)
+   * - cells after synthesis, without buffers
+     - 19,042
+     - 16,194
+   * - flip-flops
+     - 4,056
+     - 3,524
+   * - standard-cell area at the floorplan
+     - 446,987 um2
+     - 382,786 um2
+   * - SRAM area
+     - 602,601 um2 (4 x 150,650)
+     - 192,533 um2 (2 x 96,267)
+
+Derandomizer depth. Synthesis at depths 16 and 30 gives 16,515 and 20,675 cells, so one word of the
+derandomizer costs 297 cells and 65 flip-flops. Depth 24 comes nearest to the planned 19,000 cells,
+with 19,042 measured, and is the default of ``DERAND_DEPTH``. It holds two full fragments of 11 words.
+
+The top's own logic is 16,194 cells against the plan's 11,000. Most of it is the event builder
+(8,500 cells with the CRC, 2,060 flip-flops), whose ledger, accept queue and register pipeline were
+not in the estimate. It is within the specification's ceiling of 22,000.
+
+Partition. At 63% starting utilization the core needs (446,987 + 602,601) / 0.63 = 1,666,013 um2. The
+width is set by the SRAM column (685.49 um), a logic column of 279.3 um and a 10 um margin on each
+side, 984.96 um in all, a whole number of sites. The core height is then 1726.5 um, and the
+partition is 984.96 x 1746 um. Inside, the SRAMs stand flush with the west core edge in the order MX,
+R0, MX, R0 from the south, with 60 um channels inside each pair, 20 um between the pairs, 10 um halos
+and a capture region of 150 um below the column. The floorplan stage measures 63.1%.
+
+Die. At 56% over the top's core, (382,786 + 192,533 + 4 x 1,049,588) / 0.56 = 8,524,413 um2, a 2:1
+core of about 4129 x 2065 um. With 10 um margins the die is 4160 x 2080 um (8.65 mm2), and the
+floorplan stage measures 56.1%. The partitions stand 30 um above the south edge with channels of
+39.84 um. The top strip above them is 294 um high. The two FIFO SRAMs (702.83 x 136.97 um each) stand
+flush with the north edge at the east end, so the band below them is 157 um, more than the 105 um that
+the about 250 nets of partition 3 and the output FIFO need on Metal3 and Metal5.
+
+Insertion split. Of the 5.1 ns allowed into a partition, the top's trunk takes 1.4 ns and the
+partition's tree 3.4 ns, both with the 5% late derate already counted (1.33 and 3.24 ns nominal),
+which leaves 0.3 ns.
+
+Hold at the SRAM inputs. The SRAM inputs need 0.92 to 1.0 ns of hold at the slow corner, against about
+0.37 ns of clock-to-output from a scan flip-flop with balanced clocks, so each of the about 50 timed
+inputs of an SRAM (about 200 in a partition) needs about 0.7 ns of delay cells. They stand in the
+channels beside the pins. The address paths have about 5 ns of setup to spare for them.
