@@ -187,8 +187,9 @@ Data flow in the top
    Two ``rof_sram_256x32`` side by side, 256 words of 64 bits, with a four-word prefetch stage and
    the DAQ port (two words cannot keep ``daq_valid`` high through a record, because the SRAM read and
    the pointer compare take two cycles each). The write pointer is published only at the end of a
-   record. The published Gray pointer walks to each new record end one step per core cycle, so only
-   one bit changes at a time.
+   record, as a held pointer carried by a four-phase request and acknowledge handshake, so the link side
+   only ever sees record ends. The core-side handshake flip-flops have no reset, so a core reset never
+   cuts a publication. A publication takes about 10 link cycles before the next one can start.
 
 ``rof_ahb_slave`` (hclk)
    The AHB-Lite slave and the hclk half of the request and acknowledge bridge to the core domain.
@@ -357,12 +358,12 @@ Crossings between clocks
      - Gray pointer; synchronizers
    * - core
      - link
-     - output FIFO write pointer; restart acknowledge; SRAM words
-     - Gray pointer; synchronizer; held data
+     - output FIFO write pointer at record ends; restart acknowledge; SRAM words
+     - 4-phase handshake, held data; synchronizer; held data
    * - link
      - core
-     - delivered pointer; restart request
-     - Gray pointer; synchronizer
+     - delivered pointer; restart request; publication acknowledge
+     - Gray pointer; synchronizer; synchronizer
    * - hclk
      - core
      - bridge request with address and data
@@ -428,9 +429,10 @@ What each reset alone does
 ``hresetn``
    Clears the AHB slave and the hclk half of the bridge. An open bridge request is abandoned. The core
    half sees the request fall and completes its side of the handshake. No event is lost, so there is no
-   cause flag. ``hreadyout`` is held low from the reset until two hclk edges after its release, by a
-   flip-flop that the ``hresetn`` pin sets (and ``test_mode`` holds off), so that no transfer is taken
-   while the synchronized reset is still active.
+   cause flag. ``hreadyout`` is high while the ``hresetn`` pin is low, and low from the moment the pin
+   rises until the synchronized reset ends, so that no transfer is taken while the slave is still in
+   reset. The bridge's read data and response are held data without reset, written only when the core
+   answers, so an answer that the hclk side sees late after a core reset is the one that was given.
 
 All resets together (power-on) give the same state as each alone. At power-on the pointers are
 undefined, and they are made equal by the steps above: the trigger clears its write pointer, the

@@ -38,6 +38,16 @@ module rof_derandomizer #(
 
   assign derand_free = FREE_WIDTH'(DEPTH) - word_count;
 
+  // Start the checks once the reset has been seen at three clock edges. Until then the flops
+  // without reset, here and upstream, can still hold their power-up values.
+  logic [1:0] reset_edges;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && reset_edges != 2'd3) begin
+      reset_edges <= reset_edges + 2'd1;
+    end
+  end
+
   // storage
   always_ff @(posedge clk) begin
     if (word_valid) begin
@@ -85,10 +95,12 @@ module rof_derandomizer #(
         streaming <= !read_entry[64];
       end
 
-      derand_overrun: assert (!(word_valid && word_count == FREE_WIDTH'(DEPTH) && !read_word))
-        else $error("derandomizer written while full");
-      grant_overrun: assert (!(grant_sample && grant_pending))
-        else $error("fragment grant while a grant is pending");
+      if (reset_edges == 2'd3) begin
+        derand_overrun: assert (!(word_valid && word_count == FREE_WIDTH'(DEPTH) && !read_word))
+          else $error("derandomizer written while full");
+        grant_overrun: assert (!(grant_sample && grant_pending))
+          else $error("fragment grant while a grant is pending");
+      end
     end
   end
 

@@ -47,6 +47,16 @@ module rof_read_sequencer (
     running      <= run_resample;
   end
 
+  // Start the checks once the reset has been seen at three clock edges. Until then the flops
+  // without reset, here and upstream, can still hold their power-up values.
+  logic [1:0] reset_edges;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && reset_edges != 2'd3) begin
+      reset_edges <= reset_edges + 2'd1;
+    end
+  end
+
   // command at the pins
   logic        command_valid;
   logic [12:0] command_start;
@@ -113,7 +123,7 @@ module rof_read_sequencer (
         read_enable <= 1'b0;
       end
 
-      if (command_accept) begin
+      if (command_accept && reset_edges == 2'd3) begin
         command_overrun: assert (!(pending_valid && !take_pending))
           else $error("read command while the engine and the pending slot are busy");
         window_range: assert (command_window >= 3'd1 && command_window <= 3'd5)

@@ -64,6 +64,16 @@ module rof_zero_suppress (
     end
   end
 
+  // Start the checks once the reset has been seen at three clock edges. Until then the flops
+  // without reset, here and upstream, can still hold their power-up values.
+  logic [1:0] reset_edges;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && reset_edges != 2'd3) begin
+      reset_edges <= reset_edges + 2'd1;
+    end
+  end
+
   // window stores
   for (genvar s = 0; s < 2; s++) begin : store
     logic         ready;
@@ -129,7 +139,7 @@ module rof_zero_suppress (
         if (row_here && row_last) begin
           ready <= 1'b1;
         end
-        if (row_here) begin
+        if (row_here && reset_edges == 2'd3) begin
           store_overrun: assert (!ready)
             else $error("rows read into window store %0d before the packer released it", s);
         end

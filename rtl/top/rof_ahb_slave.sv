@@ -203,23 +203,13 @@ module rof_ahb_slave (
     end
   end
 
-  // The slave's own reset ends two edges after hresetn rises. Hold hreadyout low in those cycles,
-  // so a transfer started in the first cycle after hresetn waits instead of being lost. The flop
-  // is set by the hresetn pin itself, which keeps hreadyout high while the pin is low.
+  // The slave's own reset ends two edges after hresetn rises. hreadyout is high while the pin is
+  // low, and drops as soon as the pin rises until that reset has ended, so a transfer started in
+  // those cycles waits instead of being taken by a slave still in reset.
   logic pin_reset_n;
-  logic reset_window_clear;
 
   assign pin_reset_n = hresetn || test_mode;
-
-  always_ff @(posedge hclk or negedge pin_reset_n) begin
-    if (!pin_reset_n) begin
-      reset_window_clear <= 1'b1;
-    end else begin
-      reset_window_clear <= rst_n;
-    end
-  end
-
-  assign hreadyout = ready_q && reset_window_clear;
+  assign hreadyout = !pin_reset_n || (ready_q && rst_n);
 
   // request held data
   always_ff @(posedge hclk) begin

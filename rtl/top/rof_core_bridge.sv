@@ -74,8 +74,6 @@ module rof_core_bridge (
       wait_count   <= '0;
       part_index   <= '0;
       bridge_ack   <= 1'b0;
-      bridge_rdata <= '0;
-      bridge_error <= 1'b0;
       reg_valid    <= 1'b0;
       cfg_valid    <= '0;
     end else begin
@@ -94,10 +92,8 @@ module rof_core_bridge (
               wait_count              <= '0;
               cfg_valid[address_part] <= 1'b1;
             end else begin
-              state        <= BRIDGE_ACK;
-              bridge_ack   <= 1'b1;
-              bridge_rdata <= '0;
-              bridge_error <= 1'b1;
+              state      <= BRIDGE_ACK;
+              bridge_ack <= 1'b1;
             end
           end
         end
@@ -107,19 +103,15 @@ module rof_core_bridge (
         end
 
         BRIDGE_REGISTER_READ: begin
-          state        <= BRIDGE_ACK;
-          bridge_ack   <= 1'b1;
-          bridge_rdata <= reg_rdata;
-          bridge_error <= reg_error;
+          state      <= BRIDGE_ACK;
+          bridge_ack <= 1'b1;
         end
 
         BRIDGE_PARTITION: begin
           wait_count <= wait_count + 2'd1;
           if (wait_count == PARTITION_WAIT) begin
-            state        <= BRIDGE_ACK;
-            bridge_ack   <= 1'b1;
-            bridge_rdata <= {16'd0, cfg_rdata_sample[part_index]};
-            bridge_error <= 1'b0;
+            state      <= BRIDGE_ACK;
+            bridge_ack <= 1'b1;
           end
         end
 
@@ -134,6 +126,28 @@ module rof_core_bridge (
           state <= BRIDGE_IDLE;
         end
       endcase
+    end
+  end
+
+  // The answer is held data without a reset. The hclk side can still see an acknowledge for a
+  // short time after a core reset has cleared it, and then reads the answer that was given.
+  logic partition_refused;
+  logic partition_answer;
+
+  assign partition_refused = state == BRIDGE_IDLE && request_sync && !bridge_ack && is_partition
+                             && !part_access_ok[address_part];
+  assign partition_answer = state == BRIDGE_PARTITION && wait_count == PARTITION_WAIT;
+
+  always_ff @(posedge clk) begin
+    if (partition_refused) begin
+      bridge_rdata <= '0;
+      bridge_error <= 1'b1;
+    end else if (state == BRIDGE_REGISTER_READ) begin
+      bridge_rdata <= reg_rdata;
+      bridge_error <= reg_error;
+    end else if (partition_answer) begin
+      bridge_rdata <= {16'd0, cfg_rdata_sample[part_index]};
+      bridge_error <= 1'b0;
     end
   end
 

@@ -103,6 +103,16 @@ module rof_event_builder (
     return value[17:16] != 2'd0 ? 16'hFFFF : value[15:0];
   endfunction
 
+  // Start the checks once the reset has been seen at three clock edges. Until then the flops
+  // without reset, here and upstream, can still hold their power-up values.
+  logic [1:0] reset_edges;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && reset_edges != 2'd3) begin
+      reset_edges <= reset_edges + 2'd1;
+    end
+  end
+
   // bc domain state
 
   logic        bc_reset_level;
@@ -491,8 +501,10 @@ module rof_event_builder (
         end
         rd_valid[p] <= spend;
 
-        credit_overflow: assert (!(rd_credit_sample[p] && credit[p] == 2'd2 && part_ready[p]))
-          else $error("partition %0d returned a credit it did not have", p);
+        if (reset_edges == 2'd3) begin
+          credit_overflow: assert (!(rd_credit_sample[p] && credit[p] == 2'd2 && part_ready[p]))
+            else $error("partition %0d returned a credit it did not have", p);
+        end
       end
     end
 
@@ -911,14 +923,17 @@ module rof_event_builder (
         end
       end
 
-      unexpected_fragment: assert ((frag_valid_sample & ~grant_open & ~orphan) == 4'd0)
-        else $error("fragment word from a partition without a grant");
-      if (write_now && record_state != RECORD_HEADER) begin
-        fifo_overrun: assert (9'(write_pointer - fifo_delivered_pointer) < 9'd256)
-          else $error("output FIFO written over a record that is not delivered");
+      if (reset_edges == 2'd3) begin
+        unexpected_fragment: assert ((frag_valid_sample & ~grant_open & ~orphan) == 4'd0)
+          else $error("fragment word from a partition without a grant");
+        if (write_now && record_state != RECORD_HEADER) begin
+          fifo_overrun: assert (9'(write_pointer - fifo_delivered_pointer) < 9'd256)
+            else $error("output FIFO written over a record that is not delivered");
+        end
+        fragment_length: assert (!(word_taken && fragment_words == 4'd10
+                                   && !frag_last_sample[part_index]))
+          else $error("fragment from partition %0d longer than 11 words", part_index);
       end
-      fragment_length: assert (!(word_taken && fragment_words == 4'd10 && !frag_last_sample[part_index]))
-        else $error("fragment from partition %0d longer than 11 words", part_index);
     end
   end
 

@@ -59,12 +59,9 @@ module rof_output_fifo (
     sram_write_data    <= write_data;
   end
 
-  // The commit target and the published pointer cross to the link side and survive a core reset,
-  // so the link side can finish every committed record. Neither has a reset.
+  // The commit target has no reset, so it survives a core reset and the link side can finish
+  // every committed record.
   logic [8:0] commit_target;
-  logic [8:0] published;
-  logic [8:0] published_next;
-  logic [8:0] published_gray;
 
   always_ff @(posedge core_clk) begin
     if (pointer_clear) begin
@@ -74,24 +71,43 @@ module rof_output_fifo (
     end
   end
 
-  // Walk the published pointer one step a cycle, so its Gray copy changes one bit at a time.
-  always_comb begin
+  // Publish the newest record end as held data under a four-phase handshake. The link side then
+  // sees only record ends, even when core_clk stops between two edges of a publish. The handshake
+  // flops have no reset, so a core reset never cuts a publish.
+  logic [8:0] published;
+  logic       publish_request;
+  logic       publish_ack_core;
+  logic       publish_force;
+  logic       publish_start;
+
+  assign publish_start = !publish_request && !publish_ack_core
+                         && (publish_force || published != commit_target);
+
+  always_ff @(posedge core_clk) begin
     if (pointer_clear) begin
-      published_next = '0;
-    end else if (published != commit_target) begin
-      published_next = published + 9'd1;
-    end else begin
-      published_next = published;
+      publish_request <= 1'b0;
+    end else if (publish_start) begin
+      publish_request <= 1'b1;
+    end else if (publish_ack_core) begin
+      publish_request <= 1'b0;
+    end
+
+    // A cleared pointer is published even when it equals the held one, because the link side may
+    // hold any value after power-on.
+    if (pointer_clear) begin
+      publish_force <= 1'b1;
+    end else if (publish_start) begin
+      publish_force <= 1'b0;
+    end
+
+    if (publish_start && !pointer_clear) begin
+      published <= commit_target;
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    published      <= published_next;
-    published_gray <= to_gray(published_next);
-  end
-
   assign committed_pointer = commit_target;
-  assign publish_idle = published == commit_target;
+  assign publish_idle = !publish_request && !publish_ack_core && !publish_force
+                        && published == commit_target;
 
   // delivered pointer and restart request from the link side
   logic [8:0] delivered_gray;
@@ -119,22 +135,40 @@ module rof_output_fifo (
   );
 
   // published pointer and restart acknowledge in the link domain
-  logic [8:0] published_gray_link;
+  logic       publish_request_link;
+  logic       publish_ack;
   logic [8:0] available_pointer;
   logic       ack_link;
 
-  rof_sync #(
-    .WIDTH (9)
-  ) u_published_sync (
+  rof_sync u_publish_sync (
     .clk      (link_clk),
     .rst_n    (1'b1),
-    .data_in  (published_gray),
-    .data_out (published_gray_link)
+    .data_in  (publish_request),
+    .data_out (publish_request_link)
   );
 
-  always_ff @(posedge link_clk) begin
-    available_pointer <= from_gray(published_gray_link);
+  always_ff @(posedge link_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      publish_ack <= 1'b0;
+    end else begin
+      publish_ack <= publish_request_link;
+    end
   end
+
+  // Take the held pointer while the request is seen and not yet acknowledged. A link reset
+  // clears the acknowledge, so the pointer is taken again after the reset.
+  always_ff @(posedge link_clk) begin
+    if (publish_request_link && !publish_ack) begin
+      available_pointer <= published;
+    end
+  end
+
+  rof_sync u_publish_ack_sync (
+    .clk      (core_clk),
+    .rst_n    (1'b1),
+    .data_in  (publish_ack),
+    .data_out (publish_ack_core)
+  );
 
   rof_sync u_ack_sync (
     .clk      (link_clk),
@@ -252,6 +286,16 @@ module rof_output_fifo (
     );
   end
 
+  // Start the checks once the reset has been seen at three clock edges. Until then the flops
+  // without reset, here and upstream, can still hold their power-up values.
+  logic [1:0] reset_edges;
+
+  always_ff @(posedge link_clk) begin
+    if (!link_rst_n && reset_edges != 2'd3) begin
+      reset_edges <= reset_edges + 2'd1;
+    end
+  end
+
   // prefetch buffer
   logic [63:0] prefetch [4];
   logic [1:0]  prefetch_write;
@@ -287,8 +331,11 @@ module rof_output_fifo (
         daq_valid <= 1'b0;
       end
 
-      prefetch_overrun: assert (!(read_returning && prefetch_count == PREFETCH_DEPTH && !load_output))
-        else $error("output FIFO prefetch buffer overrun");
+      if (reset_edges == 2'd3) begin
+        prefetch_overrun: assert (!(read_returning && prefetch_count == PREFETCH_DEPTH
+                                    && !load_output))
+          else $error("output FIFO prefetch buffer overrun");
+      end
     end
   end
 
