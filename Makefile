@@ -121,6 +121,64 @@ top-place: top-floorplan
 
 place: partition-place top-place
 
+# Partition clock tree and routing
+# These stages run in a work folder of their own on a copy of the placed partition, so that
+# the placed results that the top and the checks read stay as they are. Each stage restarts
+# from the database of the stage before it when its own inputs change.
+ROUTE_WORK = $(BUILD)/rof_partition_route
+ROUTE_RESULTS = $(ROUTE_WORK)/$(PLATFORM_RESULTS)/rof_partition/base
+ROUTE_OBJECTS = $(ROUTE_WORK)/objects/ihp-sg13g2/rof_partition/base
+PLACED_FILES = 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc 2_floorplan.odb 2_floorplan.sdc \
+  3_place.odb 3_place.sdc
+CTS_INPUTS = $(ROOT)/flow/rof_partition/config.mk $(ROOT)/flow/rof_partition/clock.tcl \
+  $(ROOT)/flow/lib/clock_balance.tcl $(ROOT)/constraints/rof_partition/rof_partition.sdc
+GRT_INPUTS = $(ROOT)/flow/rof_partition/setup.tcl $(ROOT)/flow/rof_partition/route.tcl
+
+.PHONY: partition-cts partition-grt partition-route partition-clock-report clock-report-selftest
+
+partition-cts: partition-place
+	$(MAKE) --no-print-directory $(ROUTE_RESULTS)/4_cts.odb
+	$(MAKE) --no-print-directory partition-clock-report
+
+partition-grt: partition-cts
+	$(MAKE) --no-print-directory $(ROUTE_RESULTS)/5_1_grt.odb
+
+partition-route: partition-grt
+	$(MAKE) --no-print-directory $(ROUTE_RESULTS)/5_route.odb
+
+$(ROUTE_RESULTS)/3_place.odb: $(PARTITION_RESULTS)/3_place.odb
+	rm -rf $(addprefix $(ROUTE_WORK)/,results logs reports objects)
+	mkdir -p $(ROUTE_RESULTS) $(ROUTE_OBJECTS)
+	cp -p $(addprefix $(PARTITION_RESULTS)/,$(PLACED_FILES)) $(ROUTE_RESULTS)/
+	cp -p $(PARTITION_WORK)/objects/ihp-sg13g2/rof_partition/base/* $(ROUTE_OBJECTS)/
+
+$(ROUTE_RESULTS)/4_cts.odb: $(ROUTE_RESULTS)/3_place.odb $(CTS_INPUTS)
+	$(call run-flow,rof_partition,$(ROUTE_WORK),base,do-cts)
+
+$(ROUTE_RESULTS)/5_1_grt.odb: $(ROUTE_RESULTS)/4_cts.odb $(GRT_INPUTS)
+	$(call run-flow,rof_partition,$(ROUTE_WORK),base,do-5_1_grt)
+
+$(ROUTE_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/5_1_grt.odb
+	$(call run-flow,rof_partition,$(ROUTE_WORK),base,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# Insertion and skew over every sink, against the partition's own tree
+# The specification gives the partition 3.4 ns of the 5.1 ns insertion and 0.6 ns of skew.
+CLOCK_ODB ?= $(ROUTE_RESULTS)/4_cts.odb
+partition-clock-report:
+	ROF_STAGE_ODB=$(CLOCK_ODB) ROF_SLOW_LIBS="$(PARTITION_SLOW_LIBS)" \
+	  ROF_SDC=$(ROOT)/constraints/rof_partition/rof_partition.sdc ROF_INSERTION_NS=3.4 ROF_SKEW_NS=0.6 \
+	  $(OPENROAD_RUN) $(ROOT)/flow/lib/clock_report.tcl > $(CLOCK_ODB).clock.txt 2>&1; \
+	  status=$$?; cat $(CLOCK_ODB).clock.txt; exit $$status
+
+# The clock report must reject a tree with one SRAM clock pin taken off its branch
+clock-report-selftest:
+	rm -rf $(ROUTE_WORK)/selftest
+	mkdir -p $(ROUTE_WORK)/selftest
+	ROF_STAGE_ODB=$(CLOCK_ODB) ROF_BAD_DIR=$(ROUTE_WORK)/selftest $(OPENROAD_RUN) $(ROOT)/flow/lib/bad_clock.tcl
+	if $(MAKE) --no-print-directory partition-clock-report CLOCK_ODB=$(ROUTE_WORK)/selftest/unbalanced.odb; then \
+	  echo "clock-report-selftest: the unbalanced tree was not rejected"; exit 1; fi
+	@echo "clock-report-selftest: the unbalanced tree was rejected"
+
 # Placed timing at the slow corner
 partition-timing:
 	ROF_STAGE_ODB=$(PARTITION_RESULTS)/3_place.odb ROF_SLOW_LIBS="$(PARTITION_SLOW_LIBS)" \
@@ -268,3 +326,33 @@ pictures:
 	$(PYTHON_EXE) $(ROOT)/scripts/layout_picture.py $(PICTURES)/rof_top.def $(PICTURES)/rof_top_place.png 1200 \
 	  $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
 	  $(PARTITION_RESULTS)/rof_partition.lef
+
+# Reset-free flops at the SRAM inputs and at the sources of Gray pointers, on each database in ODB
+ODB ?= $(PARTITION_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
+.PHONY: check-reset-free check-reset-free-selftest
+check-reset-free:
+	status=0; for odb in $(ODB); do \
+	  ROF_STAGE_ODB=$$odb $(OPENROAD_RUN) $(ROOT)/scripts/check_reset_free.tcl || status=1; \
+	done; exit $$status
+
+# The check must reject a copy of each database with one SRAM address flop's RESET_B on a live
+# reset net, and at the top a copy with one accept FIFO pointer flop's RESET_B on it. A copy
+# counts as rejected only when the check names that flop, so a crash does not pass.
+RESET_FREE_SELFTEST ?= $(SELFTEST)/reset_free
+check-reset-free-selftest:
+	rm -rf $(RESET_FREE_SELFTEST)
+	number=0; for odb in $(ODB); do \
+	  number=$$((number + 1)); bad=$(RESET_FREE_SELFTEST)/$$number; mkdir -p $$bad; \
+	  ROF_STAGE_ODB=$$odb ROF_BAD_DIR=$$bad $(OPENROAD_RUN) $(ROOT)/scripts/reset_free_bad_input.tcl \
+	    > $$bad/bad_input.log 2>&1 || { cat $$bad/bad_input.log; exit 1; }; \
+	  grep '^Bad input' $$bad/bad_input.log; \
+	  for copy in $$bad/*.odb; do \
+	    flop=$$(sed -n "s|^Bad input: \(.*\)/RESET_B on .* in $$(basename $$copy)\$$|\1|p" $$bad/bad_input.log); \
+	    if ROF_STAGE_ODB=$$copy $(OPENROAD_RUN) $(ROOT)/scripts/check_reset_free.tcl > $$copy.log 2>&1; then \
+	      cat $$copy.log; echo "check-reset-free-selftest: $$copy was not rejected"; exit 1; fi; \
+	    if [ -z "$$flop" ] || ! grep -qF "FAIL: $$flop " $$copy.log; then \
+	      cat $$copy.log; echo "check-reset-free-selftest: $$copy failed without naming the flop"; exit 1; fi; \
+	    grep '^FAIL' $$copy.log; \
+	  done; \
+	done
+	@echo "check-reset-free-selftest: every bad input rejected"

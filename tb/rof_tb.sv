@@ -637,6 +637,16 @@ module rof_tb;
   int accepts_skipped = 0;
   int flag_count [5] = '{0, 0, 0, 0, 0};
   int window_histogram [6] = '{0, 0, 0, 0, 0, 0};
+  int fragments_with_data [4] = '{0, 0, 0, 0};
+  int fragments_stopped_in [4] = '{0, 0, 0, 0};
+  int bitmaps_partial [4] = '{0, 0, 0, 0};
+
+  // Fields of the last record that passed its framing checks
+  int last_count = -1;
+  int last_epoch = -1;
+  int last_lost = -1;
+  int last_gap = -1;
+  logic [7:0] last_flags = '0;
 
   // Accept-count continuity
   bit have_previous = 1'b0;
@@ -756,6 +766,7 @@ module rof_tb;
       incomplete = 1'b1;
       if (report) begin
         fragments_stopped++;
+        fragments_stopped_in[partition]++;
         if (!stop_possible(partition, entry.time_ns)) fail({where, ": STOPPED fragment without a stop request"});
       end
       return 1'b1;
@@ -1013,14 +1024,20 @@ module rof_tb;
         end
         void'(check_fragment(p, fragment_at[p], latency, entry, 1'b1, fragment_incomplete));
         incomplete |= fragment_incomplete;
+        if (!fragment_incomplete) begin
+          fragments_with_data[p]++;
+          if (fragment[11:0] != 12'hFFF) bitmaps_partial[p]++;
+        end
       end
     end
 
     // Check the lost count against the accept-count gap
     if (flags[FLAG_SEQUENCE]) fail({where, ": SEQUENCE flag set"});
     if (flags[FLAG_STOP_TIMEOUT] && !stop_timeout_possible) fail({where, ": STOP_TIMEOUT flag without a stop"});
+    last_gap = -1;
     if (have_previous && previous_epoch == entry.epoch) begin
       gap = (count - previous_count - 1) & 24'hFF_FFFF;
+      last_gap = gap;
       if (gap != skipped_same_epoch && entry.index_min == entry.index_max) begin
         fail($sformatf("%s: accept-count gap %0d, but %0d accepts were driven in between", where, gap,
                        skipped_same_epoch));
@@ -1042,6 +1059,10 @@ module rof_tb;
     have_previous = 1'b1;
     previous_count = count;
     previous_epoch = entry.epoch;
+    last_count = count;
+    last_epoch = entry.epoch;
+    last_lost = lost;
+    last_flags = flags;
 
     // Check the cause flags against the resets applied
     for (int f = 0; f < 3; f++) begin
@@ -1801,6 +1822,38 @@ module rof_tb;
       #(24 * BC_PERIOD);
     end
 
+    // Reset bc with the accept FIFO empty
+    // Each bit of an RTL synchronizer has the same latency, so the skew between the accept FIFO
+    // pointer and the builder's copy of the bc reset, which could show a phantom entry on silicon,
+    // cannot be made in this simulation. The structural check of the netlist for reset-free pointer
+    // flops (check_reset_free.tcl) covers that part.
+    progress("case R16: bc reset with the accept FIFO empty, no phantom record");
+    for (int k = 0; k < 6; k++) begin
+      int received;
+      longint at;
+      #(2000.0);
+      wait_quiet(500.0, 20000.0);
+      received = records_received;
+
+      // Move the reset across the phases of core_clk and lengthen it by a cycle each time
+      #(k * 1.7);
+      pin_reset(BC, 1'b0, 0.0, MIN_RESET_CYCLES[BC] + k);
+      #(120 * BC_PERIOD);
+      if (records_received != received) begin
+        fail($sformatf("case R16: %0d records after a bc reset with no accept", records_received - received));
+      end
+      at = bc_edges + 5;
+      scripted_accepts.push_back(at);
+      scripted_accepts.push_back(at + 40);
+      wait (bc_edges > at + 80);
+      wait_quiet(500.0, 20000.0);
+      if (records_received != received + 2 || last_epoch != bc_epoch || last_count != 1) begin
+        fail($sformatf("case R16: %0d records for the 2 accepts after the bc reset, the last with accept count %0d",
+                       records_received - received, last_count));
+      end
+    end
+    progress("case R16: 6 bc resets with an empty accept FIFO, 12 records, each matched to its accept");
+
     // Compare UNWRITTEN_READS with the UNWRITTEN fragments received
     wait_quiet(1000.0, 20000.0);
     for (int p = 0; p < 4; p++) begin
@@ -1860,6 +1913,11 @@ module rof_tb;
     int lost_at_clear;
     bit found;
     bit okay_seen;
+    int data_before [4];
+    int stopped_before [4];
+    int partial_before;
+    int timeouts_before;
+    real link_stop_ns;
     latency_setting = 100;
     window_setting = 5;
     run_setting = 4'h0;
@@ -2084,12 +2142,43 @@ module rof_tb;
       reg_read(REG_PART_STATUS, status, result);
       if (status[1] != 1'b1 || status[5] != 1'b0) fail($sformatf("PART_STATUS %08h after the restart", status));
     end
+
+    // Load thresholds between part_ready and RUN
+    progress("case R19: thresholds of partition 1 written after its restart, with part_ready high and RUN 0");
+    stop_partition(1, 1'b1);
+    restart_partition(1, 1'b0);
+    wait_part_status(0, 4'h2, 4'h2, 20000.0, "case R19: part_ready of partition 1 after its restart");
+    expect_read(REG_RUN, 32'h0000_000D, AHB_OKAY);
+    for (int i = 0; i < 12; i++) begin
+      threshold[1][i] = 10'(150 + 61 * i);
+      expect_write(partition_register(1, i), {22'd0, threshold[1][i]}, AHB_OKAY);
+    end
+    for (int i = 0; i < 12; i++) expect_read(partition_register(1, i), {22'd0, threshold[1][i]}, AHB_OKAY);
+    reg_read(REG_PART_STATUS, status, result);
+    if (status[1] != 1'b1 || status[5] != 1'b0) fail($sformatf("case R19: PART_STATUS %08h after the loads", status));
+    progress("case R19: 12 thresholds written and read back with OKAY before RUN");
+
     run_setting = 4'hF;
     set_run(run_setting);
     reg_read(REG_PART_STATUS, status, result);
     if (status[9] != 1'b0) fail($sformatf("PART_STATUS %08h shows partition 1 refilled at once", status));
     #((REFILL_CROSSINGS + 60) * BC_PERIOD);
     expect_read(REG_PART_STATUS, 32'h0F0F, AHB_OKAY);
+
+    // Check the bitmaps of the rejoined partition against the loaded thresholds
+    progress("case R19: partition 1 rejoins, its bitmaps checked against the loaded thresholds");
+    data_before[1] = fragments_with_data[1];
+    partial_before = bitmaps_partial[1];
+    for (int k = 0; k < 8; k++) scripted_accepts.push_back(bc_edges + 10 + 40 * k);
+    #(340 * BC_PERIOD);
+    wait_quiet(2000.0, 50000.0);
+    if (fragments_with_data[1] - data_before[1] < 8) begin
+      fail($sformatf("case R19: %0d fragments of partition 1 with samples after it rejoined, expected 8",
+                     fragments_with_data[1] - data_before[1]));
+    end
+    if (bitmaps_partial[1] == partial_before) fail("case R19: no bitmap of partition 1 left a tower out");
+    progress($sformatf("case R19: %0d fragments of partition 1 checked, %0d with towers left out",
+                       fragments_with_data[1] - data_before[1], bitmaps_partial[1] - partial_before));
 
     // Drain time-out of a partition that cannot be granted
     progress("drain time-out of a stopped partition");
@@ -2113,6 +2202,73 @@ module rof_tb;
     expect_write(REG_EVENT_STATUS, 32'h1, AHB_OKAY);
     expect_read(REG_EVENT_STATUS, 32'h0, AHB_OKAY);
     restart_partition(0, 1'b1);
+    #((REFILL_CROSSINGS + 60) * BC_PERIOD);
+
+    // Drain time-out while link_clk is stopped with its reset
+    progress("case R15: link_clk stopped with its reset until the output FIFO is full");
+    for (int p = 0; p < 4; p++) stopped_before[p] = fragments_stopped_in[p];
+    timeouts_before = flag_count[FLAG_STOP_TIMEOUT];
+    accept_mode = ACCEPT_BUSY;
+    #(2000.0);
+    link_stop_ns = 6000.0 + (DRAIN_TIMEOUT_CYCLES + 200) * core_period + 10000.0;
+    fork
+      pin_reset(LINK, 1'b1, link_stop_ns, MIN_RESET_CYCLES[LINK]);
+    join_none
+    wait (link_rst_n === 1'b0);
+    #(6000.0);
+    if (ttc_busy !== 1'b1) fail("case R15: ttc_busy is low 6 us after link_clk stopped");
+    accept_mode = ACCEPT_OFF;
+    progress("case R15: partition 2 stopped with its issued fragments waiting for a grant");
+    stop_partition(2, 1'b0);
+    reg_read(REG_PART_STATUS, status, result);
+    if (result != AHB_OKAY || status[14] != 1'b1 || status[6] != 1'b0) begin
+      fail($sformatf("case R15: PART_STATUS %08h (%s) right after the STOP write, partition 2 not draining", status,
+                     result_name(result)));
+    end
+    #((DRAIN_TIMEOUT_CYCLES + 200) * core_period);
+    reg_read(REG_EVENT_STATUS, data, result);
+    if (result != AHB_OKAY || data[2] != 1'b1) begin
+      fail($sformatf("case R15: no drain time-out shown (EVENT_STATUS %08h)", data));
+    end
+    wait_part_status(1, 4'h4, 4'h4, 5000.0, "case R15: stop of partition 2 after the drain time-out");
+    if (link_rst_n !== 1'b0) fail("case R15: link_clk came back before the drain had timed out");
+
+    // Let the link return and check what follows
+    wait (reset_served[LINK] == reset_number[LINK]);
+    progress("case R15: link_clk back, traffic without partition 2");
+    for (int p = 0; p < 4; p++) data_before[p] = fragments_with_data[p];
+    accept_mode = ACCEPT_BUSY;
+    #(5000.0);
+    accept_mode = ACCEPT_OFF;
+    wait_quiet(2000.0, 100000.0);
+    if (fragments_stopped_in[2] == stopped_before[2]) fail("case R15: no STOPPED fragment of partition 2");
+    for (int p = 0; p < 4; p++) begin
+      if (p != 2 && fragments_stopped_in[p] != stopped_before[p]) begin
+        fail($sformatf("case R15: %0d STOPPED fragments of partition %0d", fragments_stopped_in[p] - stopped_before[p],
+                       p));
+      end
+      if (p != 2 && fragments_with_data[p] == data_before[p]) begin
+        fail($sformatf("case R15: no record with partition %0d after the link returned", p));
+      end
+    end
+    if (flag_count[FLAG_STOP_TIMEOUT] == timeouts_before) fail("case R15: no STOP_TIMEOUT flag");
+    progress($sformatf("case R15: %0d STOPPED fragments of partition 2, each counted as lost",
+                       fragments_stopped_in[2] - stopped_before[2]));
+    expect_write(REG_EVENT_STATUS, 32'h4, AHB_OKAY);
+    expect_read(REG_EVENT_STATUS, 32'h0, AHB_OKAY);
+
+    // Restart partition 2 and see it rejoin
+    progress("case R15: partition 2 restarted");
+    restart_partition(2, 1'b1);
+    #((REFILL_CROSSINGS + 60) * BC_PERIOD);
+    data_before[2] = fragments_with_data[2];
+    for (int k = 0; k < 4; k++) scripted_accepts.push_back(bc_edges + 10 + 40 * k);
+    #(180 * BC_PERIOD);
+    wait_quiet(2000.0, 50000.0);
+    if (fragments_with_data[2] - data_before[2] < 4) begin
+      fail($sformatf("case R15: %0d records with partition 2 after its restart, expected 4",
+                     fragments_with_data[2] - data_before[2]));
+    end
   endtask
 
   // Records of the Python model compared word by word
@@ -2255,8 +2411,21 @@ module rof_tb;
   // Only the default DERAND_DEPTH is run, because the bench may not override it. Three full accepts
   // within 25 crossings are all issued before they age, so no loss is allowed here.
 
+  // Check a list of accept crossings, in increasing order, against the trigger rules
+  function automatic bit schedule_keeps_rules(longint schedule [$]);
+    int size = schedule.size();
+    for (int k = 0; k < size; k++) begin
+      if (k + 1 < size && schedule[k + 1] - schedule[k] < 3) return 1'b0;
+      if (k + 2 < size && schedule[k + 2] - schedule[k] < 25) return 1'b0;
+      if (k + 3 < size && schedule[k + 3] - schedule[k] < 100) return 1'b0;
+      if (k + 1000 < size && schedule[k + 1000] - schedule[k] < 40080) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   task automatic run_r3_bursts();
     int patterns [3][3] = '{'{0, 6, -1}, '{0, 3, 6}, '{0, 3, 25}};
+    int middles [2] = '{3, 22};
     full_workload(480);
     loss_forbidden = 1'b1;
     power_on();
@@ -2271,15 +2440,35 @@ module rof_tb;
         #(160 * BC_PERIOD);
       end
     end
-    progress("the densest sequence of the trigger rules: 0, 3 and 25 in every 100 crossings");
-    begin
+
+    // Repeat the densest bursts that the trigger rules allow
+    // Three accepts at 0, k and 25 with 75 quiet crossings after them is the densest pattern
+    // that keeps 2 in 25 and 3 in 100. Both ends of k are run, each 24 times.
+    foreach (middles[n]) begin
       longint at = bc_edges + 5;
+      longint schedule [$];
+      int accepts_before = accepts_driven;
+      int records_before = records_received;
+      int lost_before = lost_reported;
+      progress($sformatf("case R20: accepts at 0, %0d and 25 in every 100 crossings, latency 480, window 5",
+                         middles[n]));
+      if (last_accept_crossing + 100 > at) at = last_accept_crossing + 100;
       for (int k = 0; k < 24; k++) begin
-        scripted_accepts.push_back(at + 100 * k);
-        scripted_accepts.push_back(at + 100 * k + 3);
-        scripted_accepts.push_back(at + 100 * k + 25);
+        schedule.push_back(at + 100 * k);
+        schedule.push_back(at + 100 * k + middles[n]);
+        schedule.push_back(at + 100 * k + 25);
       end
-      #(2420 * BC_PERIOD);
+      if (!schedule_keeps_rules(schedule)) fail("case R20: the burst schedule breaks the trigger rules");
+      foreach (schedule[k]) scripted_accepts.push_back(schedule[k]);
+      wait (bc_edges > schedule[schedule.size() - 1]);
+      wait_quiet(2000.0, 50000.0);
+      if (accepts_driven - accepts_before != 72 || records_received - records_before != 72
+          || lost_reported != lost_before) begin
+        fail($sformatf("case R20: %0d accepts, %0d records, %0d lost", accepts_driven - accepts_before,
+                       records_received - records_before, lost_reported - lost_before));
+      end
+      progress($sformatf("case R20: %0d accepts, %0d records, %0d lost", accepts_driven - accepts_before,
+                         records_received - records_before, lost_reported - lost_before));
     end
   endtask
 
@@ -2330,6 +2519,50 @@ module rof_tb;
       wait_record_word(46, link_words[k]);
       pin_reset(LINK, 1'b1, 100.0 + random_below(300), MIN_RESET_CYCLES[LINK]);
     end
+
+    // Stop core_clk while committed records leave, then watch for stale words
+    progress("case R16: core reset while the link sends committed records");
+    accept_mode = ACCEPT_OFF;
+    #(3000.0);
+    wait_quiet(1000.0, 50000.0);
+    for (int k = 0; k < 3; k++) begin
+      longint at = bc_edges + 5;
+      int waiting = pending.size();
+      int received;
+      int cut;
+      longint words;
+      ready_mode = READY_LOW;
+      for (int j = 0; j < 4; j++) scripted_accepts.push_back(at + 30 * j);
+      wait (bc_edges > at + 90);
+
+      // Four full records are 184 words, so all of them are committed into the 256-word FIFO
+      #(3000.0);
+      if (pending.size() != waiting + 4) begin
+        fail($sformatf("case R16: %0d new accepts wait, expected 4", pending.size() - waiting));
+      end
+      received = records_received;
+      cut = records_cut;
+      words = words_received;
+      ready_mode = READY_HIGH;
+      wait_record_word(46, 5 + 15 * k);
+      pin_reset(CORE, 1'b1, 6000.0, MIN_RESET_CYCLES[CORE]);
+      if (records_received != received + 4 || records_cut != cut) begin
+        fail($sformatf("case R16: %0d of 4 committed records received and %0d cut during the core reset",
+                       records_received - received, records_cut - cut));
+      end
+      if (words_received != words + 4 * 46) begin
+        fail($sformatf("case R16: %0d words sent during the core reset, the committed records hold %0d",
+                       words_received - words, 4 * 46));
+      end
+      software_init();
+      #(4000.0);
+      if (words_received != words + 4 * 46) begin
+        fail($sformatf("case R16: %0d stale words after the core reset", words_received - words - 4 * 46));
+      end
+      progress($sformatf("case R16: core reset at word %0d, every committed record finished, no stale word",
+                         5 + 15 * k));
+    end
+    accept_mode = ACCEPT_BUSY;
     #(3000.0);
   endtask
 
@@ -2357,8 +2590,51 @@ module rof_tb;
 
   // R8 and R10: losses across resets and long stalls
 
+  // Poll a counter register until it passes a value
+  task automatic wait_register_above(logic [11:0] address, int floor, real limit_ns, string what, output int value);
+    logic [31:0] data;
+    ahb_result_t result;
+    realtime start = $realtime;
+    value = floor;
+    forever begin
+      reg_read(address, data, result);
+      if (result == AHB_OKAY && int'(data) > floor) begin
+        value = int'(data);
+        break;
+      end
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("%s: register %03h stayed at %0d for %0.0f ns", what, address, data, limit_ns));
+        break;
+      end
+    end
+  endtask
+
+  // Wait for the next record with a time limit
+  task automatic wait_next_record(real limit_ns, string what);
+    int received = records_received;
+    realtime start = $realtime;
+    while (records_received == received && $realtime - start < limit_ns) #(100.0);
+    if (records_received == received) fail($sformatf("%s: no record within %0.0f ns", what, limit_ns));
+  endtask
+
+  function automatic bit accept_waiting(longint crossing);
+    foreach (pending[k]) begin
+      if (pending[k].crossing == crossing) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   task automatic run_r8_r10_loss();
     int accepts_before;
+    int lost_written;
+    int lost_base;
+    int received_base;
+    int queued;
+    int written;
+    int written_before;
+    logic [31:0] data;
+    ahb_result_t result;
+    longint held_accept;
     full_workload(100);
     power_on();
     wait_refilled();
@@ -2382,6 +2658,73 @@ module rof_tb;
     software_init();
     wait_refilled();
     #(4000.0);
+
+    // Hold the trailer of an overflow in the output FIFO and discard it by a link reset
+    progress("case R18: overflow drops with daq_ready low");
+    accept_mode = ACCEPT_OFF;
+    wait_quiet(1000.0, 50000.0);
+    expect_write(REG_LOST_COUNT, 32'h0, AHB_OKAY);
+    reg_read(REG_EVENT_COUNT, data, result);
+    written_before = int'(data);
+    lost_base = lost_reported;
+    received_base = records_received;
+    ready_mode = READY_LOW;
+    accept_mode = ACCEPT_EVERY;
+    accept_spacing = 3;
+    wait (ttc_busy === 1'b1);
+    #(40 * BC_PERIOD);
+    accept_mode = ACCEPT_OFF;
+    progress("case R18: daq_ready partly high until the trailer with the losses is written");
+    ready_mode = READY_RANDOM;
+    ready_per_mille = 500;
+    wait (ttc_busy === 1'b0);
+    held_accept = bc_edges + 2;
+    scripted_accepts.push_back(held_accept);
+    wait_register_above(REG_LOST_COUNT, 0, 60000.0, "case R18: trailer with the losses", lost_written);
+    ready_mode = READY_LOW;
+    reg_read(REG_EVENT_COUNT, data, result);
+    queued = int'(data) - written_before - (records_received - received_base);
+    if (lost_reported != lost_base || !accept_waiting(held_accept)) begin
+      fail("case R18: a trailer with losses left before the link reset");
+    end
+    if (queued < 2) fail($sformatf("case R18: %0d records in the output FIFO, none ahead of the trailer", queued));
+    progress($sformatf("case R18: trailer with %0d lost written, %0d records in the output FIFO", lost_written,
+                       queued));
+    pin_reset(LINK, 1'b1, 300.0, MIN_RESET_CYCLES[LINK]);
+    ready_mode = READY_HIGH;
+    #(500.0);
+    scripted_accepts.push_back(bc_edges + 5);
+    wait_next_record(20000.0, "case R18: record after the link reset");
+    if (!last_flags[FLAG_LINK_RESET] || last_lost < lost_written + 1 || last_lost != last_gap) begin
+      fail($sformatf("case R18: next trailer has lost %0d, flags %02h, accept-count gap %0d, after %0d were discarded",
+                     last_lost, last_flags, last_gap, lost_written));
+    end
+    progress($sformatf("case R18: next delivered trailer: lost %0d, accept-count gap %0d, flags %02h", last_lost,
+                       last_gap, last_flags));
+    wait_quiet(1000.0, 50000.0);
+
+    // Discard the first trailer after a bc reset
+    progress("case R18: bc reset, then a link reset that discards the first trailer after it");
+    reg_read(REG_EVENT_COUNT, data, result);
+    written_before = int'(data);
+    ready_mode = READY_LOW;
+    pin_reset(BC, 1'b0, 0.0, MIN_RESET_CYCLES[BC]);
+    #(40 * BC_PERIOD);
+    scripted_accepts.push_back(bc_edges + 3);
+    wait_register_above(REG_EVENT_COUNT, written_before, 20000.0, "case R18: record after the bc reset", written);
+    pin_reset(LINK, 1'b1, 300.0, MIN_RESET_CYCLES[LINK]);
+    ready_mode = READY_HIGH;
+    #(500.0);
+    scripted_accepts.push_back(bc_edges + 5);
+    wait_next_record(20000.0, "case R18: record after the bc and link resets");
+    if (!last_flags[FLAG_BC_RESET] || !last_flags[FLAG_LINK_RESET]) begin
+      fail($sformatf("case R18: first delivered trailer after the bc reset has flags %02h, not BC_RESET and LINK_RESET",
+                     last_flags));
+    end
+    progress($sformatf("case R18: first delivered trailer after the bc reset: lost %0d, flags %02h", last_lost,
+                       last_flags));
+    wait_refilled();
+    #(2000.0);
     progress("R10: daq_ready low for 210 us with accepts queued at latency 100");
     ready_mode = READY_LOW;
     accept_mode = ACCEPT_EVERY;
