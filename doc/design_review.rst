@@ -28,7 +28,7 @@ is named by its ``+test`` argument, and a layout run by the flow script that mak
      - Back-to-back full fragments and three accepts on successive crossings, with the assertions
        on derandomizer overrun and sequence mismatch. Only the default depth of 24 is run, because
        ``DERAND_DEPTH`` is never overridden.
-     - covered by run r1_r2_r4, result pending
+     - passed in run r1_r2_r4
    * - R2
      - Two accepts one crossing apart with window 5. The second window overwrites the single store
        while the first event is still packed, so the first record carries the second event's
@@ -37,7 +37,7 @@ is named by its ``+test`` argument, and a layout run by the flow script that mak
      - Two window stores are used alternately, and a read starts only into a free store.
      - Two accepts one crossing apart with distinct random energies, compared word by word with the
        reference model (case ``r2_adjacent``).
-     - covered by runs r1_r2_r4 and model_cases, result pending
+     - passed in runs r1_r2_r4 and model_cases
    * - R3
      - At a latency of 500 only about 10 core cycles of queue slack remain, so short bursts lose
        events and a random 1 MHz stream loses a few percent. A run that counts only delivered
@@ -48,7 +48,7 @@ is named by its ``+test`` argument, and a layout run by the flow script that mak
        lost.
      - A random 1 MHz stream at latency 480 that requires zero lost events, and the burst sequences
        at crossings 0 and 6 and at 0, 3 and 6 with lost events counted, at the default depth only.
-     - covered by runs random_1mhz and r3_bursts, result pending
+     - passed in runs random_1mhz and r3_bursts
    * - R4
      - The window is changed from 5 to 2 with three accepts queued. The receiver cannot tell a
        46-word from a 22-word record, places the trailer 24 words off and has no marker to find the
@@ -59,7 +59,7 @@ is named by its ``+test`` argument, and a layout run by the flow script that mak
        length and word count.
      - ``WINDOW`` written by AHB during the workload with accepts queued, and the DAQ stream parsed
        from in-band fields only.
-     - covered by run r1_r2_r4, result pending
+     - passed in run r1_r2_r4
    * - R5
      - Latency 480. bc_clk stops with its reset at crossing count 3700 and the count restarts at 0.
        A window reads rows last written before the reset whose tag also matches, so stale data goes
@@ -71,7 +71,7 @@ is named by its ``+test`` argument, and a layout run by the flow script that mak
        rejoins events only once it has refilled.
      - The bc stop at count 3700 with latency 480, and a software stop of one partition for 4096
        crossings. Every affected event is flagged or lost, never filled with stale data.
-     - covered by run r5_refill, result pending
+     - passed in run r5_refill
    * - R6
      - core_clk stops with its reset while the DAQ port is 20 words into a 46-word record. A flush
        of the link side cuts the record and discards the complete records behind it, or the write
@@ -82,7 +82,7 @@ is named by its ``+test`` argument, and a layout run by the flow script that mak
        restart handshake drops the records behind it, counts them and flags ``LINK_RESET``.
      - core_clk stopped with its reset at each word offset 0 to 45 of a record on the port, and
        link_clk stopped in mid-record. Every record received is checked for framing and CRC.
-     - covered by runs r6_core_stop and stop_restart, result pending
+     - passed in runs r6_core_stop and stop_restart
    * - R7
      - A read command goes out with mask 1111 and partition 2 is stopped by software 20 cycles
        later. The builder waits for its fragment for ever, skips it under a header that names it,
@@ -94,7 +94,7 @@ is named by its ``+test`` argument, and a layout run by the flow script that mak
        R15 for the time-out).
      - Partition 2 stopped by software at every core-cycle offset 0 to 60 after a read command. No
        transfer hangs and every record is framed correctly.
-     - covered by run r7_stop_offsets, result pending
+     - passed in run r7_stop_offsets
    * - R8
      - daq_ready is held low until 7 accepts are dropped by overflow. core_clk then stops with its
        reset, the lost count is cleared with the events, and the next trailer reports 0 lost.
@@ -104,7 +104,7 @@ is named by its ``+test`` argument, and a layout run by the flow script that mak
        The cause flags are sticky in the core domain, and ``CORE_RESET`` has reset value 1.
      - The overflow followed by a core stop, and all four resets together in mid-traffic. The first
        trailer after each carries the flag or the exact count.
-     - covered by runs r8_r10_loss and resets, result pending
+     - passed in runs r8_r10_loss and resets
    * - R9
      - Partition 1 is stopped by software. An AHB write to its threshold 5 returns OKAY and is lost.
        After restart, a write in the first top cycle after release lands in a flop still in reset,
@@ -115,7 +115,7 @@ is named by its ``+test`` argument, and a layout run by the flow script that mak
        has set its ``RUN`` bit.
      - Threshold write and read-back on a stopped partition, ERROR expected, repeated in each of the
        first 4 core cycles after restart.
-     - covered by run ahb, result pending
+     - passed in run ahb
    * - R10
      - Latency 100 and daq_ready low for 210 us with accepts queued. The 13-bit crossing count
        wraps, so an accept that waited 8092 to 8595 crossings looks fresh and reads a row rewritten
@@ -126,7 +126,7 @@ is named by its ``+test`` argument, and a layout run by the flow script that mak
        age can wrap and is counted in the next delivered trailer.
      - daq_ready held low for 210 us with accepts queued at latency 100. Every aged accept comes out
        as lost.
-     - covered by run r8_r10_loss, result pending
+     - passed in run r8_r10_loss
    * - R11
      - The 2:1 die with partitions at 56% leaves a 250 um top strip at 41%, so the die is at about
        51%. A strip cut to 182 um to reach 56% leaves a 45 um band under the 256x32 SRAMs for about
@@ -134,12 +134,12 @@ is named by its ``+test`` argument, and a layout run by the flow script that mak
      - high
      - Starting utilization is a die figure, 56% over the top's core. The partitions are then at
        about 63% and the strip is about 250 um, set by a band of about 105 um under the output FIFO
-       SRAMs. The sizes are derived again from the first synthesis, which the specification's
-       derived sizes section still lacks.
+       SRAMs. The sizes are derived again from the first synthesis (specification, derived sizes):
+       a 294 um strip and a 157 um band under the FIFO SRAMs.
      - Top floorplan with partition abstracts and the output FIFO SRAMs. Global routing reports no
        overflow in the band, and the floorplan script reports die and level utilization.
-     - covered by runs "top floorplan global route" and "utilization report of the floorplan
-       script", result pending
+     - utilization passed in place_01 (die 56.1%, partition 63.1%); the top's global route is not
+       run yet, so the band is open
    * - R12
      - Clocking the SRAMs 0.5 ns early uses most of the 0.6 ns partition skew, although the read
        path closes without it, and it does not close the 0.92 to 1.0 ns hold of the SRAM inputs
@@ -150,7 +150,7 @@ is named by its ``+test`` argument, and a layout run by the flow script that mak
        each timed input, in the channels.
      - After partition CTS, skew over every sink, setup from ``B_CLK`` to the capture flops, and
        hold at the SRAM inputs at the slow and fast corners.
-     - covered by run "skew script after partition CTS", result pending
+     - open: ``make partition-clock-report`` after partition CTS is being brought up
    * - R13
      - 19,000 cells at 21 um2 leave 3.9 um2 for each cell that is not a flop if there are 5,000 scan
        flops. The named storage is about 3,150 flops, the area was taken over the outline and not the
@@ -160,7 +160,8 @@ is named by its ``+test`` argument, and a layout run by the flow script that mak
        and derived again at the first synthesis.
      - The first scan-inserted synthesis of the partition reports flops by cell and total area, and
        the floorplan script reports utilization over the core.
-     - covered by run "utilization report of the floorplan script", result pending
+     - passed in place_01: 4,056 flops (all ``sg13g2_dfrbp_1``, then ``sg13g2_sdfrbp_1``),
+       446,987 um2 at the floorplan, 63.1% over the core
    * - R14
      - The insertion split of 1.5 and 3.4 ns is 4.9 ns nominal but 5.145 ns with the 5% late derate,
        over the 5.1 ns limit, while each level passes its own figure.
@@ -168,7 +169,7 @@ is named by its ``+test`` argument, and a layout run by the flow script that mak
      - The top's trunk gets 1.4 ns and the partition's tree 3.4 ns, both with the 5% late derate,
        which leaves 0.3 ns.
      - Flat insertion delay at the slow corner with the 5% late derate on clock cells and nets.
-     - covered by run "flat insertion script", result pending
+     - open: the flat insertion script needs both clock trees, which are not built yet
    * - R15
      - A partition is stopped while its drain times out. The stop erases its outstanding fragments,
        and the event builder waits for ever for a fragment that its mask names.
@@ -177,10 +178,11 @@ is named by its ``+test`` argument, and a layout run by the flow script that mak
        header that has ``STOPPED`` set, counts each such event as lost and sets ``STOP_TIMEOUT``. It
        never grants the partition again before the restart, which sets its credits to 2 and its
        sequence number to 0.
-     - A software stop whose drain times out (daq_ready held low past 2048 core cycles). No
-       transfer hangs, and every affected record carries ``STOPPED`` and a lost count that includes
-       it.
-     - covered by runs r7_stop_offsets and stop_restart, result pending
+     - A software stop whose drain times out, once with daq_ready held low and once with link_clk
+       stopped for retraining after two events naming the partition were issued. No transfer hangs,
+       every affected record carries ``STOPPED`` and a lost count that includes it, and the other
+       partitions keep sending.
+     - passed in run ahb (case R15); r7_stop_offsets and stop_restart also pass
    * - R16
      - An asynchronous clear of a FIFO pointer reaches the other domain as false data. A core reset
        clears the published pointer and the link side sees 420 words to send. A bc reset with an
@@ -190,9 +192,13 @@ is named by its ``+test`` argument, and a layout run by the flow script that mak
        by a synchronized copy of the reset or by a handshake: the builder takes the synchronized
        accept FIFO write pointer, the trigger clears its pointer in the first crossing after release,
        and the link side takes the output FIFO pointers through its restart request.
-     - Each reset alone in every cycle of a transfer between clocks and of a record on the DAQ port,
-       with a transfer in the first cycle after each reset ends.
-     - covered by runs resets and r6_core_stop, result pending
+     - A bc reset with the accept FIFO empty (no phantom record), a core reset while the link sends
+       committed records (all finished, nothing after them), and each reset alone over the cycles of
+       a transfer. RTL synchronizers have equal latency, so the skew of the case is checked
+       structurally by ``make check-reset-free``: every flop that feeds a pointer synchronizer has no
+       asynchronous reset.
+     - passed in runs resets and r6_core_stop (case R16) and in ``make check-reset-free`` on both
+       placed levels
    * - R17
      - A core reset corrupts SRAM rows that must survive it. The asynchronous reset moves a write
        address near a clock edge, inside the SRAM's hold window, and a committed output FIFO row is
@@ -200,19 +206,23 @@ is named by its ``+test`` argument, and a layout run by the flow script that mak
      - high
      - The flip-flops that drive SRAM enables, addresses and data have no asynchronous reset. They
        are disabled at a clock edge by the synchronized reset, resampled by two more flip-flops.
-     - core_clk stopped with its reset at each word offset of a record on the port, with every
-       committed record checked for CRC, and each reset alone in mid-traffic.
-     - covered by runs r6_core_stop and resets, result pending
+     - ``make check-reset-free``: every flop that drives an SRAM input through buffers has its
+       reset tied off (148 in a partition, 82 in the top), and its self-test rejects a copy with one
+       such flop on a live reset. STA does not time reset assertion, so no run shows the case itself.
+       Runs r6_core_stop and resets check every committed record after core resets.
+     - passed in ``make check-reset-free`` on both placed levels, and in runs r6_core_stop and
+       resets
    * - R18
      - A link reset discards the loss reports held in trailers that were written but not yet sent,
        so the accepts that those trailers counted are never reported.
      - high
      - The builder keeps a ledger of the records that the link has not finished, 16 entries with
-       their accept counts and cause flags. A link reset moves their flags back into the pending
+       their lost counts, cause flags and whether each counted itself as lost. A link reset moves their flags back into the pending
        flags with ``LINK_RESET``, and the next lost count runs from the last delivered record.
-     - link_clk stopped with its reset in mid-record under the workload, with every lost event
-       required in the next trailer.
-     - covered by runs stop_restart and r6_core_stop, result pending
+     - Overflow drops, then a link reset that discards the trailer holding their count (the next
+       delivered trailer must count them and carry ``LINK_RESET``), and a link reset that discards
+       the first trailer after a bc reset (``BC_RESET`` must still arrive).
+     - passed in run r8_r10_loss (case R18)
    * - R19
      - The thresholds cannot be written before the partition is set running, because the bridge
        answers ERROR for a partition that is not running, so the partition always rejoins events
@@ -222,7 +232,7 @@ is named by its ``+test`` argument, and a layout run by the flow script that mak
        between ``part_ready`` and the setting of its ``RUN`` bit.
      - Threshold write and read-back after ``part_ready`` and before ``RUN``, OKAY expected, and
        ERROR while ``part_ready`` is low.
-     - covered by run ahb, result pending
+     - passed in run ahb (case R19)
    * - R20
      - The zero-loss guarantee rests on trigger rules that are never stated, so neither a user nor
        the testbench can tell a loss that the design allows from a fault.
@@ -230,6 +240,10 @@ is named by its ``+test`` argument, and a layout run by the flow script that mak
      - The interface page states the rules: at most 1 accept in 3 crossings, 2 in 25, 3 in 100 and
        1000 in 40,080. The testbench's random stream and the model cases keep them, except where a
        case breaks one on purpose.
-     - A random 1 MHz stream under the rules at latency 480 with zero lost events, and the model
-       cases, whose generator checks the rules.
-     - covered by runs random_1mhz and model_cases, result pending
+     - A random 1 MHz stream under the rules at latency 480 with zero lost events, and the densest
+       rule-compliant bursts (0, 3, 25 and 0, 22, 25 in every 100 crossings) at latency 480, window 5
+       and full occupancy.
+     - passed in runs random_1mhz and r3_bursts (case R20)
+
+The bench results are those of ``scripts/run_bench.sh`` and ``signoff run --only bench`` on the RTL
+at the commit that adds this status. Layout findings stay open until their runs exist.
