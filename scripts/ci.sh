@@ -8,6 +8,7 @@ mkdir -p "$ci"
 ci_results=build/flow/ci/results/ihp-sg13g2
 partition_gp=$ci_results/rof_partition/base/3_3_place_gp.odb
 top_netlist=$ci_results/rof_top/base/1_2_yosys.v
+top_synth=$ci_results/rof_top/base/1_synth.odb
 partition_views=$ci_results/rof_partition/base
 passed=0
 failed=0
@@ -45,8 +46,8 @@ step flow make --no-print-directory ci-top-synth NUM_CORES=8
 # Show that the project's own checks reject their bad inputs
 step floorplan-selftest make --no-print-directory check-floorplan-selftest FLOORPLAN_ODB=$partition_gp
 step checks-selftest make --no-print-directory ci-checks-selftest CHECKS_ODB=$partition_gp
-step reset-free make --no-print-directory check-reset-free ODB=$partition_gp
-step reset-free-selftest make --no-print-directory check-reset-free-selftest ODB=$partition_gp
+step reset-free make --no-print-directory check-reset-free ODB="$partition_gp $top_synth"
+step reset-free-selftest make --no-print-directory check-reset-free-selftest ODB="$partition_gp $top_synth"
 
 # Hold each level's constraints to the specification's limits before routing
 step early-partition signoff run signoff/rof_partition.toml --early $partition_gp

@@ -17,6 +17,10 @@ sdc = ["constraints/rof_partition/shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# the top's output FIFO, in the rest of the RTL that the bench needs
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
