@@ -68,7 +68,9 @@ Data flow in a partition
    A flip-flop FIFO of ``DERAND_DEPTH`` words of 64 bits with a last-word flag. It counts complete
    fragments. A grant is remembered until a complete fragment is stored, and the fragment's first
    word leaves on the second edge after the edge that samples the grant. Fragments are streamed with
-   no gap inside them and at least one idle cycle between them.
+   no gap inside them. A grant may arrive only after the last word of the previous fragment has left,
+   and the event builder never sends one earlier, so there is at least one idle cycle between
+   fragments.
 
 ``rof_partition_regs`` (core_clk)
    Holds the 12 thresholds and the error counters behind the configuration port, and drives
@@ -125,7 +127,8 @@ and increments ``UNWRITTEN_READS`` once. Rows that count as unwritten get no par
 check, because they hold data from before the reset. ``PARITY_ERRORS`` and ``TAG_ERRORS`` count once
 per row, however many of its four words fail.
 
-The partition writes its first row on the 4th bc edge after its ``bc_rst_n`` rises, and *F* and
+The partition writes its first row on the 5th bc edge after its ``bc_rst_n`` rises (two synchronizer
+flip-flops, two resampling flip-flops, then the SRAM edge), and *F* and
 ``first_written`` are recorded on the edge of that write. Rows are written in every crossing,
 whatever ``tower_valid`` is.
 

@@ -21,6 +21,13 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# the partition's own bench, for the refill rule, the tag check, the pending command slot and the
+# registers, which the top's builder never exercises
+[[extra_bench]]
+top = "rof_partition_tb"
+files = ["tb/rof_partition_tb.sv"]
+plusargs = ["+test=refill", "+test=tag", "+test=commands +seed=3", "+test=registers"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
