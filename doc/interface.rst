@@ -559,6 +559,12 @@ Where requests meet
    * - ``LATENCY`` or ``WINDOW`` written while accepts are queued
      - each accept takes the values in force when the event builder takes it from the accept FIFO; the
        header carries the window length
+   * - 0 written to a ``STOP`` bit while the partition is still draining
+     - the stop is completed (drain or time-out, gates closed, resets asserted), then the restart
+       follows
+   * - A threshold write while windows of that partition wait in its window stores
+     - the waiting windows keep the bitmaps that they were given as their rows arrived; the new
+       threshold applies to rows read after the write
    * - Two partitions ready with fragments at once
      - fragments are always taken in partition order 0 to 3, one at a time
 

@@ -178,6 +178,10 @@ module rof_tb;
   logic [3:0] stop_setting = 4'h0;
   logic [9:0] threshold [4][12];
 
+  // Thresholds before the last write made while windows waited, and when that write ended
+  logic [9:0] threshold_before [4][12];
+  realtime threshold_switch [4] = '{-1.0, -1.0, -1.0, -1.0};
+
   // Value history of registers and partition states
   localparam int RUN_LINE = 0;
   localparam int OUT_LINE = 4;
@@ -640,6 +644,7 @@ module rof_tb;
   int fragments_with_data [4] = '{0, 0, 0, 0};
   int fragments_stopped_in [4] = '{0, 0, 0, 0};
   int bitmaps_partial [4] = '{0, 0, 0, 0};
+  int bitmaps_before [4] = '{0, 0, 0, 0};
 
   // Fields of the last record that passed its framing checks
   int last_count = -1;
@@ -723,8 +728,9 @@ module rof_tb;
   logic [11:0] predicted_bitmap;
   bit predicted_invalid;
 
-  function automatic void predict_fragment(int partition, longint first, int window);
+  function automatic void predict_fragment(int partition, longint first, int window, bit old_limits);
     logic [9:0] samples [12][5];
+    logic [9:0] limit;
     int position = 0;
     int slot;
     predicted_invalid = 1'b0;
@@ -734,7 +740,8 @@ module rof_tb;
       if (!sample_valid[slot][partition]) predicted_invalid = 1'b1;
       for (int i = 0; i < 12; i++) begin
         samples[i][j] = sample_valid[slot][partition] ? sample_data[partition][slot][10 * i +: 10] : 10'd0;
-        if (samples[i][j] > threshold[partition][i]) predicted_bitmap[i] = 1'b1;
+        limit = old_limits ? threshold_before[partition][i] : threshold[partition][i];
+        if (samples[i][j] > limit) predicted_bitmap[i] = 1'b1;
       end
     end
     for (int k = 0; k < 11; k++) predicted_words[k] = '0;
@@ -789,7 +796,13 @@ module rof_tb;
       if (report) fail({where, ": samples sent for rows not written since the partition's bc reset"});
       return 1'b0;
     end
-    predict_fragment(partition, first, window);
+    predict_fragment(partition, first, window, 1'b0);
+
+    // A window compared before the last threshold write keeps the bitmap of the old thresholds
+    if (header[11:0] != predicted_bitmap && entry.time_ns < threshold_switch[partition]) begin
+      predict_fragment(partition, first, window, 1'b1);
+      if (report && header[11:0] == predicted_bitmap) bitmaps_before[partition]++;
+    end
     if (header[11:0] != predicted_bitmap) begin
       if (report) fail($sformatf("%s: bitmap %03h, expected %03h (window from crossing %0d, latency %0d)", where,
                                  header[11:0], predicted_bitmap, first, latency));
@@ -1355,16 +1368,27 @@ module rof_tb;
     set_run(run_setting);
   endtask
 
+  // Stop a group of partitions with one STOP write, so that their drains start in one core cycle
+  task automatic stop_group(logic [3:0] group, output realtime done);
+    realtime first_try;
+    for (int p = 0; p < 4; p++) begin
+      if (group[p]) begin
+        stop_setting[p] = 1'b1;
+        stop_request_time[p].push_back($realtime);
+        rows[p].open($realtime);
+      end
+    end
+    software_write(REG_STOP, {28'd0, stop_setting}, first_try, done);
+    for (int p = 0; p < 4; p++) begin
+      if (group[p]) history[OUT_LINE + p].set(first_try, done, 1);
+    end
+  endtask
+
   // Stop one partition by software and wait until it shows stopped
   task automatic stop_partition(int partition, bit wait_stopped);
-    realtime first_try;
     realtime done;
     if (trace) progress($sformatf("stop partition %0d", partition));
-    stop_setting[partition] = 1'b1;
-    stop_request_time[partition].push_back($realtime);
-    rows[partition].open($realtime);
-    software_write(REG_STOP, {28'd0, stop_setting}, first_try, done);
-    history[OUT_LINE + partition].set(first_try, done, 1);
+    stop_group(4'(1 << partition), done);
     if (wait_stopped) begin
       wait_part_status(1, 4'(1 << partition), 4'(1 << partition), 2.0 * DRAIN_TIMEOUT_CYCLES * core_period + 5000.0,
                        $sformatf("stop of partition %0d", partition));
@@ -1501,7 +1525,7 @@ module rof_tb;
       "random_1mhz": return 600000.0;
       "stop_restart": return 800000.0;
       "resets": return 800000.0;
-      "ahb": return 600000.0;
+      "ahb": return 2000000.0;
       "model_cases": return 800000.0;
       "r1_r2_r4": return 400000.0;
       "r3_bursts": return 400000.0;
@@ -1862,6 +1886,13 @@ module rof_tb;
     progress($sformatf("UNWRITTEN fragments since the last core reset: %0d %0d %0d %0d", unwritten_since_reset[0],
                        unwritten_since_reset[1], unwritten_since_reset[2], unwritten_since_reset[3]));
 
+    // Clear UNWRITTEN_READS by a write
+    for (int p = 0; p < 4; p++) begin
+      expect_write(partition_register(p, PREG_UNWRITTEN_READS), 32'h0, AHB_OKAY);
+      expect_read(partition_register(p, PREG_UNWRITTEN_READS), 32'h0, AHB_OKAY);
+      unwritten_since_reset[p] = 0;
+    end
+
     // Sweep a core reset over the core cycles after an accept
     progress("core reset swept over the core cycles after an accept");
     for (int k = 0; k < 24; k++) begin
@@ -1901,6 +1932,80 @@ module rof_tb;
     ahb_result_t result;
     ahb_access(write, address, 32'h0000_0009, size, data, result);
     if (result != AHB_ERROR) fail($sformatf("hsize %0d at %03h ended %s", size, address, result_name(result)));
+  endtask
+
+  // Stop the link and send accepts until EVENT_COUNT stands still, so the output FIFO is full
+  task automatic fill_output_fifo(string what);
+    logic [31:0] data;
+    ahb_result_t result;
+    int written = -1;
+    ready_mode = READY_LOW;
+    accept_mode = ACCEPT_BUSY;
+    for (int k = 0; k < 40; k++) begin
+      #(1000.0);
+      reg_read(REG_EVENT_COUNT, data, result);
+      if (int'(data) == written) break;
+      written = int'(data);
+      if (k == 39) fail({what, ": the output FIFO did not fill"});
+    end
+    accept_mode = ACCEPT_OFF;
+  endtask
+
+  // One drain of partitions 0 to 2 that the link ends a given time after their STOP write
+  // Partitions 0 and 1 send header-only fragments, so the last fragments of a record come a few
+  // core cycles apart. Partition 2 is restarted while it drains, and accepts on six successive
+  // crossings, outside the trigger rules on purpose, reach the builder at the expected time-out.
+  task automatic drain_trial(real delay_ns, output logic [2:0] timeouts);
+    realtime stop_done;
+    realtime first_try;
+    realtime done;
+    realtime expiry;
+    realtime rejoin;
+    longint at;
+    logic [31:0] data;
+    ahb_result_t result;
+
+    // Fill the output FIFO with the link stopped
+    wait_quiet(1000.0, 50000.0);
+    fill_output_fifo("drain trial");
+
+    // Stop partitions 0 to 2 in one write, then restart partition 2 before its drain ends
+    stop_group(4'h7, stop_done);
+    expiry = stop_done + DRAIN_TIMEOUT_CYCLES * core_period;
+    stop_setting[2] = 1'b0;
+    software_write(REG_STOP, {28'd0, stop_setting}, first_try, done);
+    history[OUT_LINE + 2].set(first_try, done, 0);
+    history[FILL_LINE + 2].set(first_try, first_try, 0);
+    seq_restarts[2].push_back(first_try);
+    at = bc_edges + longint'((expiry - 120.0 - $realtime) / BC_PERIOD);
+    for (int j = 0; j < 6; j++) scripted_accepts.push_back(at + j);
+
+    // Start the link, which lets the builder take the waiting fragments
+    if (stop_done + delay_ns < $realtime) fail("drain trial: the STOP writes took longer than the link delay");
+    #(stop_done + delay_ns - $realtime);
+    ready_mode = READY_HIGH;
+
+    // Partition 2 restarts only after its drain, which the link cannot end before now
+    rejoin = expiry + 300.0 * core_period + REFILL_CROSSINGS * BC_PERIOD;
+    history[FILL_LINE + 2].set($realtime + (REFILL_CROSSINGS - 4) * BC_PERIOD, rejoin + FILL_MARGIN, 1);
+    rows[2].close($realtime, expiry + 300.0 * core_period + 2000.0);
+
+    // Read which drains timed out once partitions 0 and 1 show stopped
+    wait_part_status(1, 4'h3, 4'h3, 20000.0, "drain trial: stop of partitions 0 and 1");
+    #(500.0);
+    reg_read(REG_EVENT_STATUS, data, result);
+    if (result != AHB_OKAY || data[5:3] != 3'd0) fail($sformatf("drain trial: EVENT_STATUS %08h", data));
+    timeouts = data[2:0];
+    expect_write(REG_EVENT_STATUS, 32'h7, AHB_OKAY);
+
+    // Restart partitions 0 and 1 and wait until all three have refilled
+    restart_partition(0, 1'b0);
+    restart_partition(1, 1'b0);
+    wait_part_status(0, 4'h7, 4'h7, 20000.0, "drain trial: part_ready after the restarts");
+    load_thresholds(0);
+    load_thresholds(1);
+    if (rejoin < $realtime + REFILL_CROSSINGS * BC_PERIOD) rejoin = $realtime + REFILL_CROSSINGS * BC_PERIOD;
+    #(rejoin + FILL_MARGIN - $realtime);
   endtask
 
   task automatic run_ahb();
@@ -2269,6 +2374,64 @@ module rof_tb;
       fail($sformatf("case R15: %0d records with partition 2 after its restart, expected 4",
                      fragments_with_data[2] - data_before[2]));
     end
+
+    // Sweep the drain time-out across the last fragments of partitions 0 to 2
+    // The three drains start in one cycle and end in partition order, so the set of time-outs
+    // grows from partition 2 downwards. A coarse search finds the first time-out, and steps of
+    // one link cycle then move the end of the drains across it.
+    progress("drain time-out swept across the last fragments of partitions 0 to 2");
+    accept_mode = ACCEPT_OFF;
+    wait_quiet(2000.0, 50000.0);
+    for (int i = 0; i < 12; i++) begin
+      threshold[0][i] = 10'd1023;
+      threshold[1][i] = 10'd1023;
+    end
+    load_thresholds(0);
+    load_thresholds(1);
+    run_setting = 4'h7;
+    set_run(run_setting);
+    begin
+      real delay = (DRAIN_TIMEOUT_CYCLES - 200) * core_period;
+      real coarse = 8 * LINK_PERIOD;
+      logic [2:0] outcome;
+      int outcomes [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+      int trials = 0;
+      int beyond = 0;
+      int phase = 0;
+      while (trials < 40 && beyond < 3) begin
+        drain_trial(delay, outcome);
+        trials++;
+        outcomes[outcome]++;
+        if ((outcome[0] && !outcome[1]) || (outcome[1] && !outcome[2])) begin
+          fail($sformatf("drain trial %0d: time-outs %03b, a partition timed out while a later one drained", trials,
+                         outcome));
+        end
+        progress($sformatf("drain trial %0d: link started %0.1f ns after the STOP write, time-outs of 2 to 0: %03b",
+                           trials, delay, outcome));
+
+        // Step back until no drain times out, forward until one does, then in link cycles
+        if (phase == 0 && outcome != 3'b000) begin
+          delay -= 4 * coarse;
+        end else if (phase == 0) begin
+          phase = 1;
+          delay += coarse;
+        end else if (phase == 1 && outcome == 3'b000) begin
+          delay += coarse;
+        end else if (phase == 1) begin
+          phase = 2;
+          delay -= coarse - LINK_PERIOD;
+        end else begin
+          if (outcome[0]) beyond++;
+          delay += LINK_PERIOD;
+        end
+      end
+      if (beyond < 3 || outcomes[3'b100] == 0) begin
+        fail($sformatf("drain sweep: %0d trials, %0d with partition 2 alone timed out, %0d with all three", trials,
+                       outcomes[3'b100], outcomes[3'b111]));
+      end
+      progress($sformatf("drain sweep: %0d trials, time-outs none %0d, partition 2 %0d, 1 and 2 %0d, all %0d", trials,
+                         outcomes[0], outcomes[3'b100], outcomes[3'b110], outcomes[3'b111]));
+    end
   endtask
 
   // Records of the Python model compared word by word
@@ -2404,6 +2567,52 @@ module rof_tb;
     set_run(4'hF);
     #(2000.0);
     accept_mode = ACCEPT_OFF;
+
+    // Write thresholds while full windows wait in the window stores
+    // With the output FIFO full no window is being read, so a waiting window must keep the bitmap
+    // of the old thresholds, and a mix of old and new bitmap bits is an error. The single accept
+    // before the last trial makes the waiting window use each of the two stores at least once.
+    for (int k = 0; k < 3; k++) begin
+      int old_bitmaps [4];
+      realtime first_try;
+      realtime done;
+      if (k == 2) begin
+        longint at = bc_edges + 5;
+        scripted_accepts.push_back(at);
+        wait (bc_edges > at);
+        #(2000.0);
+      end
+      wait_quiet(1000.0, 50000.0);
+      for (int p = 0; p < 4; p++) begin
+        threshold_switch[p] = -1.0;
+        threshold[p][10] = 10'd0;
+        threshold[p][11] = 10'd1023;
+        old_bitmaps[p] = bitmaps_before[p];
+        software_write(partition_register(p, 10), 32'd0, first_try, done);
+        software_write(partition_register(p, 11), 32'd1023, first_try, done);
+      end
+      progress($sformatf("THRESHOLD trial %0d: daq_ready low until the output FIFO is full", k + 1));
+      fill_output_fifo("THRESHOLD");
+      #(1000.0);
+      for (int p = 0; p < 4; p++) begin
+        threshold_before[p] = threshold[p];
+        threshold[p][10] = 10'd1023;
+        threshold[p][11] = 10'd0;
+        software_write(partition_register(p, 10), 32'd1023, first_try, done);
+        software_write(partition_register(p, 11), 32'd0, first_try, done);
+        threshold_switch[p] = done;
+      end
+      ready_mode = READY_HIGH;
+      wait_quiet(2000.0, 50000.0);
+      for (int p = 0; p < 4; p++) begin
+        if (bitmaps_before[p] == old_bitmaps[p]) begin
+          fail($sformatf("THRESHOLD trial %0d: no fragment of partition %0d kept the old thresholds", k + 1, p));
+        end
+      end
+      progress($sformatf("THRESHOLD trial %0d: fragments with the old bitmap: %0d %0d %0d %0d", k + 1,
+                         bitmaps_before[0] - old_bitmaps[0], bitmaps_before[1] - old_bitmaps[1],
+                         bitmaps_before[2] - old_bitmaps[2], bitmaps_before[3] - old_bitmaps[3]));
+    end
   endtask
 
   // R3: trigger bursts at latency 480
