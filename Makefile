@@ -130,9 +130,11 @@ ROUTE_RESULTS = $(ROUTE_WORK)/$(PLATFORM_RESULTS)/rof_partition/base
 ROUTE_OBJECTS = $(ROUTE_WORK)/objects/ihp-sg13g2/rof_partition/base
 PLACED_FILES = 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc 2_floorplan.odb 2_floorplan.sdc \
   3_place.odb 3_place.sdc
-CTS_INPUTS = $(ROOT)/flow/rof_partition/config.mk $(ROOT)/flow/rof_partition/clock.tcl \
-  $(ROOT)/flow/lib/clock_balance.tcl $(ROOT)/constraints/rof_partition/rof_partition.sdc
-GRT_INPUTS = $(ROOT)/flow/rof_partition/setup.tcl $(ROOT)/flow/rof_partition/route.tcl
+CTS_INPUTS = $(ROOT)/flow/rof_partition/config.mk $(ROOT)/flow/rof_partition/clock_trunk.tcl \
+  $(ROOT)/flow/rof_partition/clock.tcl $(ROOT)/flow/lib/clock_balance.tcl \
+  $(ROOT)/constraints/rof_partition/rof_partition.sdc
+GRT_INPUTS = $(ROOT)/flow/rof_partition/setup.tcl $(ROOT)/flow/rof_partition/route.tcl \
+  $(ROOT)/flow/lib/macros.tcl
 
 .PHONY: partition-cts partition-grt partition-route partition-clock-report clock-report-selftest
 
@@ -160,12 +162,16 @@ $(ROUTE_RESULTS)/5_1_grt.odb: $(ROUTE_RESULTS)/4_cts.odb $(GRT_INPUTS)
 
 $(ROUTE_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/5_1_grt.odb
 	$(call run-flow,rof_partition,$(ROUTE_WORK),base,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(MAKE) --no-print-directory partition-clock-report CLOCK_ODB=$@ \
+	  CLOCK_RCX=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 # Insertion and skew over every sink, against the partition's own tree
-# The specification gives the partition 3.4 ns of the 5.1 ns insertion and 0.6 ns of skew.
+# The specification gives the partition 3.4 ns of the 5.1 ns insertion and 0.6 ns of skew. A
+# routed database is read with extracted parasitics.
 CLOCK_ODB ?= $(ROUTE_RESULTS)/4_cts.odb
+CLOCK_RCX ?=
 partition-clock-report:
-	ROF_STAGE_ODB=$(CLOCK_ODB) ROF_SLOW_LIBS="$(PARTITION_SLOW_LIBS)" \
+	ROF_STAGE_ODB=$(CLOCK_ODB) ROF_SLOW_LIBS="$(PARTITION_SLOW_LIBS)" $(if $(CLOCK_RCX),ROF_RCX_RULES=$(CLOCK_RCX)) \
 	  ROF_SDC=$(ROOT)/constraints/rof_partition/rof_partition.sdc ROF_INSERTION_NS=3.4 ROF_SKEW_NS=0.6 \
 	  $(OPENROAD_RUN) $(ROOT)/flow/lib/clock_report.tcl > $(CLOCK_ODB).clock.txt 2>&1; \
 	  status=$$?; cat $(CLOCK_ODB).clock.txt; exit $$status

@@ -549,8 +549,20 @@ Partition. At 63% starting utilization the core needs (446,987 + 602,601) / 0.63
 width is set by the SRAM column (685.49 um), a logic column of 279.3 um and a 10 um margin on each
 side, 984.96 um in all, a whole number of sites. The core height is then 1726.5 um, and the
 partition is 984.96 x 1746 um. Inside, the SRAMs stand flush with the west core edge in the order MX,
-R0, MX, R0 from the south, with 60 um channels inside each pair, 20 um between the pairs, 10 um halos
-and a capture region of 150 um below the column. The floorplan stage measures 63.1%.
+R0, MX, R0 from the south, with 70 um channels inside each pair, 20 um between the pairs, 10 um halos
+and a capture region of 130 um below the column. The channels are 70 um and not the 60 um of the
+plan, because every signal of the two SRAMs that face a channel leaves it at its east end on Metal3
+and Metal5 alone (Metal1 to Metal4 are blocked over the SRAMs), about 240 nets against about 190
+tracks at 60 um. A buffer at the east mouth of each channel, on every net that leaves it, keeps
+those nets from being routed over the SRAMs. The floorplan stage measured 63.1% on the first
+floorplan.
+
+Clock tree of the partition. Each clock runs from its pin at the north edge down the logic column,
+with one tap for each region (the north region, the logic column, each SRAM channel and the capture
+region), and the tree builder grows one tree from each tap. Early sinks are then delayed with
+buffers to within 0.3 ns. Every timed SRAM input has a delay cell in front of it in its channel
+(``sg13g2_dlygate4sd3_1`` on the write port, ``sg13g2_dlygate4sd1_1`` on the read port) for the SRAM's
+hold time.
 
 Die. At 56% over the top's core, (382,786 + 192,533 + 4 x 1,049,588) / 0.56 = 8,524,413 um2, a 2:1
 core of about 4129 x 2065 um. With 10 um margins the die is 4160 x 2080 um (8.65 mm2), and the

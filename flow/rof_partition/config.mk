@@ -44,7 +44,8 @@ export REMOVE_ABC_BUFFERS = 1
 # Floorplan
 # The width holds the SRAM column and a 280 um logic column. The height gives 63% starting
 # utilization over the core, SRAMs included. ROF_SOUTH_REGION_UM is the height of the capture
-# region below the SRAM column.
+# region below the SRAM column, which gives 20 um to the wider channels and is still less than
+# a third full.
 PARTITION_WIDTH ?= 984.96
 PARTITION_HEIGHT ?= 1746
 CORE_MARGIN_UM = 10
@@ -52,7 +53,7 @@ export DIE_AREA = 0 0 $(PARTITION_WIDTH) $(PARTITION_HEIGHT)
 export CORE_AREA = $(CORE_MARGIN_UM) $(CORE_MARGIN_UM) \
   $(shell echo "$(PARTITION_WIDTH) - $(CORE_MARGIN_UM)" | bc) \
   $(shell echo "$(PARTITION_HEIGHT) - $(CORE_MARGIN_UM)" | bc)
-export ROF_SOUTH_REGION_UM = 150
+export ROF_SOUTH_REGION_UM = 130
 export ROF_MACRO_HALO_UM = 10
 export MAKE_TRACKS = $(LIB_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(BLOCK_DIR)/setup.tcl
@@ -74,9 +75,16 @@ export ROF_SCAN_CHAINS = 4
 # The Liberty fanout limit of 8 binds the tree, so leaves take at most 8 sinks.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(BLOCK_DIR)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 0.03
+
+# Routing
+# Fill takes no decap cells, since decap placed after routing breaks spacing to the wires.
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Reports
 export SKIP_REPORT_METRICS = 1

@@ -18,7 +18,11 @@ set scale [[ord::get_db_tech] getDbUnitsPerMicron]
 set core_x [expr {[$core xMin] / double($scale)}]
 set core_y [expr {[$core yMin] / double($scale)}]
 set south_region $::env(ROF_SOUTH_REGION_UM)
-set channel 60.0
+
+# Every signal of the two SRAMs that face a channel leaves it at its east end on Metal3 and
+# Metal5 alone, about 240 nets with the logic that the placer adds there. The channels are
+# 70 um, which gives about 300 tracks there after the routing derates.
+set channel 70.0
 set pair_gap [expr {2 * $::env(ROF_MACRO_HALO_UM)}]
 
 set srams [rof_macros RM_IHPSG13_2P_512x32_c2_bm_bist 4]

@@ -1,0 +1,94 @@
+# Partition routing preparation
+
+# Apply the routing setup again, since the flow reads it only at the floorplan
+source $::env(FASTROUTE_TCL)
+
+# Put a diode on every input beside its port
+# The top's wire to a port is not seen when the partition is checked alone, and the top sees
+# only the abstract, which has no antenna figures. The diode protects the first gate behind
+# the port against the charge of that wire.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set core [$block getCoreArea]
+set count 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [$port getBBox]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [$diode getWidth])}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [$diode getHeight])}]
+  set inst [odb::dbInst_create $block $diode port_diode_$count]
+  [$inst findITerm A] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr count
+}
+puts "Port diodes: $count inputs"
+
+# Find the SRAM column, stacked from the south in name order
+source $::env(ROF_ROOT)/flow/lib/macros.tcl
+set scale [[ord::get_db_tech] getDbUnitsPerMicron]
+set srams [rof_macros RM_IHPSG13_2P_512x32_c2_bm_bist 4]
+
+# Buffer every net at the mouth of the channel that it leaves
+# The SRAMs leave no vertical track, and the global router searches near each net's own box,
+# so a net from a channel to the region north or south of the column runs straight over an
+# SRAM and overflows. A buffer at the channel's east end splits such a net into a part along
+# the channel and a part in the logic column. The buffers are spread over the channel's height
+# in eight rows, so that their wires share the tracks at the mouth evenly.
+set halo [expr {round($::env(ROF_MACRO_HALO_UM) * $scale)}]
+set total 0
+foreach lower [lrange $srams 0 end-1] upper [lrange $srams 1 end] {
+  set left [[$lower getBBox] xMin]
+  set right [expr {[[$lower getBBox] xMax] + $halo}]
+  set bottom [[$lower getBBox] yMax]
+  set top [[$upper getBBox] yMin]
+  if {$top - $bottom <= 2 * $halo} {
+    continue
+  }
+  set mouth_x [expr {($right + $halo) / double($scale)}]
+  set row_height [expr {($top - $bottom - 2 * $halo) / 8.0}]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set inside {}
+    set outside {}
+    set driver_inside ""
+    foreach pin [$net getITerms] {
+      set box [[$pin getInst] getBBox]
+      if {[[[$pin getInst] getMaster] isBlock]} {
+        set box [$pin getBBox]
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set in [expr {$x >= $left && $x < $right && $y >= $bottom - $halo && $y < $top + $halo}]
+      if {[$pin isOutputSignal]} {
+        set driver_inside $in
+      } elseif {$in} {
+        lappend inside [get_pins [$pin getName]]
+      } else {
+        lappend outside [get_pins [$pin getName]]
+      }
+    }
+    if {$driver_inside eq "" || [llength $inside] + $driver_inside == 0 || [llength $outside] + !$driver_inside == 0} {
+      continue
+    }
+    set far [expr {$driver_inside ? $outside : $inside}]
+    set mouth_y [expr {($bottom + $halo + ($count % 8 + 0.5) * $row_height) / $scale}]
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] -load_pins $far \
+      -location [list $mouth_x $mouth_y] -buffer_name channel_mouth_$total -net_name channel_mouth_$total
+    incr count
+    incr total
+  }
+  puts [format "Channel mouths: %d nets buffered at x %.1f between y %.1f and %.1f" $count $mouth_x \
+    [expr {($bottom + $halo) / double($scale)}] [expr {($top - $halo) / double($scale)}]]
+}
+
+# Legalize the diodes and mouth buffers and join their supplies
+detailed_placement
+check_placement -verbose
+global_connect
