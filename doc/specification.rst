@@ -514,7 +514,7 @@ in the channels. The dimensions are derived from the first synthesis below.
 Derived sizes
 ~~~~~~~~~~~~~
 
-The sizes below come from the first synthesis of the full RTL (``make cells``, ``make derand-sizing``
+The sizes below come from the synthesis of the full RTL at the commit that records them (``make cells``, ``make derand-sizing``
 and the floorplan stage of ``make place``). Standard-cell areas count the scan flip-flops
 (``sg13g2_sdfrbp_1``, 68.95 um2) and the tie cells, and leave out buffers, which the flow adds later.
 
@@ -525,11 +525,11 @@ and the floorplan stage of ``make place``). Standard-cell areas count the scan f
      - Partition
      - Top (own)
    * - cells after synthesis, without buffers
-     - 19,042
-     - 16,194
+     - 19,049
+     - 16,135
    * - flip-flops
      - 4,056
-     - 3,524
+     - 3,504
    * - standard-cell area at the floorplan
      - 446,987 um2
      - 382,786 um2
@@ -539,9 +539,9 @@ and the floorplan stage of ``make place``). Standard-cell areas count the scan f
 
 Derandomizer depth. Synthesis at depths 16 and 30 gives 16,515 and 20,675 cells, so one word of the
 derandomizer costs 297 cells and 65 flip-flops. Depth 24 comes nearest to the planned 19,000 cells,
-with 19,042 measured, and is the default of ``DERAND_DEPTH``. It holds two full fragments of 11 words.
+with 19,049 measured, and is the default of ``DERAND_DEPTH``. It holds two full fragments of 11 words.
 
-The top's own logic is 16,194 cells against the plan's 11,000. Most of it is the event builder
+The top's own logic is 16,135 cells against the plan's 11,000. Most of it is the event builder
 (8,500 cells with the CRC, 2,060 flip-flops), whose ledger, accept queue and register pipeline were
 not in the estimate. It is within the specification's ceiling of 22,000.
 

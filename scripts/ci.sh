@@ -35,9 +35,9 @@ step() {
 step model python3 -m pytest -q -p no:cacheprovider tests
 
 # Check the lock, the design files and every bench run at both levels
-step signoff-partition-function signoff run signoff/rof_partition.toml --only lock,design,bench,mutants \
+step signoff-partition-function signoff run signoff/rof_partition.toml --only lock,design,bench,mutants,coverage \
   --out build/signoff/ci_rof_partition
-step signoff-top-function signoff run signoff/rof_top.toml --only lock,design,bench,mutants \
+step signoff-top-function signoff run signoff/rof_top.toml --only lock,design,bench,mutants,coverage \
   --out build/signoff/ci_rof_top
 
 # Place the partition through global placement with its checks, then synthesize the top on its views
