@@ -136,7 +136,7 @@ CTS_INPUTS = $(ROOT)/flow/rof_partition/config.mk $(ROOT)/flow/rof_partition/clo
 GRT_INPUTS = $(ROOT)/flow/rof_partition/setup.tcl $(ROOT)/flow/rof_partition/route.tcl \
   $(ROOT)/flow/lib/macros.tcl
 
-.PHONY: partition-cts partition-grt partition-route partition-clock-report clock-report-selftest
+.PHONY: partition-cts partition-grt partition-route partition-hold-eco partition-clock-report clock-report-selftest
 
 partition-cts: partition-place
 	$(MAKE) --no-print-directory $(ROUTE_RESULTS)/4_cts.odb
@@ -164,6 +164,17 @@ $(ROUTE_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/5_1_grt.odb
 	$(call run-flow,rof_partition,$(ROUTE_WORK),base,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	$(MAKE) --no-print-directory partition-clock-report CLOCK_ODB=$@ \
 	  CLOCK_RCX=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# Hold ECO on a copy of the routed partition
+# The repair reads extracted parasitics at both corners and writes 5_eco.odb beside the routed
+# database, which stays as it is.
+partition-hold-eco:
+	ROF_STAGE_ODB=$(ROUTE_RESULTS)/5_route.odb ROF_ECO_ODB=$(ROUTE_RESULTS)/5_eco.odb \
+	  ROF_ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) \
+	  ROF_SLOW_LIBS="$(PARTITION_SLOW_LIBS)" ROF_FAST_LIBS="$(PARTITION_FAST_LIBS)" ROF_DONT_USE="$(DONT_USE)" \
+	  ROF_SDC=$(ROOT)/constraints/rof_partition/rof_partition.sdc ROF_HOLD_MARGIN=0.05 \
+	  ROF_RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	  $(OPENROAD_RUN) $(ROOT)/flow/rof_partition/eco_hold.tcl
 
 # Insertion and skew over every sink, against the partition's own tree
 # The specification gives the partition 3.4 ns of the 5.1 ns insertion and 0.6 ns of skew. A

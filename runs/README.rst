@@ -17,3 +17,4 @@ come from the project's own extraction with the platform's nominal rules, not fr
    route_01 run 9, rof_partition, 9966cb7, 5_route, +0.932, 0, -0.262, 0, 0, "530,817", route_01.rst
    place_02, rof_partition, 9966cb7, 3_place, +0.970, 0, not run, not run, not run, , place_02.rst
    place_02, rof_top, 9966cb7, 3_place, +1.092, 0, not run, not run, not run, , place_02.rst
+   eco_01, rof_partition, work tree, 5_route copy, +0.048 (before; see record), 0, -0.158 (before), 0, failed (incremental route), , eco_01.rst

@@ -25,8 +25,8 @@ commit is the one that holds the sources of the run; runs are recorded in `runs/
 | core_clk, partition, placed | 8.510 ns | WNS +0.970 ns, ideal clocks | 9966cb7, place_02 |
 | core_clk, top, placed | 8.510 ns | WNS +1.092 ns, estimate on the partition's abstract | 9966cb7, place_02 |
 | bc_clk, link_clk, hclk, placed | 24.95, 12.5, 20 ns | WNS +10.15 (partition); +12.36, +3.04, +7.20 ns (top) | 9966cb7, place_02 |
-| Setup, partition, routed | WNS >= 0 | +0.932 ns (own extraction, not sign-off) | 9966cb7, route_01 run 9 |
-| Hold, partition, routed | WNS >= 0 | **-0.262 ns slow, -0.092 ns fast** at SRAM inputs (own extraction) | 9966cb7, route_01 run 9 |
+| Setup, partition, routed | WNS >= 0 | +0.932 ns (own extraction, not sign-off); a second session read +0.048 ns, not yet explained | 9966cb7, route_01 run 9; eco_01 |
+| Hold, partition, routed | WNS >= 0 | **-0.262 ns slow, -0.092 ns fast** at SRAM inputs (own extraction); the first hold ECO did not route | 9966cb7, route_01 run 9; eco_01 |
 | Insertion into a partition, bc_clk and core_clk | 5.1 ns (3.4 ns own tree) | own tree 1.44 and 1.24 ns; top trunk not built | 9966cb7, route_01 run 9 |
 | Skew within a partition | 0.6 ns | 0.462 (bc_clk), 0.350 (core_clk) ns, every sink | 9966cb7, route_01 run 9 |
 | Event rate, full occupancy, window 5 | at least 1000 kHz | 1680 kHz (bench run workload) | eee8c7d, signoff bench |
