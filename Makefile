@@ -39,6 +39,9 @@ TOP_SLOW_LIBS = $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
 TOP_FAST_LIBS = $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM_LIB)/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
   $(PARTITION_RESULTS)/rof_partition_fast.lib
+TOP_TYP_LIBS = $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(SRAM_LIB)/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+  $(PARTITION_RESULTS)/rof_partition_typ.lib
 
 # Work folders
 PARTITION_WORK = $(BUILD)/rof_partition
@@ -46,21 +49,54 @@ PARTITION_RESULTS = $(PARTITION_WORK)/$(PLATFORM_RESULTS)/rof_partition/base
 TOP_WORK = $(BUILD)/rof_top
 TOP_RESULTS = $(TOP_WORK)/$(PLATFORM_RESULTS)/rof_top/base
 
-# Flow inputs of each level
-# ORFS follows the sources but not its settings, hook scripts or the views of macros, so a
-# change to any of them starts the level again from synthesis.
+# Flow inputs of each stage
+# A stage starts again when the content of its inputs changes, not their dates, so that a new
+# checkout reuses the stages that it does not change. ORFS follows only dates, so each stage is
+# run with its do- target, which ignores them.
+STAMPS = $(BUILD)/stamps
 FLOW_LIB = $(addprefix $(ROOT)/flow/lib/,tracks.tcl scan.tcl macros.tcl pins.tcl connect.tcl fixed_macros.tcl)
-PARTITION_INPUTS = $(wildcard $(ROOT)/flow/rof_partition/*) $(FLOW_LIB) \
-  $(wildcard $(ROOT)/constraints/rof_partition/*.sdc)
-TOP_INPUTS = $(wildcard $(ROOT)/flow/rof_top/*) $(FLOW_LIB) \
-  $(wildcard $(ROOT)/constraints/rof_top/*.sdc) $(PARTITION_RESULTS)/rof_partition.lef
+PARTITION_RTL = $(sort $(wildcard $(ROOT)/rtl/common/*.sv) $(wildcard $(ROOT)/rtl/partition/*.sv))
+TOP_RTL = $(sort $(wildcard $(ROOT)/rtl/common/*.sv) $(wildcard $(ROOT)/rtl/top/*.sv))
+PARTITION_INPUTS = $(PARTITION_RTL) $(FLOW_LIB) $(wildcard $(ROOT)/constraints/rof_partition/*.sdc) \
+  $(addprefix $(ROOT)/flow/rof_partition/,config.mk floorplan.tcl pins.tcl keepout.tcl pdn.tcl place.tcl setup.tcl)
+PARTITION_CTS_INPUTS = $(addprefix $(ROOT)/flow/,rof_partition/clock_trunk.tcl rof_partition/clock.tcl lib/clock_balance.tcl)
+PARTITION_GRT_INPUTS = $(addprefix $(ROOT)/flow/,rof_partition/route.tcl lib/macros.tcl)
+TOP_INPUTS = $(TOP_RTL) $(FLOW_LIB) $(wildcard $(ROOT)/constraints/rof_top/*.sdc) \
+  $(addprefix $(ROOT)/flow/rof_top/,config.mk floorplan.tcl pins.tcl keepout.tcl pdn.tcl place.tcl setup.tcl) \
+  $(PARTITION_RESULTS)/rof_partition.lef
+TOP_CTS_INPUTS = $(addprefix $(ROOT)/flow/,rof_top/clock_trunk.tcl rof_top/clock.tcl lib/clock_balance.tcl lib/clock_tree.tcl) \
+  $(PARTITION_RESULTS)/6_final.odb.clock.txt
+TOP_GRT_INPUTS = $(addprefix $(ROOT)/flow/,rof_top/route.tcl lib/diodes.tcl)
 
-$(PARTITION_WORK)/inputs.stamp: $(PARTITION_INPUTS)
+# content-stamp: move the stamp's date only when its inputs' names or content change
+define content-stamp
+	@mkdir -p $(dir $@)
+	@cd $(ROOT) && sha256sum $(patsubst $(ROOT)/%,%,$(sort $(filter-out FORCE,$^))) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(basename $(notdir $@)) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/partition.sha: $(PARTITION_INPUTS) FORCE
+	$(content-stamp)
+$(STAMPS)/partition-cts.sha: $(PARTITION_CTS_INPUTS) FORCE
+	$(content-stamp)
+$(STAMPS)/partition-grt.sha: $(PARTITION_GRT_INPUTS) FORCE
+	$(content-stamp)
+$(STAMPS)/top.sha: $(TOP_INPUTS) FORCE
+	$(content-stamp)
+$(STAMPS)/top-cts.sha: $(TOP_CTS_INPUTS) FORCE
+	$(content-stamp)
+$(STAMPS)/top-grt.sha: $(TOP_GRT_INPUTS) FORCE
+	$(content-stamp)
+
+$(PARTITION_WORK)/inputs.stamp: $(STAMPS)/partition.sha
 	rm -rf $(PARTITION_WORK)
 	mkdir -p $(PARTITION_WORK)
 	touch $@
 
-$(TOP_WORK)/inputs.stamp: $(TOP_INPUTS)
+$(TOP_WORK)/inputs.stamp: $(STAMPS)/top.sha
 	rm -rf $(TOP_WORK)
 	mkdir -p $(TOP_WORK)
 	touch $@
@@ -72,25 +108,46 @@ $(TOP_WORK)/inputs.stamp: $(TOP_INPUTS)
 all: place
 
 # Partition
-partition-synth: $(PARTITION_WORK)/inputs.stamp
+partition-synth: $(PARTITION_RESULTS)/1_synth.odb
+partition-floorplan: $(PARTITION_RESULTS)/2_floorplan.odb
+partition-place: $(PARTITION_RESULTS)/3_place.odb
+
+$(PARTITION_RESULTS)/1_synth.odb: $(PARTITION_WORK)/inputs.stamp
 	$(call run-flow,rof_partition,$(PARTITION_WORK),base,synth)
 
-partition-floorplan: $(PARTITION_WORK)/inputs.stamp
-	$(call run-flow,rof_partition,$(PARTITION_WORK),base,floorplan)
+$(PARTITION_RESULTS)/2_floorplan.odb: $(PARTITION_RESULTS)/1_synth.odb
+	$(call run-flow,rof_partition,$(PARTITION_WORK),base,do-floorplan)
 
-partition-place: partition-floorplan
-	$(call run-flow,rof_partition,$(PARTITION_WORK),base,place)
+$(PARTITION_RESULTS)/3_place.odb: $(PARTITION_RESULTS)/2_floorplan.odb
+	$(call run-flow,rof_partition,$(PARTITION_WORK),base,do-place)
 
-# Abstract of the placed partition for the top
-# Each timing view is written in a session of its own, since with both corners loaded the fast
-# view takes the slow corner's clock-to-output.
+# Views of the routed partition for the top
+# Each timing view is written in a session of its own, since with several corners loaded the fast
+# view takes the slow corner's clock-to-output. The constraints are a copy without the driving
+# cell on the clock ports, which write_timing_model would count into every arc.
 PARTITION_ABSTRACT = $(PARTITION_RESULTS)/rof_partition.lef
-partition-abstract: partition-place
-	$(MAKE) --no-print-directory $(PARTITION_ABSTRACT)
+PARTITION_VIEW_SDC = $(PARTITION_RESULTS)/rof_partition_views.sdc
+partition-abstract: $(PARTITION_ABSTRACT)
 
-$(PARTITION_ABSTRACT): $(PARTITION_RESULTS)/3_place.odb
-	$(call write-abstract,$<,$(PARTITION_RESULTS))
+$(PARTITION_ABSTRACT): $(PARTITION_RESULTS)/6_final.odb $(ROOT)/flow/lib/views.tcl
+	$(call view-sdc,$(ROOT)/constraints/rof_partition/rof_partition.sdc,$(PARTITION_VIEW_SDC))
+	$(call write-views,$(PARTITION_RESULTS),$(PARTITION_VIEW_SDC),fast,$(PARTITION_FAST_LIBS),$(PARTITION_RESULTS))
+	$(call write-views,$(PARTITION_RESULTS),$(PARTITION_VIEW_SDC),typ,$(PARTITION_TYP_LIBS),$(PARTITION_RESULTS))
+	$(call write-views,$(PARTITION_RESULTS),$(PARTITION_VIEW_SDC),slow,$(PARTITION_SLOW_LIBS),$(PARTITION_RESULTS))
 
+# view-sdc SDC COPY: the constraints with no driving cell on the clock ports
+define view-sdc
+	sed 's/^set_driving_cell \(.*\) \[all_inputs\]$$/set_driving_cell \1 [all_inputs -no_clocks]/' $(1) > $(2)
+	grep -q 'all_inputs -no_clocks' $(2)
+endef
+
+# write-views RESULTS SDC CORNER LIBS FOLDER: LEF and Liberty of a final database at one corner
+define write-views
+	ROF_STAGE_ODB=$(1)/6_final.odb ROF_SPEF=$(1)/6_final.spef ROF_SDC=$(2) ROF_CORNER=$(3) ROF_LIBS="$(4)" \
+	  ROF_OUT=$(5) $(OPENROAD_RUN) $(ROOT)/flow/lib/views.tcl
+endef
+
+# Estimated views of a placed partition, for CI's synthesis of the top
 # write-abstract ODB FOLDER
 define write-abstract
 	$(call write-view,$(1),$(2),fast,$(PARTITION_FAST_LIBS))
@@ -106,70 +163,69 @@ define write-view
 endef
 
 # Top
+# The top is built on the views of the routed partition.
 TOP_VIEWS = PARTITION_VIEWS=$(PARTITION_RESULTS)
+top-synth: $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_RESULTS)/3_place.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.odb
 
-top-synth: partition-abstract
-	$(MAKE) --no-print-directory $(TOP_WORK)/inputs.stamp
+$(TOP_RESULTS)/1_synth.odb: $(TOP_WORK)/inputs.stamp
 	$(call run-flow,rof_top,$(TOP_WORK),base,synth,$(TOP_VIEWS))
 
-top-floorplan: partition-abstract
-	$(MAKE) --no-print-directory $(TOP_WORK)/inputs.stamp
-	$(call run-flow,rof_top,$(TOP_WORK),base,floorplan,$(TOP_VIEWS))
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb
+	$(call run-flow,rof_top,$(TOP_WORK),base,do-floorplan,$(TOP_VIEWS))
 
-top-place: top-floorplan
-	$(call run-flow,rof_top,$(TOP_WORK),base,place,$(TOP_VIEWS))
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
+	$(call run-flow,rof_top,$(TOP_WORK),base,do-place,$(TOP_VIEWS))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(STAMPS)/top-cts.sha
+	$(call run-flow,rof_top,$(TOP_WORK),base,do-cts,$(TOP_VIEWS))
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/top-grt.sha
+	$(call run-flow,rof_top,$(TOP_WORK),base,do-5_1_grt,$(TOP_VIEWS))
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(call run-flow,rof_top,$(TOP_WORK),base,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(TOP_VIEWS))
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
+	$(call run-flow,rof_top,$(TOP_WORK),base,do-finish do-gds,$(TOP_VIEWS))
 
 place: partition-place top-place
 
-# Partition clock tree and routing
-# These stages run in a work folder of their own on a copy of the placed partition, so that
-# the placed results that the top and the checks read stay as they are. Each stage restarts
-# from the database of the stage before it when its own inputs change.
-ROUTE_WORK = $(BUILD)/rof_partition_route
-ROUTE_RESULTS = $(ROUTE_WORK)/$(PLATFORM_RESULTS)/rof_partition/base
-ROUTE_OBJECTS = $(ROUTE_WORK)/objects/ihp-sg13g2/rof_partition/base
-PLACED_FILES = 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc 2_floorplan.odb 2_floorplan.sdc \
-  3_place.odb 3_place.sdc
-CTS_INPUTS = $(ROOT)/flow/rof_partition/config.mk $(ROOT)/flow/rof_partition/clock_trunk.tcl \
-  $(ROOT)/flow/rof_partition/clock.tcl $(ROOT)/flow/lib/clock_balance.tcl \
-  $(ROOT)/constraints/rof_partition/rof_partition.sdc
-GRT_INPUTS = $(ROOT)/flow/rof_partition/setup.tcl $(ROOT)/flow/rof_partition/route.tcl \
-  $(ROOT)/flow/lib/macros.tcl
+.PHONY: top-cts top-grt top-route top-final
 
-.PHONY: partition-cts partition-grt partition-route partition-hold-eco partition-clock-report clock-report-selftest
+# Partition clock tree, routing and final database
+partition-cts: $(PARTITION_RESULTS)/4_cts.odb
+partition-grt: $(PARTITION_RESULTS)/5_1_grt.odb
+partition-route: $(PARTITION_RESULTS)/5_route.odb
+partition-final: $(PARTITION_RESULTS)/6_final.odb
 
-partition-cts: partition-place
-	$(MAKE) --no-print-directory $(ROUTE_RESULTS)/4_cts.odb
-	$(MAKE) --no-print-directory partition-clock-report
+$(PARTITION_RESULTS)/4_cts.odb: $(PARTITION_RESULTS)/3_place.odb $(STAMPS)/partition-cts.sha
+	$(call run-flow,rof_partition,$(PARTITION_WORK),base,do-cts)
+	-$(MAKE) --no-print-directory partition-clock-report CLOCK_ODB=$@
 
-partition-grt: partition-cts
-	$(MAKE) --no-print-directory $(ROUTE_RESULTS)/5_1_grt.odb
+$(PARTITION_RESULTS)/5_1_grt.odb: $(PARTITION_RESULTS)/4_cts.odb $(STAMPS)/partition-grt.sha
+	$(call run-flow,rof_partition,$(PARTITION_WORK),base,do-5_1_grt)
 
-partition-route: partition-grt
-	$(MAKE) --no-print-directory $(ROUTE_RESULTS)/5_route.odb
+$(PARTITION_RESULTS)/5_route.odb: $(PARTITION_RESULTS)/5_1_grt.odb
+	$(call run-flow,rof_partition,$(PARTITION_WORK),base,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-$(ROUTE_RESULTS)/3_place.odb: $(PARTITION_RESULTS)/3_place.odb
-	rm -rf $(addprefix $(ROUTE_WORK)/,results logs reports objects)
-	mkdir -p $(ROUTE_RESULTS) $(ROUTE_OBJECTS)
-	cp -p $(addprefix $(PARTITION_RESULTS)/,$(PLACED_FILES)) $(ROUTE_RESULTS)/
-	cp -p $(PARTITION_WORK)/objects/ihp-sg13g2/rof_partition/base/* $(ROUTE_OBJECTS)/
+$(PARTITION_RESULTS)/6_final.odb: $(PARTITION_RESULTS)/5_route.odb
+	$(call run-flow,rof_partition,$(PARTITION_WORK),base,do-finish do-gds)
+	-$(MAKE) --no-print-directory partition-clock-report CLOCK_ODB=$@ CLOCK_SPEF=$(PARTITION_RESULTS)/6_final.spef
 
-$(ROUTE_RESULTS)/4_cts.odb: $(ROUTE_RESULTS)/3_place.odb $(CTS_INPUTS)
-	$(call run-flow,rof_partition,$(ROUTE_WORK),base,do-cts)
-
-$(ROUTE_RESULTS)/5_1_grt.odb: $(ROUTE_RESULTS)/4_cts.odb $(GRT_INPUTS)
-	$(call run-flow,rof_partition,$(ROUTE_WORK),base,do-5_1_grt)
-
-$(ROUTE_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/5_1_grt.odb
-	$(call run-flow,rof_partition,$(ROUTE_WORK),base,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
-	$(MAKE) --no-print-directory partition-clock-report CLOCK_ODB=$@ \
-	  CLOCK_RCX=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+.PHONY: partition-cts partition-grt partition-route partition-final partition-hold-eco partition-clock-report \
+        clock-report-selftest
 
 # Hold ECO on a copy of the routed partition
 # The repair reads extracted parasitics at both corners and writes 5_eco.odb beside the routed
 # database, which stays as it is.
 partition-hold-eco:
-	ROF_STAGE_ODB=$(ROUTE_RESULTS)/5_route.odb ROF_ECO_ODB=$(ROUTE_RESULTS)/5_eco.odb \
+	ROF_STAGE_ODB=$(PARTITION_RESULTS)/5_route.odb ROF_ECO_ODB=$(PARTITION_RESULTS)/5_eco.odb \
 	  ROF_ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) \
 	  ROF_SLOW_LIBS="$(PARTITION_SLOW_LIBS)" ROF_FAST_LIBS="$(PARTITION_FAST_LIBS)" ROF_DONT_USE="$(DONT_USE)" \
 	  ROF_SDC=$(ROOT)/constraints/rof_partition/rof_partition.sdc ROF_HOLD_MARGIN=0.05 \
@@ -179,20 +235,20 @@ partition-hold-eco:
 # Insertion and skew over every sink, against the partition's own tree
 # The specification gives the partition 3.4 ns of the 5.1 ns insertion and 0.6 ns of skew. A
 # routed database is read with extracted parasitics.
-CLOCK_ODB ?= $(ROUTE_RESULTS)/4_cts.odb
-CLOCK_RCX ?=
+CLOCK_ODB ?= $(PARTITION_RESULTS)/4_cts.odb
+CLOCK_SPEF ?=
 partition-clock-report:
-	ROF_STAGE_ODB=$(CLOCK_ODB) ROF_SLOW_LIBS="$(PARTITION_SLOW_LIBS)" $(if $(CLOCK_RCX),ROF_RCX_RULES=$(CLOCK_RCX)) \
+	ROF_STAGE_ODB=$(CLOCK_ODB) ROF_SLOW_LIBS="$(PARTITION_SLOW_LIBS)" $(if $(CLOCK_SPEF),ROF_SPEF=$(CLOCK_SPEF)) \
 	  ROF_SDC=$(ROOT)/constraints/rof_partition/rof_partition.sdc ROF_INSERTION_NS=3.4 ROF_SKEW_NS=0.6 \
 	  $(OPENROAD_RUN) $(ROOT)/flow/lib/clock_report.tcl > $(CLOCK_ODB).clock.txt 2>&1; \
 	  status=$$?; cat $(CLOCK_ODB).clock.txt; exit $$status
 
 # The clock report must reject a tree with one SRAM clock pin taken off its branch
 clock-report-selftest:
-	rm -rf $(ROUTE_WORK)/selftest
-	mkdir -p $(ROUTE_WORK)/selftest
-	ROF_STAGE_ODB=$(CLOCK_ODB) ROF_BAD_DIR=$(ROUTE_WORK)/selftest $(OPENROAD_RUN) $(ROOT)/flow/lib/bad_clock.tcl
-	if $(MAKE) --no-print-directory partition-clock-report CLOCK_ODB=$(ROUTE_WORK)/selftest/unbalanced.odb; then \
+	rm -rf $(BUILD)/selftest/clock
+	mkdir -p $(BUILD)/selftest/clock
+	ROF_STAGE_ODB=$(CLOCK_ODB) ROF_BAD_DIR=$(BUILD)/selftest/clock $(OPENROAD_RUN) $(ROOT)/flow/lib/bad_clock.tcl
+	if $(MAKE) --no-print-directory partition-clock-report CLOCK_ODB=$(BUILD)/selftest/clock/unbalanced.odb; then \
 	  echo "clock-report-selftest: the unbalanced tree was not rejected"; exit 1; fi
 	@echo "clock-report-selftest: the unbalanced tree was rejected"
 
@@ -373,3 +429,43 @@ check-reset-free-selftest:
 	  done; \
 	done
 	@echo "check-reset-free-selftest: every bad input rejected"
+
+# Checks of the routed levels, one file each
+include $(sort $(wildcard $(ROOT)/make/*.mk))
+
+# Hand-off views of both levels
+# Each level's GDS, LEF, Liberty at three corners, netlist, SPEF and constraints, from its final
+# database, in build/handoff/LEVEL.
+HANDOFF = $(ROOT)/build/handoff
+.PHONY: handoff
+handoff: $(PARTITION_ABSTRACT) $(TOP_RESULTS)/6_final.odb
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/rof_partition $(HANDOFF)/rof_top
+	cp $(PARTITION_RESULTS)/6_final.gds $(HANDOFF)/rof_partition/rof_partition.gds
+	cp $(PARTITION_RESULTS)/rof_partition.lef $(PARTITION_RESULTS)/rof_partition_*.lib $(HANDOFF)/rof_partition/
+	cp $(PARTITION_RESULTS)/6_final.v $(HANDOFF)/rof_partition/rof_partition.v
+	cp $(PARTITION_RESULTS)/6_final.spef $(HANDOFF)/rof_partition/rof_partition.spef
+	cp $(ROOT)/constraints/rof_partition/*.sdc $(HANDOFF)/rof_partition/
+	$(call view-sdc,$(ROOT)/constraints/rof_top/rof_top.sdc,$(HANDOFF)/rof_top/rof_top_views.sdc)
+	$(call write-views,$(TOP_RESULTS),$(HANDOFF)/rof_top/rof_top_views.sdc,fast,$(TOP_FAST_LIBS),$(HANDOFF)/rof_top)
+	$(call write-views,$(TOP_RESULTS),$(HANDOFF)/rof_top/rof_top_views.sdc,typ,$(TOP_TYP_LIBS),$(HANDOFF)/rof_top)
+	$(call write-views,$(TOP_RESULTS),$(HANDOFF)/rof_top/rof_top_views.sdc,slow,$(TOP_SLOW_LIBS),$(HANDOFF)/rof_top)
+	rm $(HANDOFF)/rof_top/rof_top_views.sdc
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/rof_top/rof_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/rof_top/rof_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/rof_top/rof_top.spef
+	cp $(ROOT)/constraints/rof_top/*.sdc $(HANDOFF)/rof_top/
+	ls -l $(HANDOFF)/rof_partition $(HANDOFF)/rof_top
+
+# Full build and sign-off of both levels, outside CI
+# Every level is rebuilt from its sources to GDS, then the signoff command runs on the partition
+# and on the top, and then the project's own checks. Each step's log is in build/signoff_runs.
+.PHONY: signoff
+signoff:
+	bash $(ROOT)/scripts/signoff.sh
+
+# The project's own checks of the layouts, which the fragments in make/ add to
+LAYOUT_CHECKS ?=
+.PHONY: list-layout-checks
+list-layout-checks:
+	@echo $(LAYOUT_CHECKS)

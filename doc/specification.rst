@@ -192,7 +192,11 @@ Data flow in the top
    the pointer compare take two cycles each). The write pointer is published only at the end of a
    record, as a held pointer carried by a four-phase request and acknowledge handshake, so the link side
    only ever sees record ends. The core-side handshake flip-flops have no reset, so a core reset never
-   cuts a publication. A publication takes about 10 link cycles before the next one can start.
+   cuts a publication. A publication takes about 10 link cycles before the next one can start. No
+   publication starts for 15 core cycles after a core reset or a pointer clear, so that an
+   acknowledge still on its way back, or unknown since power-on, has drained through both
+   synchronizers first. Without this hold-off the four-state reset simulation kept ``daq_valid``
+   unknown after reset.
 
 ``rof_ahb_slave`` (hclk)
    The AHB-Lite slave and the hclk half of the request and acknowledge bridge to the core domain.

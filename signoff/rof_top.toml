@@ -7,7 +7,8 @@ views = "build/flow/rof_partition/results/ihp-sg13g2/rof_partition/base"
 
 [files]
 synth = "build/flow/rof_top/results/ihp-sg13g2/rof_top/base/1_2_yosys.v"
-odb = "build/flow/rof_top/results/ihp-sg13g2/rof_top/base/3_place.odb"
+odb = "build/flow/rof_top/results/ihp-sg13g2/rof_top/base/6_final.odb"
+gds = "build/flow/rof_top/results/ihp-sg13g2/rof_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -26,6 +27,7 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "rof_partition"
 lef = "$views/rof_partition.lef"
+gds = "$views/6_final.gds"
 lib = { slow = "$views/rof_partition_slow.lib", fast = "$views/rof_partition_fast.lib", typical = "$views/rof_partition_typ.lib" }
 
 [[inserted]]

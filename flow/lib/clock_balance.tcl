@@ -2,10 +2,13 @@
 
 # Read the late arrival of the rising edge at every sink of a clock
 # A sink is the clock pin of a flop or an SRAM. The tree's dummy loads are no sinks.
-proc rof_sink_arrivals {clock} {
+proc rof_sink_arrivals {clock {excluded {}}} {
   set arrivals {}
   foreach pin [all_registers -clock_pins] {
     if {[lsearch -exact [get_name [get_property $pin clocks]] $clock] < 0} {
+      continue
+    }
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $excluded} {
       continue
     }
     set vertex [lindex [$pin vertices] 0]
@@ -20,13 +23,13 @@ proc rof_sink_arrivals {clock} {
 }
 
 # Delay the early sinks of a clock
-# The trees below separate taps differ in depth, and the H-tree leaves some sinks one buffer
+# Sinks of instances of the excluded masters are neither measured nor delayed. The trees below separate taps differ in depth, and the H-tree leaves some sinks one buffer
 # short or on a short leaf wire. Each pass puts one buffer in front of the sinks of each net
 # that arrive more than the goal ahead of the clock's latest sink.
-proc rof_balance_clock {clock goal passes cell} {
+proc rof_balance_clock {clock goal passes cell {excluded {}}} {
   for {set pass 1} {$pass <= $passes} {incr pass} {
     estimate_parasitics -placement
-    set arrivals [rof_sink_arrivals $clock]
+    set arrivals [rof_sink_arrivals $clock $excluded]
     set latest 0.0
     set earliest ""
     dict for {pin value} $arrivals {
@@ -61,4 +64,52 @@ proc rof_balance_clock {clock goal passes cell} {
     puts "Clock balance: $clock pass $pass, $count buffers before sinks earlier than [format %.3f $floor] ns"
   }
   estimate_parasitics -placement
+}
+
+# Split every clock net with more loads than the limit
+# The loads are sorted west to east and handed in groups to new buffers, each placed at the
+# middle of its group.
+proc rof_split_clock_fanout {limit cell} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          set box [[$iterm getInst] getBBox]
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        lappend loads [list [$iterm getName] $x $y]
+      }
+    }
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+    set loads [lsort -integer -index 1 $loads]
+    set scale [[ord::get_db_tech] getDbUnitsPerMicron]
+    for {set first 0} {$first < [llength $loads]} {incr first $limit} {
+      set group [lrange $loads $first [expr {$first + $limit - 1}]]
+      set sum_x 0
+      set sum_y 0
+      set pins {}
+      foreach load $group {
+        lappend pins [get_pins [lindex $load 0]]
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+      }
+      set x [expr {$sum_x / double([llength $group]) / $scale}]
+      set y [expr {$sum_y / double([llength $group]) / $scale}]
+      insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $pins \
+        -location [list $x $y] -buffer_name clksplit_$count -net_name clksplit_$count
+      incr count
+    }
+    puts "Clock fanout: [$net getName] had [llength $loads] loads"
+  }
+  puts "Clock fanout: $count buffers added"
 }

@@ -10,10 +10,9 @@ read_sdc $::env(ROF_SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_propagated_clock [all_clocks]
 
-# Extract the wires of a routed database, else estimate them from the placement
-if {[info exists ::env(ROF_RCX_RULES)]} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(ROF_RCX_RULES)
+# Read the extracted wires of a final database, else estimate them from the placement
+if {[info exists ::env(ROF_SPEF)]} {
+  read_spef $::env(ROF_SPEF)
   set parasitics "extracted parasitics"
 } else {
   estimate_parasitics -placement

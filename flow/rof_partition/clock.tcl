@@ -8,6 +8,11 @@ set ::clock_tree_built 1
 read_sdc $::env(ROF_SDC)
 estimate_parasitics -placement
 
+# Split clock nets over the fanout limit
+# The tree builder leaves a few nets near a tap with up to 16 loads, over Liberty's limit of 8.
+rof_split_clock_fanout 8 sg13g2_buf_16
+detailed_placement
+
 # Balance the sinks of each clock
 # The taps' trees differ in depth by up to 0.8 ns. The goal leaves 0.3 ns of the partition's
 # 0.6 ns skew for routing and repair.
@@ -56,8 +61,43 @@ proc rof_hold_buffers {} {
 set hold_before [rof_hold_buffers]
 
 # Repair setup and hold at both corners against the propagated clocks, then legalize
-repair_timing -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint
 detailed_placement
+check_placement -verbose
+
+# Give the SRAM inputs hold margin for the routed wires
+# Sign-off's extraction of the trial route found up to 0.1 ns less hold slack at these pins than
+# the placement estimate that repair had closed. Each timed SRAM input whose estimated hold
+# slack at either corner is under the margin gets one more delay cell in front of its pin, as
+# long as its setup slack is at least 1.5 ns.
+set sram_margin $::env(ROF_SRAM_HOLD_MARGIN)
+set sram_extra 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set added 0
+  foreach sram [get_cells -hierarchical -filter "ref_name==RM_IHPSG13_2P_512x32_c2_bm_bist"] {
+    foreach pin [get_pins -quiet [get_full_name $sram]/* -filter "direction==input"] {
+      if {[string match *_CLK [get_name $pin]]} {
+        continue
+      }
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $hold] || $hold >= $sram_margin || $setup < 1.5} {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins $pin \
+        -buffer_name sram_margin_$sram_extra -net_name sram_margin_$sram_extra
+      incr sram_extra
+      incr added
+    }
+  }
+  puts "Clock tree repair: pass $pass, $added delay cells for SRAM hold margin $sram_margin ns"
+  detailed_placement
+  estimate_parasitics -placement
+  if {$added == 0} {
+    break
+  }
+}
 check_placement -verbose
 
 # Join the supplies of the balance and repair buffers

@@ -41,6 +41,8 @@ proc rof_clock_region {x y} {
 }
 
 # Place a buffer, drive it from a net and give its output a new net
+# The net takes the buffer's name with a suffix, since a net named like an instance makes
+# the parasitic reader take the net's internal nodes for pins of the instance.
 proc rof_clock_buffer {name x y input_net} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_16]
@@ -48,7 +50,7 @@ proc rof_clock_buffer {name x y input_net} {
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm X] connect $output
   return $output

@@ -78,7 +78,17 @@ export CTS_BUF_DISTANCE = 100
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
-export HOLD_SLACK_MARGIN = 0.03
+
+# Repair margins
+# Sign-off extracts the slow corner with 1.12 times the rule file's capacitance and the fast one
+# with 0.88 times, which the flow's estimates do not see. The trial route missed setup by 0.48 ns,
+# hold by 0.21 ns, and the capacitance limit by 59%, where the flow had closed each at zero margin.
+# At the SRAM inputs sign-off found hold short by at most 0.1 ns at the fast corner.
+export SETUP_SLACK_MARGIN = 0.3
+export HOLD_SLACK_MARGIN = 0.1
+export ROF_SRAM_HOLD_MARGIN = 0.15
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 
 # Routing
 # Fill takes no decap cells, since decap placed after routing breaks spacing to the wires.

@@ -1,15 +1,126 @@
 # Top clock tree follow-up
 
+source $::env(ROF_ROOT)/flow/lib/clock_tree.tcl
+
 # Read the constraints again with the tree built
 # Port budgets count from the mean clock arrival at the registers, which exists only now.
 set ::clock_tree_built 1
 read_sdc $::env(ROF_SDC)
 estimate_parasitics -placement
 
-# Repair timing against the propagated clocks, then legalize
-repair_timing -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint
+# Split clock nets over the fanout limit
+rof_split_clock_fanout 8 sg13g2_buf_16
+detailed_placement
+estimate_parasitics -placement
+
+# Read the partition's own latency
+# The partition's clock report gives the mean late arrival at its sinks from its clock pins.
+set handle [open $::env(ROF_PARTITION_CLOCK_REPORT)]
+set partition_latency {}
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^(bc_clk|core_clk)\s+\d+\s+\d+\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)} $line -> clock min max mean skew]} {
+    dict set partition_latency $clock $mean
+  }
+}
+close $handle
+foreach clock {bc_clk core_clk} {
+  if {![dict exists $partition_latency $clock]} {
+    utl::error FLW 941 "Clock tree: no latency for $clock in $::env(ROF_PARTITION_CLOCK_REPORT)"
+  }
+}
+
+# Raise the latency of the top's own registers to the partitions'
+# Fragment, read and configuration paths cross the partition boundary in one cycle, so the
+# top's registers are clocked with the partitions' registers, whose latency is the trunk's
+# arrival at the partition pin and the partition's own tree. Buffers go in front of the tap of
+# the top's tree until its mean arrival is within 0.05 ns of that.
+set block [ord::get_db_block]
+foreach clock {bc_clk core_clk} {
+  set tap [$block findInst clktap_$clock]
+  for {set pass 1} {$pass <= 40} {incr pass} {
+    estimate_parasitics -placement
+    set sum 0.0
+    foreach index {0 1 2 3} {
+      set arrival [rof_pin_arrival [get_pins u_part$index/$clock]]
+      if {$arrival eq ""} {
+        utl::error FLW 942 "Clock latency: no arrival at u_part$index/$clock"
+      }
+      set sum [expr {$sum + $arrival}]
+    }
+    set target [expr {$sum / 4 + [dict get $partition_latency $clock]}]
+    set own [rof_mean_sink_arrival $clock {rof_partition}]
+    puts [format "Clock latency: %s pass %d, top registers %.3f ns, partition registers %.3f ns" \
+      $clock $pass $own $target]
+    if {$own >= $target - 0.05} {
+      break
+    }
+    set input [get_nets -of_objects [get_pins clktap_$clock/A]]
+    lassign [$tap getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_16 -net $input -load_pins [get_pins clktap_$clock/A] \
+      -location [list [expr {$x / double([[ord::get_db_tech] getDbUnitsPerMicron])}] \
+                      [expr {$y / double([[ord::get_db_tech] getDbUnitsPerMicron])}]] \
+      -buffer_name clkdelay_${clock}_$pass -net_name clkdelay_${clock}_$pass
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Balance the sinks of each clock
+foreach clock {bc_clk core_clk link_clk hclk} {
+  rof_balance_clock $clock 0.30 10 sg13g2_buf_4 {rof_partition}
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Give the SRAM inputs hold margin for the routed wires
+# The output FIFO SRAMs need about 1 ns of hold at the slow corner, as the partition's do, and the
+# flow's estimate is optimistic at their pins. Each timed input under the margin at either
+# corner gets a delay cell, while its setup slack is at least 1.5 ns.
+set sram_margin $::env(ROF_SRAM_HOLD_MARGIN)
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set added 0
+  foreach sram [get_cells -hierarchical -filter "ref_name==RM_IHPSG13_2P_256x32_c2_bm_bist"] {
+    foreach pin [get_pins -quiet [get_full_name $sram]/* -filter "direction==input"] {
+      if {[string match *_CLK [get_name $pin]]} {
+        continue
+      }
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $hold] || $hold >= $sram_margin || $setup < 1.5} {
+        continue
+      }
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $pin] -load_pins $pin \
+        -buffer_name sram_margin_$pass -net_name sram_margin_$pass
+      incr added
+    }
+  }
+  puts "Clock tree repair: pass $pass, $added delay cells for SRAM hold margin $sram_margin ns"
+  detailed_placement
+  estimate_parasitics -placement
+  if {$added == 0} {
+    break
+  }
+}
+
+# Repair setup and hold at both corners against the propagated clocks, then legalize
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -repair_tns 100 -match_cell_footprint
 detailed_placement
 check_placement -verbose
 
-# Join the supplies of the repair buffers
+# Join the supplies of the tree, delay and repair buffers
 global_connect
+
+# Report slack by corner
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  set figures {}
+  foreach {name value} [list "setup WNS" [sta::worst_slack_scene $scene max] \
+                             "TNS" [sta::total_negative_slack_scene_cmd $scene max] \
+                             "hold WNS" [sta::worst_slack_scene $scene min] \
+                             "TNS" [sta::total_negative_slack_scene_cmd $scene min]] {
+    lappend figures "$name [format %.3f [sta::time_sta_ui $value]] ns"
+  }
+  puts "Clock tree repair: $corner corner, [join $figures {, }]"
+}

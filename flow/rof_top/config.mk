@@ -73,12 +73,29 @@ export POST_DETAIL_PLACE_TCL = $(LIB_DIR)/connect.tcl
 export ROF_SCAN_CHAINS = 8
 
 # Clock tree
-# The Liberty fanout limit of 8 binds the tree, so leaves take at most 8 sinks.
+# The Liberty fanout limit of 8 binds the tree, so leaves take at most 8 sinks. The partition
+# trunks are laid out by hand from the gates, and the tree builder grows only the top's own trees.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(BLOCK_DIR)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
-export HOLD_SLACK_MARGIN = 0.03
+export ROF_PARTITION_CLOCK_REPORT = $(PARTITION_VIEWS)/6_final.odb.clock.txt
+
+# Repair margins
+# Sign-off extracts the slow corner with 1.12 times the rule file's capacitance and the fast one
+# with 0.88 times, which the flow's estimates do not see (the partition's trial route).
+export SETUP_SLACK_MARGIN = 0.3
+export HOLD_SLACK_MARGIN = 0.1
+export ROF_SRAM_HOLD_MARGIN = 0.15
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
+
+# Routing
+# Fill takes no decap cells, since decap placed after routing breaks spacing to the wires.
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Reports
 export SKIP_REPORT_METRICS = 1

@@ -80,7 +80,22 @@ module rof_output_fifo (
   logic       publish_force;
   logic       publish_start;
 
-  assign publish_start = !publish_request && !publish_ack_core
+  // Hold off a new publish for 15 core cycles after a pointer clear and after a core reset, so
+  // that an acknowledge still on its way back from the link side, or unknown since power-on, has
+  // drained through both synchronizers before the next request.
+  logic [3:0] clear_settle;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      clear_settle <= 4'hF;
+    end else if (pointer_clear) begin
+      clear_settle <= 4'hF;
+    end else if (clear_settle != 4'd0) begin
+      clear_settle <= clear_settle - 4'd1;
+    end
+  end
+
+  assign publish_start = !publish_request && !publish_ack_core && clear_settle == 4'd0
                          && (publish_force || published != commit_target);
 
   always_ff @(posedge core_clk) begin

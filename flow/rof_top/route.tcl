@@ -1,0 +1,18 @@
+# Top routing preparation
+
+# Apply the routing setup again, since the flow reads it only at the floorplan
+source $::env(FASTROUTE_TCL)
+source $::env(ROF_ROOT)/flow/lib/diodes.tcl
+
+# Protect the gates that the partitions' wires reach
+# The partition's abstract carries no antenna figures, so the router sees neither the driver
+# behind a partition output nor the gates that the wire reaches. A diode beside each such gate
+# of the top protects it, and a diode at each input port protects the gates behind it against
+# the wire that the chip brings to the port.
+rof_block_load_diodes
+rof_port_diodes
+
+# Legalize the diodes and join their supplies
+detailed_placement
+check_placement -verbose
+global_connect
