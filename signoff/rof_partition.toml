@@ -29,6 +29,40 @@ top = "rof_partition_tb"
 files = ["tb/rof_partition_tb.sv"]
 plusargs = ["+test=refill", "+test=tag", "+test=commands +seed=3", "+test=registers"]
 
+# the configuration bus is 16 bits wide for every register at the top; the partition's registers
+# hold 10-bit thresholds and take the low bits
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]"]
+reason = "the partition's registers are 10 bits wide and read only cfg_wdata[9:0]"
+
+# crossings inside the partition: the SRAM is the bc-to-core crossing of the tower data, and
+# these carry the refill state from the bc side to the read sequencer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.filled", "u_capture.first_written"]
+reason = "level flags that change once after each bc reset release, two-stage synchronizer in the read sequencer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture.first_count"]
+to = ["u_read_sequencer.first_count_held"]
+reason = "held data: first_count is written once before first_written rises and is taken only when the synchronized first_written is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+modes = ["func"]
+reason = "asynchronous reset, released through rof_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["bc_rst_n"]
+to = ["u_bc_reset_sync.first_stage", "u_bc_reset_sync.second_stage"]
+modes = ["func"]
+reason = "asynchronous reset, released through rof_reset_sync"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -2,6 +2,13 @@
 
 # Apply the routing setup again, since the flow reads it only at the floorplan
 source $::env(FASTROUTE_TCL)
+source $::env(ROF_ROOT)/flow/lib/ports.tcl
+
+# Time the repair after global routing with sign-off's capacitance at each corner
+rof_corner_wire_rc {slow 1.12 fast 0.88}
+
+# Buffer the scan ports that stitching joined straight to flops
+rof_buffer_bare_ports sg13g2_buf_2
 
 # Put a diode on every input beside its port
 # The top's wire to a port is not seen when the partition is checked alone, and the top sees
@@ -81,6 +88,16 @@ foreach lower [lrange $srams 0 end-1] upper [lrange $srams 1 end] {
     set mouth_y [expr {($bottom + $halo + ($count % 8 + 0.5) * $row_height) / $scale}]
     insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] -load_pins $far \
       -location [list $mouth_x $mouth_y] -buffer_name channel_mouth_$total -net_name channel_mouth_$total
+
+    # Protect a mouth buffer's input against the channel wire that reaches it
+    # The wire from a driver in the channel runs the length of the channel and then up or down the
+    # mouth on Metal2, and one such net stayed over the antenna ratio through five rounds of repair.
+    if {$driver_inside} {
+      set mouth_diode [odb::dbInst_create $block $diode mouth_diode_$total]
+      [$mouth_diode findITerm A] connect $net
+      $mouth_diode setLocation [expr {round($mouth_x * $scale)}] [expr {round($mouth_y * $scale)}]
+      $mouth_diode setPlacementStatus PLACED
+    }
     incr count
     incr total
   }

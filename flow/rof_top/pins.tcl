@@ -25,9 +25,17 @@ foreach index {0 1 2 3} {
 set strip [expr {[[[$block findInst u_part0] getBBox] yMax] / double($scale)}]
 rof_place_edge west [rof_ports {ttc_accept ttc_bc0 ttc_busy}] [expr {$strip + 100.0}] [expr {$strip + 140.0}]
 
-# DAQ port and its clock on the east edge beside the output FIFO
+# DAQ port and its clock on the east edge under the output FIFO
+# The FIFO SRAMs stand 10 um from the east edge, so the pins stay below them, where the prefetch
+# registers are. Pins beside the SRAMs overflowed that gap in global routing.
+set fifo_bottom $height
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_256x32_c2_bm_bist"} {
+    set fifo_bottom [expr {min($fifo_bottom, [[$inst getBBox] yMin] / double($scale))}]
+  }
+}
 rof_place_edge east [rof_ports {link_clk link_rst_n}] [expr {$strip + 20.0}] [expr {$strip + 28.0}]
-rof_place_edge east [rof_ports {daq_ready daq_valid daq_data[*]}] [expr {$strip + 40.0}] [expr {$height - 20.0}]
+rof_place_edge east [rof_ports {daq_ready daq_valid daq_data[*]}] [expr {$strip + 40.0}] [expr {$fifo_bottom - 10.0}]
 
 # Core and beam clocks with their resets at the middle of the north edge
 rof_place_edge north {core_rst_n core_clk} [expr {$centre - 16.0}] [expr {$centre - 4.0}]

@@ -3,6 +3,13 @@
 # Apply the routing setup again, since the flow reads it only at the floorplan
 source $::env(FASTROUTE_TCL)
 source $::env(ROF_ROOT)/flow/lib/diodes.tcl
+source $::env(ROF_ROOT)/flow/lib/ports.tcl
+
+# Time the repair after global routing with sign-off's capacitance at each corner
+rof_corner_wire_rc {slow 1.12 fast 0.88}
+
+# Buffer the scan ports that stitching joined straight to flops
+rof_buffer_bare_ports sg13g2_buf_2
 
 # Protect the gates that the partitions' wires reach
 # The partition's abstract carries no antenna figures, so the router sees neither the driver
