@@ -383,20 +383,16 @@ test:
 ci:
 	bash $(ROOT)/scripts/ci.sh
 
-# Layout pictures of the placed levels, for runs/ and the README
+# Layout pictures of the final levels, for runs/ and the README
 PICTURES = $(ROOT)/build/pictures
 PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 .PHONY: pictures
 pictures:
 	mkdir -p $(PICTURES)
-	echo "read_db $(PARTITION_RESULTS)/3_place.odb; write_def $(PICTURES)/rof_partition.def" > $(PICTURES)/def_partition.tcl
-	echo "read_db $(TOP_RESULTS)/3_place.odb; write_def $(PICTURES)/rof_top.def" > $(PICTURES)/def_top.tcl
-	$(OPENROAD_RUN) $(PICTURES)/def_partition.tcl
-	$(OPENROAD_RUN) $(PICTURES)/def_top.tcl
-	$(PYTHON_EXE) $(ROOT)/scripts/layout_picture.py $(PICTURES)/rof_partition.def $(PICTURES)/rof_partition_place.png 700 \
+	$(PYTHON_EXE) $(ROOT)/scripts/layout_picture.py $(PARTITION_RESULTS)/6_final.def $(PICTURES)/rof_partition_route.png 700 \
 	  $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
-	$(PYTHON_EXE) $(ROOT)/scripts/layout_picture.py $(PICTURES)/rof_top.def $(PICTURES)/rof_top_place.png 1200 \
+	$(PYTHON_EXE) $(ROOT)/scripts/layout_picture.py $(TOP_RESULTS)/6_final.def $(PICTURES)/rof_top_route.png 1200 \
 	  $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
 	  $(PARTITION_RESULTS)/rof_partition.lef
 

@@ -1,0 +1,21 @@
+# Stop and restart run on the layout netlists
+
+PARTITION_NETLIST ?= $(PARTITION_RESULTS)/6_final.v
+TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+STOPSIM = $(ROOT)/build/stopsim
+NETLIST_SIM = python3 $(ROOT)/scripts/netlist_sim.py --partition $(PARTITION_NETLIST) --top $(TOP_NETLIST) --jobs 3
+
+.PHONY: netlist-stop-restart netlist-stop-restart-selftest netlist-workload
+LAYOUT_CHECKS += netlist-stop-restart
+
+# The top with its four partitions, every clock and partition stopped ten times
+netlist-stop-restart:
+	$(NETLIST_SIM) --out $(STOPSIM)/netlist stop_restart:2
+
+# The sustained workload on the same netlists
+netlist-workload:
+	$(NETLIST_SIM) --out $(STOPSIM)/netlist workload
+
+# The run must fail on a copy of the top with frag_valid of partition 1 stuck high
+netlist-stop-restart-selftest:
+	$(NETLIST_SIM) --out $(STOPSIM)/selftest --stuck-frag-valid 1 --stuck-level 1 --expect-fail stop_restart:2
