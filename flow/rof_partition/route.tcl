@@ -4,8 +4,13 @@
 source $::env(FASTROUTE_TCL)
 source $::env(ROF_ROOT)/flow/lib/ports.tcl
 
-# Time the repair after global routing with sign-off's capacitance at each corner
-rof_corner_wire_rc {slow 1.12 fast 0.88}
+# Time the repair after global routing with the capacitance that extraction finds
+# Sign-off extracts the slow corner with 1.12 times the nominal capacitance and the fast one with
+# 0.88 times. The mouth nets also run side by side up and down the logic column, and the second
+# route's extraction gave one of 612 um 0.20 pF, twice the platform's estimate, which left a
+# parity path 0.42 ns short where repair had seen 0.34 ns to spare. The slow corner is therefore
+# timed at 1.4 times.
+rof_corner_wire_rc {slow 1.4 fast 0.88}
 
 # Buffer the scan ports that stitching joined straight to flops
 rof_buffer_bare_ports sg13g2_buf_2
@@ -86,7 +91,7 @@ foreach lower [lrange $srams 0 end-1] upper [lrange $srams 1 end] {
     }
     set far [expr {$driver_inside ? $outside : $inside}]
     set mouth_y [expr {($bottom + $halo + ($count % 8 + 0.5) * $row_height) / $scale}]
-    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] -load_pins $far \
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $far \
       -location [list $mouth_x $mouth_y] -buffer_name channel_mouth_$total -net_name channel_mouth_$total
 
     # Protect a mouth buffer's input against the channel wire that reaches it

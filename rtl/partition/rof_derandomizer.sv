@@ -38,8 +38,9 @@ module rof_derandomizer #(
 
   assign derand_free = FREE_WIDTH'(DEPTH) - word_count;
 
-  // Start the checks once the reset has been seen at three clock edges. Until then the flops
-  // without reset, here and upstream, can still hold their power-up values.
+  // Start the checks once the reset has been seen at three clock edges, and check only outside
+  // reset. Until then the flops without reset, here and upstream, can still hold their power-up
+  // values, and a counter that powers up at three must not check before the first release.
   logic [1:0] reset_edges;
 
   always_ff @(posedge clk) begin
@@ -95,7 +96,7 @@ module rof_derandomizer #(
         streaming <= !read_entry[64];
       end
 
-      if (reset_edges == 2'd3) begin
+      if (reset_edges == 2'd3 && rst_n) begin
         derand_overrun: assert (!(word_valid && word_count == FREE_WIDTH'(DEPTH) && !read_word))
           else $error("derandomizer written while full");
         grant_overrun: assert (!(grant_sample && grant_pending))

@@ -47,8 +47,9 @@ module rof_read_sequencer (
     running      <= run_resample;
   end
 
-  // Start the checks once the reset has been seen at three clock edges. Until then the flops
-  // without reset, here and upstream, can still hold their power-up values.
+  // Start the checks once the reset has been seen at three clock edges, and check only outside
+  // reset. Until then the flops without reset, here and upstream, can still hold their power-up
+  // values, and a counter that powers up at three must not check before the first release.
   logic [1:0] reset_edges;
 
   always_ff @(posedge clk) begin
@@ -123,7 +124,7 @@ module rof_read_sequencer (
         read_enable <= 1'b0;
       end
 
-      if (command_accept && reset_edges == 2'd3) begin
+      if (command_accept && reset_edges == 2'd3 && rst_n) begin
         command_overrun: assert (!(pending_valid && !take_pending))
           else $error("read command while the engine and the pending slot are busy");
         window_range: assert (command_window >= 3'd1 && command_window <= 3'd5)

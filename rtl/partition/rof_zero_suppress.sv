@@ -64,8 +64,9 @@ module rof_zero_suppress (
     end
   end
 
-  // Start the checks once the reset has been seen at three clock edges. Until then the flops
-  // without reset, here and upstream, can still hold their power-up values.
+  // Start the checks once the reset has been seen at three clock edges, and check only outside
+  // reset. Until then the flops without reset, here and upstream, can still hold their power-up
+  // values, and a counter that powers up at three must not check before the first release.
   logic [1:0] reset_edges;
 
   always_ff @(posedge clk) begin
@@ -139,7 +140,7 @@ module rof_zero_suppress (
         if (row_here && row_last) begin
           ready <= 1'b1;
         end
-        if (row_here && reset_edges == 2'd3) begin
+        if (row_here && reset_edges == 2'd3 && rst_n) begin
           store_overrun: assert (!ready)
             else $error("rows read into window store %0d before the packer released it", s);
         end

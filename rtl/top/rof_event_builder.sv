@@ -103,8 +103,9 @@ module rof_event_builder (
     return value[17:16] != 2'd0 ? 16'hFFFF : value[15:0];
   endfunction
 
-  // Start the checks once the reset has been seen at three clock edges. Until then the flops
-  // without reset, here and upstream, can still hold their power-up values.
+  // Start the checks once the reset has been seen at three clock edges, and check only outside
+  // reset. Until then the flops without reset, here and upstream, can still hold their power-up
+  // values, and a counter that powers up at three must not check before the first release.
   logic [1:0] reset_edges;
 
   always_ff @(posedge clk) begin
@@ -501,7 +502,7 @@ module rof_event_builder (
         end
         rd_valid[p] <= spend;
 
-        if (reset_edges == 2'd3) begin
+        if (reset_edges == 2'd3 && rst_n) begin
           credit_overflow: assert (!(rd_credit_sample[p] && credit[p] == 2'd2 && part_ready[p]))
             else $error("partition %0d returned a credit it did not have", p);
         end
@@ -923,7 +924,7 @@ module rof_event_builder (
         end
       end
 
-      if (reset_edges == 2'd3) begin
+      if (reset_edges == 2'd3 && rst_n) begin
         unexpected_fragment: assert ((frag_valid_sample & ~grant_open & ~orphan) == 4'd0)
           else $error("fragment word from a partition without a grant");
         if (write_now && record_state != RECORD_HEADER) begin

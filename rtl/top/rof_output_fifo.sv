@@ -301,8 +301,9 @@ module rof_output_fifo (
     );
   end
 
-  // Start the checks once the reset has been seen at three clock edges. Until then the flops
-  // without reset, here and upstream, can still hold their power-up values.
+  // Start the checks once the reset has been seen at three clock edges, and check only outside
+  // reset. Until then the flops without reset, here and upstream, can still hold their power-up
+  // values, and a counter that powers up at three must not check before the first release.
   logic [1:0] reset_edges;
 
   always_ff @(posedge link_clk) begin
@@ -346,7 +347,7 @@ module rof_output_fifo (
         daq_valid <= 1'b0;
       end
 
-      if (reset_edges == 2'd3) begin
+      if (reset_edges == 2'd3 && link_rst_n) begin
         prefetch_overrun: assert (!(read_returning && prefetch_count == PREFETCH_DEPTH
                                     && !load_output))
           else $error("output FIFO prefetch buffer overrun");
