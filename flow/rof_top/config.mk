@@ -25,7 +25,7 @@ export ROF_SDC = $(SDC_FILE)
 # Views of the placed partition and of the output FIFO SRAM
 PARTITION_VIEWS ?= $(ROF_ROOT)/build/flow/rof_partition/results/ihp-sg13g2/rof_partition/base
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(PARTITION_VIEWS)/rof_partition.lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(PARTITION_VIEWS)/6_final.gds
 export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(PARTITION_VIEWS)/rof_partition_slow.lib
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(PARTITION_VIEWS)/rof_partition_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(PARTITION_VIEWS)/rof_partition_fast.lib

@@ -1,0 +1,64 @@
+route_02: the partition routed to GDS and signed off in full
+===========================================================
+
+The partition was taken from synthesis to GDS in its own work folder (``make partition-abstract
+NUM_CORES=6`` or 8), and ``signoff run signoff/rof_partition.toml -j 6`` was run on each result in
+full. Each route's change followed from the sign-off run before it.
+
+Route 2 (commit 0d56327)
+------------------------
+
+The repair margins of the first full route follow the sign-off reading of the trial route
+(route_01 run 9), which the signoff command put at setup -0.477 ns, hold -0.211 ns and 59% over the
+capacitance limit, against the flow's own +0.932 ns. Twenty trunk nets had the names of their
+buffers, which made the parasitic reader drop them; they now carry a ``_net`` suffix. Global
+routing first overflowed by 64 at the east end of the upper SRAM channel, and cleared with Metal3
+and Metal5 derates of 0.10 and 0.0.
+
+.. code-block:: text
+
+   global route   0 overflow
+   detailed route 0 violations, 1 antenna net left after five repair rounds (Metal2 ratio 245 of 200)
+   signoff run 1  13 passed; DRC, LVS, routing, grid, IR drop, power, equivalence, RTL and clocks
+                  passed (listed as pending before, so reported as rows to remove)
+                  setup -0.158 ns (1 endpoint, read_row[38] to parity_error_row), hold +0.064 ns
+                  capacitance 339.7 fF of 300 at three pins; seven scan ports without a buffer
+                  gate-level runs: every seed1 start failed at the first link_clk edge
+   clock tree     bc_clk 1.521 to 1.867 ns (skew 0.346), core_clk 1.416 to 1.784 ns (skew 0.368)
+   figures        cell area 531,820 um2, wire 1.89 m, power 46.7 mW
+
+Route 3 (commit 4e99a57)
+------------------------
+
+Repair after global routing times the slow corner with 1.12 and the fast corner with 0.88 times
+the wire capacitance, as sign-off extracts them. Every port that meets logic directly gets a
+buffer, and every channel mouth buffer fed from the channel gets a diode. The bench skips its
+daq_valid check on the first link_clk edge of a power-on reset, where a flop that starts at 1 with
+its reset already low sees no reset edge in simulation.
+
+.. code-block:: text
+
+   global route   0 overflow
+   detailed route 0 violations, 0 antenna nets
+   signoff run 2  DRC, LVS, routing, antenna, electrical, structure, crossings, equivalence,
+                  clocks, IR drop and power passed
+                  setup -0.418 ns (3 endpoints, read_row[9] to parity_error_row); hold met
+                  gate-level runs: 22 of 24 passed; the resets case failed from two start states
+                  on a top assertion at the first clock edge
+   clock tree     bc_clk 1.528 to 1.955 ns (skew 0.427), core_clk 1.419 to 1.803 ns (skew 0.384)
+
+Global-route repair had seen +0.337 ns on the path that sign-off found 0.418 ns short. The path
+runs from the read capture flops in the lower channel out of its mouth, up the logic column into
+the upper channel and out again to the zero-suppression logic in the north, through two mouth
+buffers and two placement buffers, and extraction gave one 612 um mouth net 0.20 pF, twice the
+platform's per-micron estimate. The mouth nets run side by side up and down the logic column, and
+most of that capacitance is coupling between them. The assertion failure came from the arming
+counter, which can power up at three in simulation.
+
+Route 4 (commit 46fa504)
+------------------------
+
+Repair after global routing times the slow corner at 1.4 times the wire capacitance, the mouth
+buffers are ``sg13g2_buf_4``, and the assertions check only outside their domain's reset. The
+partition restarts from synthesis, since its RTL changed (the assertions only; synthesis removes
+their flops).
