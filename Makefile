@@ -64,9 +64,9 @@ PARTITION_GRT_INPUTS = $(addprefix $(ROOT)/flow/,rof_partition/route.tcl lib/mac
 TOP_INPUTS = $(TOP_RTL) $(FLOW_LIB) $(wildcard $(ROOT)/constraints/rof_top/*.sdc) \
   $(addprefix $(ROOT)/flow/rof_top/,config.mk floorplan.tcl pins.tcl keepout.tcl pdn.tcl place.tcl setup.tcl) \
   $(PARTITION_RESULTS)/rof_partition.lef
-TOP_CTS_INPUTS = $(addprefix $(ROOT)/flow/,rof_top/clock_trunk.tcl rof_top/clock.tcl lib/clock_balance.tcl lib/clock_tree.tcl) \
+TOP_CTS_INPUTS = $(addprefix $(ROOT)/flow/,rof_top/clock_trunk.tcl rof_top/clock.tcl lib/clock_balance.tcl lib/clock_tree.tcl lib/names.tcl) \
   $(PARTITION_RESULTS)/6_final.odb.clock.txt
-TOP_GRT_INPUTS = $(addprefix $(ROOT)/flow/,rof_top/route.tcl lib/diodes.tcl lib/ports.tcl)
+TOP_GRT_INPUTS = $(addprefix $(ROOT)/flow/,rof_top/route.tcl lib/diodes.tcl lib/ports.tcl lib/names.tcl)
 
 # content-stamp: move the stamp's date only when its inputs' names or content change
 define content-stamp

@@ -98,10 +98,6 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
 # Asynchronous resets
 # The reset pins still reach the first stages of rof_reset_sync, bounded by one core period.
-set_max_delay 8.510 -ignore_clock_latency -from [get_ports {bc_rst_n core_rst_n link_rst_n scan_en test_mode}]
-# hresetn rises on an hclk edge, as AMBA has it, so only its paths to registers take that bound.
-# Its path through logic to hreadyout is timed against hclk like the bus's other inputs, since
-# one core period less the port's 9 ns output budget leaves no time at all.
-set_max_delay 8.510 -ignore_clock_latency -from [get_ports hresetn] -to [all_registers]
-# The bounds above replace the hold and removal checks from these pins.
+set_max_delay 8.510 -ignore_clock_latency -from [get_ports {bc_rst_n core_rst_n link_rst_n hresetn scan_en test_mode}]
+# The bound above replaces the hold and removal checks from these pins.
 set_false_path -hold -from [get_ports {bc_rst_n core_rst_n link_rst_n hresetn scan_en test_mode}]

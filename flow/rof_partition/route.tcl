@@ -6,8 +6,9 @@ source $::env(ROF_ROOT)/flow/lib/ports.tcl
 
 # Leave Metal3 more of its tracks at the channel mouths
 # With sg13g2_buf_4 at the mouths and the repair of route 4, the east end of the upper channel
-# overflowed by 3 on Metal5 with a Metal3 derate of 0.10. The placer keeps the floorplan's 0.10.
-set_global_routing_layer_adjustment Metal3 0.05
+# overflowed by 3 on Metal5 with a Metal3 derate of 0.10, and by 2 with 0.05. Global routing takes
+# every Metal3 track, and the placer keeps the floorplan's 0.10.
+set_global_routing_layer_adjustment Metal3 0.0
 
 # Time the repair after global routing with the capacitance that extraction finds
 # Sign-off extracts the slow corner with 1.12 times the nominal capacitance and the fast one with

@@ -1,6 +1,7 @@
 # Top clock tree follow-up
 
 source $::env(ROF_ROOT)/flow/lib/clock_tree.tcl
+source $::env(ROF_ROOT)/flow/lib/names.tcl
 
 # Read the constraints again with the tree built
 # Port budgets count from the mean clock arrival at the registers, which exists only now.
@@ -108,8 +109,9 @@ repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_
 detailed_placement
 check_placement -verbose
 
-# Join the supplies of the tree, delay and repair buffers
+# Join the supplies of the tree, delay and repair buffers, and keep net names apart
 global_connect
+rof_rename_clashing_nets
 
 # Report slack by corner
 estimate_parasitics -placement

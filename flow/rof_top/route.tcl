@@ -4,6 +4,7 @@
 source $::env(FASTROUTE_TCL)
 source $::env(ROF_ROOT)/flow/lib/diodes.tcl
 source $::env(ROF_ROOT)/flow/lib/ports.tcl
+source $::env(ROF_ROOT)/flow/lib/names.tcl
 
 # Time the repair after global routing with sign-off's capacitance at each corner
 rof_corner_wire_rc {slow 1.12 fast 0.88}
@@ -23,3 +24,4 @@ rof_port_diodes
 detailed_placement
 check_placement -verbose
 global_connect
+rof_rename_clashing_nets

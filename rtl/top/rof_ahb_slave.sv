@@ -205,11 +205,25 @@ module rof_ahb_slave (
 
   // The slave's own reset ends two edges after hresetn rises. hreadyout is high while the pin is
   // low, and drops as soon as the pin rises until that reset has ended, so a transfer started in
-  // those cycles waits instead of being taken by a slave still in reset.
-  logic pin_reset_n;
+  // those cycles waits instead of being taken by a slave still in reset. The high level comes
+  // from a flop that sets at hclk edges while the pin is low and clears as soon as it rises, so
+  // no path runs through logic alone from the pin to hreadyout: such a path could not meet the
+  // reset's one-period bound less the port's 9 ns output budget. test_mode releases the flop for
+  // scan.
+  logic in_reset;
+  logic in_reset_clear_n;
 
-  assign pin_reset_n = hresetn || test_mode;
-  assign hreadyout = !pin_reset_n || (ready_q && rst_n);
+  assign in_reset_clear_n = !hresetn || test_mode;
+
+  always_ff @(posedge hclk or negedge in_reset_clear_n) begin
+    if (!in_reset_clear_n) begin
+      in_reset <= 1'b0;
+    end else begin
+      in_reset <= 1'b1;
+    end
+  end
+
+  assign hreadyout = in_reset || (ready_q && rst_n);
 
   // request held data
   always_ff @(posedge hclk) begin
