@@ -30,6 +30,90 @@ lef = "$views/rof_partition.lef"
 gds = "$views/6_final.gds"
 lib = { slow = "$views/rof_partition_slow.lib", fast = "$views/rof_partition_fast.lib", typical = "$views/rof_partition_typ.lib" }
 
+# AHB-Lite: htrans[1] tells a transfer (NONSEQ or SEQ) from IDLE or BUSY, and the slave takes
+# every transfer alike, so htrans[0] is not read
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave treats NONSEQ and SEQ alike and IDLE and BUSY alike, which htrans[1] alone tells apart"
+
+# crossings between the four clocks, as the specification's crossing table lists them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_accept_fifo.read_gray", "u_accept_fifo.write_gray", "u_ahb_slave.bridge_request", "u_clock_reset.bc_gate_request", "u_clock_reset.refilled_bc", "u_core_bridge.bridge_ack", "u_event_builder.bc_reset_ack", "u_event_builder.fifo_restart_ack", "u_event_builder.orbit_ack", "u_output_fifo.delivered[8]", "u_output_fifo.delivered_gray", "u_output_fifo.link_request", "u_output_fifo.publish_ack", "u_output_fifo.publish_request", "u_trigger.bc_reset_flag", "u_trigger.crossing_gray", "u_trigger.orbit_flag"]
+reason = "Gray pointers and counts, and the request and acknowledge flags of four-phase handshakes, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_accept_fifo.entry"]
+to = ["u_event_builder.candidate_bcid", "u_event_builder.candidate_count", "u_event_builder.candidate_crossing"]
+reason = "accept FIFO words, read only below the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_output_fifo.published"]
+to = ["u_output_fifo.available_pointer"]
+reason = "held pointer, taken while the synchronized publish request is seen and not yet acknowledged"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.bridge_wdata", "u_ahb_slave.bridge_write", "u_ahb_slave.bridge_address"]
+reason = "bridge request data, held from before the request flag rises until its acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_bridge.bridge_error", "u_core_bridge.bridge_rdata"]
+to = ["u_ahb_slave.hrdata", "u_ahb_slave.hresp", "u_ahb_slave.ready_q", "u_ahb_slave.state"]
+reason = "bridge answer data, held from before the acknowledge flag rises until the request falls"
+
+[[crossing]]
+scheme = "reset"
+from = ["bc_rst_n"]
+to = ["u_clock_reset.u_bc_reset_sync.first_stage", "u_clock_reset.u_bc_reset_sync.second_stage"]
+modes = ["func"]
+reason = "asynchronous reset, released through rof_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clock_reset.u_core_reset_sync.first_stage", "u_clock_reset.u_core_reset_sync.second_stage"]
+modes = ["func"]
+reason = "asynchronous reset, released through rof_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["link_rst_n"]
+to = ["u_clock_reset.u_link_reset_sync.first_stage", "u_clock_reset.u_link_reset_sync.second_stage"]
+modes = ["func"]
+reason = "asynchronous reset, released through rof_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_clock_reset.u_hreset_sync.first_stage", "u_clock_reset.u_hreset_sync.second_stage"]
+modes = ["func"]
+reason = "asynchronous reset, released through rof_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_reset.u_bc_reset_sync.second_stage", "u_clock_reset.u_core_reset_sync.second_stage"]
+modes = ["func"]
+reason = "synchronized resets that other domains see only through their own synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_reset.core_release"]
+to = ["u_clock_reset.u_bc_release_sync.bit_sync[*].first_stage"]
+modes = ["func"]
+reason = "the sequencer's release of a partition's bc reset, synchronized to bc_clk for the refill marker"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clock_reset.core_release"]
+to = ["u_part*.bc_rst_n"]
+modes = ["func"]
+reason = "a partition's bc reset pin, which the partition releases through its own rof_reset_sync on bc_clk; its configuration lists that chain as a reset crossing"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
