@@ -50,7 +50,7 @@ module rof_read_sequencer (
   // Start the checks once the reset has been seen at three clock edges, and check only outside
   // reset. Until then the flops without reset, here and upstream, can still hold their power-up
   // values, and a counter that powers up at three must not check before the first release.
-  logic [1:0] reset_edges;
+  logic [1:0] reset_edges = 2'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n && reset_edges != 2'd3) begin

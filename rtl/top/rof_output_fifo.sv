@@ -304,7 +304,7 @@ module rof_output_fifo (
   // Start the checks once the reset has been seen at three clock edges, and check only outside
   // reset. Until then the flops without reset, here and upstream, can still hold their power-up
   // values, and a counter that powers up at three must not check before the first release.
-  logic [1:0] reset_edges;
+  logic [1:0] reset_edges = 2'd0;
 
   always_ff @(posedge link_clk) begin
     if (!link_rst_n && reset_edges != 2'd3) begin
