@@ -114,8 +114,17 @@ to = ["u_part*.bc_rst_n"]
 modes = ["func"]
 reason = "a partition's bc reset pin, which the partition releases through its own rof_reset_sync on bc_clk; its configuration lists that chain as a reset crossing"
 
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb_slave.in_reset"]
+modes = ["func"]
+reason = "hreadyout's level during reset: the flop sets at hclk edges while hresetn is low and is cleared as soon as hresetn rises, with no synchronizer by design, since AMBA releases hresetn on an hclk edge and the flop only holds hreadyout high"
+
+# The partitions' scan inputs, tied low in the RTL and joined to the top's chains at layout, feed
+# only scan data pins that scan_en = 0 deselects inside the partition.
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_part0/scan_in[0]" = 0, "u_part0/scan_in[1]" = 0, "u_part0/scan_in[2]" = 0, "u_part0/scan_in[3]" = 0, "u_part1/scan_in[0]" = 0, "u_part1/scan_in[1]" = 0, "u_part1/scan_in[2]" = 0, "u_part1/scan_in[3]" = 0, "u_part2/scan_in[0]" = 0, "u_part2/scan_in[1]" = 0, "u_part2/scan_in[2]" = 0, "u_part2/scan_in[3]" = 0, "u_part3/scan_in[0]" = 0, "u_part3/scan_in[1]" = 0, "u_part3/scan_in[2]" = 0, "u_part3/scan_in[3]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after global placement"
