@@ -138,8 +138,11 @@ is named by its ``+test`` argument, and a layout run by the flow script that mak
        a 294 um strip and a 157 um band under the FIFO SRAMs.
      - Top floorplan with partition abstracts and the output FIFO SRAMs. Global routing reports no
        overflow in the band, and the floorplan script reports die and level utilization.
-     - utilization passed in place_01 (die 56.1%, partition 63.1%); the top's global route is not
-       run yet, so the band is open
+     - passed: the top's final route reaches 0 overflow after the DAQ pins moved below the FIFO
+       SRAMs, whose 10 um gap to the east edge had overflowed by 133 (runs/route_03.rst);
+       ``make check-layout`` on the final databases gives a 154.7 um band under the FIFO SRAMs,
+       die 56.1% and partition 63.2% by the netlist's cells (68.7% counted with buffers and
+       diodes)
    * - R12
      - Clocking the SRAMs 0.5 ns early uses most of the 0.6 ns partition skew, although the read
        path closes without it, and it does not close the 0.92 to 1.0 ns hold of the SRAM inputs
@@ -150,7 +153,10 @@ is named by its ``+test`` argument, and a layout run by the flow script that mak
        each timed input, in the channels.
      - After partition CTS, skew over every sink, setup from ``B_CLK`` to the capture flops, and
        hold at the SRAM inputs at the slow and fast corners.
-     - open: ``make partition-clock-report`` after partition CTS is being brought up
+     - passed in signoff run 3 of the partition (runs/route_02.rst): skew over every sink, SRAM
+       clock pins included, 0.410 ns (bc_clk) and 0.351 ns (core_clk); setup from ``B_CLK`` to the
+       capture flops +0.874 ns at the slow corner (run 2); hold at the SRAM inputs met at every
+       corner, +0.403 ns slow and +0.183 ns fast (run 2)
    * - R13
      - 19,000 cells at 21 um2 leave 3.9 um2 for each cell that is not a flop if there are 5,000 scan
        flops. The named storage is about 3,150 flops, the area was taken over the outline and not the
@@ -169,7 +175,9 @@ is named by its ``+test`` argument, and a layout run by the flow script that mak
      - The top's trunk gets 1.4 ns and the partition's tree 3.4 ns, both with the 5% late derate,
        which leaves 0.3 ns.
      - Flat insertion delay at the slow corner with the 5% late derate on clock cells and nets.
-     - open: the flat insertion script needs both clock trees, which are not built yet
+     - passed in ``make clock-tree-flat`` on the final netlists of both levels (runs/route_03.rst):
+       top trunk 1.22 to 1.30 ns, partition tree up to 1.91 ns, insertion into a partition at most
+       3.21 ns (bc_clk) and 3.05 ns (core_clk), all with the 5% late derate at the slow corner
    * - R15
      - A partition is stopped while its drain times out. The stop erases its outstanding fragments,
        and the event builder waits for ever for a fragment that its mask names.
@@ -246,4 +254,5 @@ is named by its ``+test`` argument, and a layout run by the flow script that mak
      - passed in runs random_1mhz and r3_bursts (case R20)
 
 The bench results are those of ``scripts/run_bench.sh`` and ``signoff run --only bench`` on the RTL
-at the commit that adds this status. Layout findings stay open until their runs exist.
+at the commit that adds this status. The layout findings R11, R12 and R14 name the runs in
+``runs/`` that settle them.

@@ -62,3 +62,27 @@ Repair after global routing times the slow corner at 1.4 times the wire capacita
 buffers are ``sg13g2_buf_4``, and the assertions check only outside their domain's reset. The
 partition restarts from synthesis, since its RTL changed (the assertions only; synthesis removes
 their flops).
+
+Route 4 went back to synthesis for the RTL change and overflowed global routing by 3 at the east end
+of the upper channel, then by 2 with a Metal3 derate of 0.05 there. Route 5 (the flow at commit
+055c462, the partition's RTL at 46fa504) takes every Metal3 track in global routing.
+
+.. code-block:: text
+
+   global route   0 overflow
+   detailed route 0 violations, 0 antenna nets (42 minutes from synthesis on 8 threads)
+   signoff run 3  22 checks passed, among them DRC (0), LVS, routing, antenna, slack, clocks,
+                  equivalence, RTL, crossings, IR drop (0.05%) and power (47.3 mW)
+                  setup +0.410 ns slow, +3.383 ns fast; hold +0.193 ns slow, +0.072 ns fast
+                  slew 2.545 ns of 2.507 at two pins (u_read_sequencer/_0594_ and the mouth
+                  buffer it drives), the one open item
+                  gate-level runs: 22 of 24 (the arming counter), 24 of 24 with the counter's
+                  initial value of commit 184854d, which simulation alone reads
+   clock tree     bc_clk 1.543 to 1.953 ns (skew 0.410), core_clk 1.438 to 1.789 ns (skew 0.351),
+                  every sink, own extraction; sign-off's clock skew figure 0.447 ns
+   figures        cell area 539,234 um2, wire 1.91 m, 209,902 vias, 30,288 placed cells,
+                  utilization 68.7% of the core with the SRAMs
+
+The slew miss is a ``sg13g2_nor2_1`` in the north region driving a mouth buffer in the upper
+channel. It is left for a sizing ECO on the final database; the flow's repair saw it within the
+limit.

@@ -398,6 +398,8 @@ module rof_event_builder (
   logic        aged_drop;
   logic        candidate_leave;
 
+  // The age limit follows from the registered window alone, so it needs no register of its own.
+  assign candidate_limit = 9'd504 - {6'd0, candidate_window};
   assign candidate_aged = candidate_age > {4'd0, candidate_limit};
   assign aged_drop = candidate_valid && candidate_settled && candidate_aged;
   assign candidate_leave = dispatch || aged_drop;
@@ -435,7 +437,6 @@ module rof_event_builder (
       candidate_crossing <= accept_entry[12:0];
       candidate_window   <= window;
       candidate_latency  <= latency;
-      candidate_limit    <= 9'd504 - {6'd0, window};
     end
   end
 
