@@ -88,7 +88,10 @@ export ROF_PARTITION_CLOCK_REPORT = $(PARTITION_VIEWS)/6_final.odb.clock.txt
 export SETUP_SLACK_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.1
 export ROF_SRAM_HOLD_MARGIN = 0.15
-export CAP_MARGIN = 20
+# Capacitance keeps a wider margin at the top: broadcast nets from the strip to all four
+# partitions span 3 mm, and extraction gave them 1.46 pF where the limit is 1.2 pF and repair
+# at a margin of 20% had seen them within it.
+export CAP_MARGIN = 50
 export SLEW_MARGIN = 20
 
 # Routing
