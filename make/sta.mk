@@ -6,13 +6,14 @@ STA_RUN = timeout 1800 sta -no_init -threads 2 -exit
 .PHONY: flat-timing flat-timing-selftest clock-tree-flat clock-tree-flat-selftest
 
 # Netlists and parasitics of both levels
-# The flow's final report extracts each level once with the kit's nominal rules, and that file
-# serves every corner. A path with {corner} in it names one file a corner instead, such as the
-# sign-off run's build/signoff/LEVEL/parasitics/{corner}.spef beside its layout/final.v.
-PARTITION_NETLIST ?= $(PARTITION_RESULTS)/6_final.v
-TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
-PARTITION_SPEF ?= $(PARTITION_RESULTS)/6_final.spef
-TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+# The signoff command writes each level's final netlist and its parasitics at every corner, with
+# max RC at the slow corner and min RC at the fast one, into build/signoff/LEVEL; a path with
+# {corner} in it names one file a corner. The flow's 6_final.v leaves out the antenna diodes that
+# its 6_final.spef still holds, so the two do not pair.
+STA_PARTITION_NETLIST ?= $(ROOT)/build/signoff/rof_partition/layout/final.v
+STA_TOP_NETLIST ?= $(ROOT)/build/signoff/rof_top/layout/final.v
+STA_PARTITION_SPEF ?= $(ROOT)/build/signoff/rof_partition/parasitics/{corner}.spef
+STA_TOP_SPEF ?= $(ROOT)/build/signoff/rof_top/parasitics/{corner}.spef
 
 # Cell and SRAM Liberty by corner, without the partition's abstract view
 STA_LIBS_slow = $(sort $(PARTITION_SLOW_LIBS) $(filter-out %/rof_partition_slow.lib,$(TOP_SLOW_LIBS)))
@@ -29,10 +30,10 @@ STA_SDC_shift = $(ROOT)/constraints/rof_top/shift.sdc
 # sta-copies FOLDER CORNER
 # OpenSTA reads copies of both levels in which no net shares its name with an instance.
 define sta-copies
-	tclsh $(ROOT)/scripts/sta_names.tcl $(PARTITION_NETLIST) $(1)/rof_partition.v \
-	  $(subst {corner},$(STA_CORNER_$(2)),$(PARTITION_SPEF)) $(1)/rof_partition_$(2).spef
-	tclsh $(ROOT)/scripts/sta_names.tcl $(TOP_NETLIST) $(1)/rof_top.v \
-	  $(subst {corner},$(STA_CORNER_$(2)),$(TOP_SPEF)) $(1)/rof_top_$(2).spef
+	tclsh $(ROOT)/scripts/sta_names.tcl $(STA_PARTITION_NETLIST) $(1)/rof_partition.v \
+	  $(subst {corner},$(STA_CORNER_$(2)),$(STA_PARTITION_SPEF)) $(1)/rof_partition_$(2).spef
+	tclsh $(ROOT)/scripts/sta_names.tcl $(STA_TOP_NETLIST) $(1)/rof_top.v \
+	  $(subst {corner},$(STA_CORNER_$(2)),$(STA_TOP_SPEF)) $(1)/rof_top_$(2).spef
 endef
 
 # sta-env FOLDER CORNER SDC TOP_NETLIST
@@ -57,7 +58,7 @@ flat-timing:
 	@status=0; \
 	$(foreach corner,slow fast,$(foreach mode,func shift, \
 	  $(call flat-session,$(FLAT_WORK),$(mode),$(corner),$(STA_SDC_$(mode)),$(FLAT_WORK)/$(mode)_$(corner).log) || status=1;)) \
-	echo "Flat timing of rof_top, worst slack (ns), parasitics from $(PARTITION_SPEF) and $(TOP_SPEF)"; \
+	echo "Flat timing of rof_top, worst slack (ns), parasitics from $(STA_PARTITION_SPEF) and $(STA_TOP_SPEF)"; \
 	printf "%-6s %-6s %8s %8s  %s\n" mode corner setup hold result; \
 	$(foreach corner,slow fast,$(foreach mode,func shift, \
 	  row=$$(grep "^$(mode) $(corner) " $(FLAT_WORK)/table.txt); \
@@ -117,7 +118,7 @@ clock-tree-flat:
 	@status=0; \
 	$(call tree-session,$(TREE_WORK),slow,$(TREE_WORK)/rof_top.v,1,,$(TREE_WORK)/slow.log) || status=1; \
 	$(call tree-session,$(TREE_WORK),typ,$(TREE_WORK)/rof_top.v,0,0.150,$(TREE_WORK)/typ.log) || status=1; \
-	echo "clock-tree-flat: parasitics from $(PARTITION_SPEF) and $(TOP_SPEF)"; \
+	echo "clock-tree-flat: parasitics from $(STA_PARTITION_SPEF) and $(STA_TOP_SPEF)"; \
 	if [ $$status -ne 0 ]; then echo "clock-tree-flat: FAIL"; exit 1; fi; \
 	echo "clock-tree-flat: PASS"
 
