@@ -465,3 +465,23 @@ LAYOUT_CHECKS ?=
 .PHONY: list-layout-checks
 list-layout-checks:
 	@echo $(LAYOUT_CHECKS)
+
+# Sizing ECO on the partition's final database
+# The cells in PARTITION_ECO_RESIZE (INSTANCE:MASTER, from sign-off's slew report) are resized with
+# every other cell held, their nets are routed again, and the final report and GDS are written as
+# the flow variant eco, which the partition's sign-off reads.
+PARTITION_ECO = $(PARTITION_WORK)/$(PLATFORM_RESULTS)/rof_partition/eco
+PARTITION_ECO_RESIZE = u_read_sequencer/_0594_:sg13g2_nor2_2
+.PHONY: partition-eco
+partition-eco: $(PARTITION_ECO)/6_final.odb
+
+$(PARTITION_ECO)/6_final.odb: $(PARTITION_RESULTS)/6_final.odb $(ROOT)/flow/rof_partition/eco_final.tcl
+	rm -rf $(PARTITION_ECO)
+	mkdir -p $(PARTITION_ECO)
+	ROF_STAGE_ODB=$(PARTITION_RESULTS)/6_final.odb ROF_ECO_OUT=$(PARTITION_ECO) ROF_ROOT=$(ROOT) \
+	  FLOW_HOME=$(FLOW_HOME) ROF_SLOW_LIBS="$(PARTITION_SLOW_LIBS)" \
+	  ROF_SDC=$(ROOT)/constraints/rof_partition/rof_partition.sdc ROF_ECO_RESIZE="$(PARTITION_ECO_RESIZE)" \
+	  $(OPENROAD_RUN) $(ROOT)/flow/rof_partition/eco_final.tcl
+	cp $(PARTITION_RESULTS)/6_final.sdc $(PARTITION_ECO)/5_route.sdc
+	cp $(PARTITION_RESULTS)/6_final.sdc $(PARTITION_ECO)/6_1_fill.sdc
+	$(call run-flow,rof_partition,$(PARTITION_WORK),eco,do-6_final.sdc do-6_report do-gds)

@@ -9,28 +9,31 @@ Hand-off
 
 The block is handed over as its GDS, LEF, Liberty views at the slow, typical and fast corners, the
 netlist, SPEF, and one SDC per mode (``func`` and ``shift``), together with the testbench and its
-stop and restart run. ``make`` rebuilds every view from the committed sources. At this stage both
-levels are placed only, so the views that exist are those of the placed partition, which the top
-uses as an abstract. They are estimates and are not for sign-off.
+stop and restart run. ``make handoff`` rebuilds every view of both levels from the committed
+sources into ``build/handoff/LEVEL``. Each Liberty view is written from the final database with its
+extracted wires, in a session with that corner alone, from constraints without a driving cell on
+the clock ports.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Target
-     - State
+     - Source
    * - partition LEF and Liberty (slow, typical, fast)
      - ``make partition-abstract``
-     - from the placed partition, clock tree estimated
-   * - synthesized netlists
-     - ``make partition-synth``, ``make top-synth``
-     - available
-   * - placed databases
-     - ``make place``
-     - available
-   * - routed databases, GDS, SPEF, final netlists
-     -
-     - not built yet
+     - the partition's final database and its SPEF
+   * - final databases, GDS, netlists and SPEF of both levels
+     - ``make partition-final``, ``make top-final``
+     - the flow's final stage
+   * - top LEF and Liberty, and the copies of every view
+     - ``make handoff``
+     - the final databases
+
+The Liberty views carry the clock insertion inside each level, so a parent level times the
+block's ports against its clock pins as given. Measured flat at the slow corner with the 5% late
+derate (runs/route_03.rst), bc_clk and core_clk reach the partitions' registers 2.5 to 3.3 ns after
+the clock pins, link_clk the top's registers within 1.2 ns and hclk within 0.8 ns.
 
 Constraints
 -----------

@@ -571,9 +571,11 @@ hold time.
 Die. At 56% over the top's core, (382,786 + 192,533 + 4 x 1,049,588) / 0.56 = 8,524,413 um2, a 2:1
 core of about 4129 x 2065 um. With 10 um margins the die is 4160 x 2080 um (8.65 mm2), and the
 floorplan stage measures 56.1%. The partitions stand 30 um above the south edge with channels of
-39.84 um. The top strip above them is 294 um high. The two FIFO SRAMs (702.83 x 136.97 um each) stand
-flush with the north edge at the east end, so the band below them is 157 um, more than the 105 um that
-the about 250 nets of partition 3 and the output FIFO need on Metal3 and Metal5.
+39.84 um. The top strip above them is 291.7 um high up to the core's north edge at 2067.66 um. The two
+FIFO SRAMs (702.83 x 136.97 um each) stand flush with that edge at the east end, so the band below them
+is 154.7 um (``make check-layout``), more than the 105 um that the about 250 nets of partition 3 and
+the output FIFO need on Metal3 and Metal5. The DAQ pins stand on the east edge below the SRAMs, whose
+10 um gap to the die edge cannot carry them.
 
 Insertion split. Of the 5.1 ns allowed into a partition, the top's trunk takes 1.4 ns and the
 partition's tree 3.4 ns, both with the 5% late derate already counted (1.33 and 3.24 ns nominal),
@@ -583,3 +585,20 @@ Hold at the SRAM inputs. The SRAM inputs need 0.92 to 1.0 ns of hold at the slow
 0.37 ns of clock-to-output from a scan flip-flop with balanced clocks, so each of the about 50 timed
 inputs of an SRAM (about 200 in a partition) needs about 0.7 ns of delay cells. They stand in the
 channels beside the pins. The address paths have about 5 ns of setup to spare for them.
+
+Top clock trunks. The eight partition clock gates stand in one row under the clock pins, each with
+its enable flop one row below it. From each gate, six ``sg13g2_buf_16`` carry the clock 1803 um to
+its partition's clock pin, the two middle partitions' trunks running away from their pins and back
+so that all eight have the same buffers and wire. The top's own registers and the FIFO SRAMs are
+delayed at the tap of their tree to the mean latency of the partitions' registers.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 57d6df7. The last changes before it each came from a report: the
+output FIFO's publish hold-off (the four-state reset simulation kept ``daq_valid`` unknown), the
+flop for ``hreadyout``'s reset level (no path through logic alone from ``hresetn`` could meet the
+reset bound and the port's output budget), the assertions' start conditions (the gate-level runs
+from a random start), and the builder's age limit taken from the registered window (sign-off's RTL
+comparison of the top). After the freeze an RTL change needs a reason from a report, a review
+finding or a failing test, and the commit that makes it names that reason.

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/rof_partition/results/ihp-sg13g2/rof_partition/base/1_2_yosys.v"
-odb = "build/flow/rof_partition/results/ihp-sg13g2/rof_partition/base/6_final.odb"
-gds = "build/flow/rof_partition/results/ihp-sg13g2/rof_partition/base/6_final.gds"
+odb = "build/flow/rof_partition/results/ihp-sg13g2/rof_partition/eco/6_final.odb"
+gds = "build/flow/rof_partition/results/ihp-sg13g2/rof_partition/eco/6_final.gds"
 
 [[mode]]
 name = "func"
