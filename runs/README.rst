@@ -3,11 +3,12 @@ Runs
 
 Each row is one run that decided something. Slack is at the slow corner (1.08 V, 125 C) with the 5%
 derates and the specification's uncertainty. Placed figures use ideal clocks and placement parasitics.
-The top's figures rest on an abstract of the placed partition, so they are estimates. Routed figures
-come from the project's own extraction with the platform's nominal rules, not from sign-off.
+Placed top figures rest on an abstract of the placed partition, so they are estimates. route_01 and
+eco_01 figures come from the project's own extraction with the platform's nominal rules; the
+routed figures from route_02 on are the signoff command's, with its corner extraction.
 
 .. csv-table::
-   :header: Run, Level, Commit, Stage reached, WNS core_clk (ns), TNS (ns), Worst hold slow (ns), Overflow, DRC, Cell area (um2), Record
+   :header: Run, Level, Commit, Stage reached, WNS core_clk (ns), TNS (ns), Worst hold (ns), Overflow, DRC, Cell area (um2), Record
 
    place_01, rof_partition, eae5f74, 3_place, +0.940, 0, not run, not run, not run, "446,987 at floorplan", place_01.rst
    place_01, rof_top, eae5f74, 3_place, +0.803, 0, not run, not run, not run, "382,786 at floorplan", place_01.rst
@@ -18,3 +19,10 @@ come from the project's own extraction with the platform's nominal rules, not fr
    place_02, rof_partition, 9966cb7, 3_place, +0.970, 0, not run, not run, not run, , place_02.rst
    place_02, rof_top, 9966cb7, 3_place, +1.092, 0, not run, not run, not run, , place_02.rst
    eco_01, rof_partition, work tree, 5_route copy, +0.048 (before; see record), 0, -0.158 (before), 0, failed (incremental route), , eco_01.rst
+   route_02 route 2, rof_partition, 0d56327, GDS, -0.158, -0.158, +0.064, 0, 0, "531,820", route_02.rst
+   route_02 route 3, rof_partition, 4e99a57, GDS, -0.418, -0.762, met, 0, 0, , route_02.rst
+   route_02 route 5, rof_partition, 055c462, GDS, +0.410, 0, +0.072 (fast), 0, 0, "539,234", route_02.rst
+   route_02 ECO 1, rof_partition, c92c5b2, GDS (variant eco), +0.411, 0, +0.071 (fast), 0, 0, , route_02.rst
+   route_03 route 1, rof_top, 0d56327, 5_1_grt failed, not run, , , 133, not run, , route_03.rst
+   route_03 route 2, rof_top, 055c462, GDS, met (sign-off run 1), 0, met, 0, 0 (main deck), , route_03.rst
+   route_03 route 3, rof_top, 9f0c748, GDS, +1.038, 0, +0.078 (fast), 0, TOP_DRC, TOP_AREA, route_03.rst

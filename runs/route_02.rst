@@ -86,3 +86,12 @@ of the upper channel, then by 2 with a Metal3 derate of 0.05 there. Route 5 (the
 The slew miss is a ``sg13g2_nor2_1`` in the north region driving a mouth buffer in the upper
 channel. It is left for a sizing ECO on the final database; the flow's repair saw it within the
 limit.
+
+ECO 1 (commit c92c5b2)
+----------------------
+
+``make partition-eco`` resizes ``u_read_sequencer/_0594_`` from ``sg13g2_nor2_1`` to
+``sg13g2_nor2_2`` on route 5's final database with every other cell held, routes its three nets
+again and writes the final report and GDS as the flow variant ``eco``: 0 router violations and 0
+antenna nets in 4 minutes, and 1.2 minutes more for the report and the GDS. Sign-off run 4
+(build/signoff/rof_partition_eco) reads that variant; its electrical check passes.

@@ -8,74 +8,119 @@ four 512x32 two-port SRAMs each) stand in a row under the top (`rof_top`: trigge
 output FIFO on two 256x32 SRAMs, AHB-Lite slave, clock and reset control). Four clocks are
 asynchronous to each other: bc_clk 40.08 MHz, core_clk 117.5 MHz, link_clk 80 MHz and hclk 50 MHz.
 
-![Placed top level](runs/rof_top_place.png)
+![Routed top level, the partitions drawn as their abstracts](runs/rof_top_route.png)
 
-The design is **not signed off**. Both levels are synthesized at full size and placed on their
-designed floorplans, and the partition has been routed once in a trial that misses hold at its SRAM
-inputs. The top's clock tree and routing, GDS, views from routed databases and the full sign-off run
-are still to come.
+The design is **not signed off**. Both levels are routed to GDS and have been through full
+`signoff run`s: the partition passes every check after its sizing ECO (run 4), and the top passes every check but the DRC, still running at this commit, and the levels check, because it was built on the partition before that ECO. The open items are in `signoff/pending` and below. The RTL is
+frozen at commit 57d6df7 (see "RTL freeze").
 
 ## Targets and results
 
-Figures are at the slow corner (1.08 V, 125 C) with 5% OCV and the specification's uncertainty. The
-commit is the one that holds the sources of the run; runs are recorded in `runs/`.
+Figures are at the slow corner (1.08 V, 125 C) with the 5% derates and the specification's
+uncertainty, from the signoff command's extraction unless the row says otherwise. The commit is the
+one that holds the sources of the run; runs are recorded in `runs/`.
 
 | Target (the specification's) | Limit | Result | Commit, run |
 |---|---|---|---|
-| core_clk, partition, placed | 8.510 ns | WNS +0.970 ns, ideal clocks | 9966cb7, place_02 |
-| core_clk, top, placed | 8.510 ns | WNS +1.092 ns, estimate on the partition's abstract | 9966cb7, place_02 |
-| bc_clk, link_clk, hclk, placed | 24.95, 12.5, 20 ns | WNS +10.15 (partition); +12.36, +3.04, +7.20 ns (top) | 9966cb7, place_02 |
-| Setup, partition, routed | WNS >= 0 | +0.932 ns (own extraction, not sign-off); a second session read +0.048 ns, not yet explained | 9966cb7, route_01 run 9; eco_01 |
-| Hold, partition, routed | WNS >= 0 | **-0.262 ns slow, -0.092 ns fast** at SRAM inputs (own extraction); the first hold ECO did not route | 9966cb7, route_01 run 9; eco_01 |
-| Insertion into a partition, bc_clk and core_clk | 5.1 ns (3.4 ns own tree) | own tree 1.44 and 1.24 ns; top trunk not built | 9966cb7, route_01 run 9 |
-| Skew within a partition | 0.6 ns | 0.462 (bc_clk), 0.350 (core_clk) ns, every sink | 9966cb7, route_01 run 9 |
-| Event rate, full occupancy, window 5 | at least 1000 kHz | 1680 kHz (bench run workload) | eee8c7d, signoff bench |
-| Zero loss at 1 MHz, latency 480 | 0 lost | 0 lost (bench run random_1mhz) | eee8c7d, signoff bench |
-| Partition cells, planned 19,000 | at most 38,000 | 19,049 without buffers, DERAND_DEPTH 24 | 9966cb7, place_02 |
-| Top's own cells, planned 11,000 | at most 22,000 | 16,135 without buffers | 9966cb7, place_02 |
-| Starting utilization of the die | 56% | 56.1% on 4160 x 2080 um | 9966cb7, place_02 |
-| Partition utilization | about 63% | 63.1% on 984.96 x 1746 um | 9966cb7, place_02 |
-| Channels between partitions | at most 40 um | 39.8 um | 9966cb7, place_02 |
-| Mutants caught, partition (with its own bench) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | eee8c7d, make ci |
-| Mutants caught, top | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | eee8c7d, make ci |
-| Coverage of lines and branches | 90% | partition 100% and 98.0% (its own bench); top 98.5% and 96.2% | 9966cb7, signoff --only coverage |
-| Recovery and removal, IR drop, DRC, LVS, link_clk and hclk insertion, skew across the block | see the specification | not run yet | |
-| Stop and restart test on the routed netlist | pass | not run yet (passes on RTL) | |
+| Setup, partition, every mode and corner | WNS >= 0 | +0.411 ns (func, slow); +3.383 ns fast | c92c5b2, route_02 ECO 1, signoff run 4 |
+| Hold, partition | WNS >= 0 | +0.071 ns (fast), +0.193 ns (slow) | c92c5b2, route_02 ECO 1, signoff run 4 |
+| Setup, top (partitions by their Liberty views) | WNS >= 0 | +1.038 ns (func, slow); +5.203 ns (shift, slow) | 9f0c748, route_03 route 3, signoff run 2 |
+| Hold, top | WNS >= 0 | +0.078 ns (fast), +0.289 ns (slow) | 9f0c748, route_03 route 3, signoff run 2 |
+| Flat timing across both levels | WNS >= 0 | setup +0.410 ns (func, slow), hold +0.078 ns (fast), both modes | route_03, `make flat-timing` |
+| Insertion into the partitions, bc_clk and core_clk | 5.1 ns | at most 3.405 ns (bc_clk), 3.138 ns (core_clk), flat with the 5% late derate | route_03, `make clock-tree-flat` |
+| Top trunk, the architecture's share | 1.4 ns | 1.240 to **1.411 ns** (bc_clk trunk to u_part3 over by 11 ps) | route_03, `make clock-tree-flat` |
+| Partition's own tree | 3.4 ns | at most 1.994 ns | route_03, `make clock-tree-flat` |
+| Insertion, link_clk and hclk | 3.0 ns | 1.159 ns and 0.705 ns | route_03, `make clock-tree-flat` |
+| Skew within a partition, every sink | 0.6 ns | 0.470 ns (bc_clk), 0.400 ns (core_clk) | route_03, `make clock-tree-flat` |
+| Skew across the block | 0.8 ns | 0.623 ns (bc_clk), 0.670 ns (core_clk) | route_03, `make clock-tree-flat` |
+| Clock-pin slew at typical | 150 ps | 119 ps flat; sign-off's clocks check passes at both levels | route_03 |
+| IR drop | 5% | partition 0.05%, top passes (signoff ir) | route_02, route_03 |
+| DRC, LVS | 0, clean | partition: DRC 0, LVS clean; top: LVS clean, DRC see below | route_02, route_03 |
+| Event rate, full occupancy, window 5 | at least 1000 kHz | 1680 kHz (bench run workload) | 57d6df7, signoff bench |
+| Zero loss at 1 MHz, latency 480 | 0 lost | 0 lost (bench run random_1mhz) | 57d6df7, signoff bench |
+| Stop and restart on the final netlists of both levels | within 40,000 core cycles | pass, 35,163 cycles | route_03, `make netlist-stop-restart` |
+| Scan shift through every chain | pass | 4 chains in the partition, 8 at the top (97 to 4129 flops), no mismatch | route_03, `make scan-shift` |
+| No control output unknown after reset | pass | pass at both levels, four-state Icarus | route_03, `make reset-x` |
+| Starting utilization of the die | 56% | 56.1% on 4160 x 2080 um (8.65 mm2) | route_03, `make check-layout` |
+| Partition utilization | about 63% | 63.2% by the netlist's cells, 68.7% with buffers and diodes | route_03, `make check-layout` |
+| Channels between partitions | at most 40 um | 39.84 um | route_03, `make check-layout` |
+| TM2.bR in straps and rings | 5.0 um between wide TopMetal2 | 10.0 um | route_03, `make check-tm2` |
+| Partition cells, planned 19,000 | at most 38,000 | 18,998 logic cells, 20,848 with buffers | route_02, signoff size |
+| Mutants caught | 26 of 30, 14 of 20 | partition 28 of 30 with its extra bench (22 of 30 by the top's bench alone); top passes | signoff mutants |
+| Coverage of lines and branches | 90% | partition 100% and 98.7%; top passes | signoff coverage |
+
 
 ## What is closed and what is open
 
-Closed: the specification and interface pages, the reference model and its cases, the full RTL, the
-testbench with twelve runs at the top and four at the partition, the per-mode constraints of both
-levels, and placement of both levels within timing with ideal clocks.
+Closed: the specification and interface pages, the reference model and its cases, the full RTL
+(frozen), the testbench with twelve runs at the top and four at the partition, the per-mode
+constraints of both levels, and both levels routed to GDS with 0 router violations and 0 antenna
+nets. Sign-off runs pass timing in both modes at every corner at both levels, equivalence, the RTL
+comparison, crossings, LVS, IR drop, power, the gate-level runs and the clock checks. The project's
+own checks pass on the final layouts: flat timing, the scan shift, the four-state reset run, the
+stop and restart run on the netlists, utilization, channels and TM2.bR.
 
-Open: hold at the partition's SRAM inputs after routing, the top's clock tree and routing, GDS, views
-of the partition from its routed database, the full `signoff run` at both levels, scan shift
-simulation on the routed netlists, the four-state reset simulation and flat timing. The
-partition's mutant figure rests on its own bench, which is an extra bench and does not count at a
-release; the top's bench alone catches 22 of 30 and 17 of 20 there, because the top hides the
-partition's refill, tag and pending-command logic. Parity errors cannot be made from any port, so
-their two mutants survive.
+Open, each in `signoff/pending` or below:
+
+- The top's DRC run on its full GDS had not finished when this was written (the main deck found 0
+  on route 2; the extra rules take over an hour on one core each).
+- The top was built on the partition before its sizing ECO, so its GDS merges the partition without
+  it, and the top's levels check stays open until the top is built on the ECO variant.
+- The bc_clk trunk to u_part3 is 1.411 ns, 11 ps over the top's 1.4 ns share of the insertion;
+  the insertion into the partitions (at most 3.405 ns) is within the specification's 5.1 ns.
+- At a release an extra bench does not count: the partition's mutants by the top's bench alone
+  are 22 of 30 (73.3%), because the top hides the partition's refill, tag and pending-command
+  logic. Parity errors cannot be made from any port, so their two mutants survive.
+- `make` rebuilds both levels for the RTL change of 184854d (initial values that only simulation
+  reads); the databases in `runs/` were built before it, and their netlists are those of the RTL.
+
 
 ## Tools
 
 `signoff` (the project's sign-off command) is required, as are OpenROAD with OpenROAD-flow-scripts
-in `$FLOW_HOME`, Yosys with read_slang, Verilator, KLayout with its Python module (`$PYTHON_EXE`),
-Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
+in `$FLOW_HOME`, Yosys with read_slang, Verilator, Icarus Verilog, OpenSTA (`sta`), KLayout with its
+Python module (`$PYTHON_EXE`), Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Using the repository
 
 The test command is `make ci` (CI calls it through `.ci/run`). It checks the model, runs
-`signoff run --only lock,design,bench,mutants,coverage` at both levels, takes the partition through global
-placement with its checks, synthesizes the top, runs the project's own checks and their self-tests,
-and runs `signoff run --early` at both levels.
+`signoff run --only lock,design,bench,mutants,coverage` at both levels, takes the partition through
+global placement with its checks, synthesizes the top, runs the project's own checks and their
+self-tests, and runs `signoff run --early` at both levels, in about 8 minutes.
 
-Other targets: `make place` (both levels through placement), `make partition-timing`,
-`make top-timing`, `make cells`, `make derand-sizing`, `make bench` (all bench runs), `make test`
-(model checks), `make pictures`.
+`make signoff` rebuilds both levels from the sources to GDS and the hand-off views, runs `signoff
+run` on the partition and then on the top, and then the project's own checks of the layouts. It
+runs outside CI and takes about two hours on 8 threads; its logs are in `build/signoff_runs`.
+
+| Target | What it makes or checks |
+|---|---|
+| `make partition-final`, `make top-final` | each level's final database and GDS, in stages that restart when their inputs' content changes |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both levels, in `build/handoff` |
+| `make scan-shift` | a shift through every scan chain of both levels' final netlists, in Icarus |
+| `make reset-x` | a four-state Icarus run in which no control output may be unknown after reset |
+| `make netlist-stop-restart` | the bench's stop and restart run on both levels' final netlists together |
+| `make flat-timing` | setup and hold across the hierarchy in OpenSTA, both modes, slow and fast |
+| `make clock-tree-flat` | insertion, skew and clock slew over every sink of the block |
+| `make check-layout`, `make check-tm2` | utilization, channel widths and the TM2.bR spacing rule |
+| `make partition-clock-report` | insertion and skew of the partition's own tree |
+| `make bench`, `make test`, `make pictures` | the bench on RTL, the model checks, the layout pictures |
+
+Each own check has a `-selftest` target that feeds it a bad input and requires it to fail.
 
 Link `build/` to a folder of your own before a long run, for example
 `ln -s /var/cache/leyte-rof/build build`. Every result is rebuilt from the committed files.
 
-Documents: `doc/specification.rst` (structure, rules, clocking, resets, floorplan and derived sizes),
-`doc/interface.rst` (ports, formats, registers), `doc/design_review.rst` (review findings and the
-runs that cover them), `runs/` (records of the runs).
+Documents: `doc/specification.rst` (structure, rules, clocking, resets, floorplan, derived sizes and
+RTL freeze), `doc/interface.rst` (ports, formats, registers), `doc/design_review.rst` (review
+findings and the runs that cover them), `doc/integration.rst` (hand-off), `runs/` (records of the
+runs).
+
+## RTL freeze
+
+The RTL is frozen at commit 57d6df7. The last changes before it each came from a report: the
+output FIFO's publish hold-off (the four-state reset run kept `daq_valid` unknown), a flop for
+`hreadyout`'s reset level (no path through logic from `hresetn` could meet the reset bound), the
+assertions' start conditions (gate-level runs from a random start), and the builder's age limit
+derived from its registered window (sign-off's RTL comparison of the top). An RTL change after the
+freeze needs a reason from a report, a review finding or a failing test.
+
