@@ -29,7 +29,7 @@ step() {
 }
 
 # Build both levels to GDS and the hand-off views
-step build make top-final handoff NUM_CORES=$threads
+step build make partition-eco top-final handoff NUM_CORES=$threads
 
 # Run the signoff command on the partition, then on the top
 step signoff-partition signoff run signoff/rof_partition.toml -j $threads

@@ -90,11 +90,12 @@ self-tests, and runs `signoff run --early` at both levels, in about 8 minutes.
 
 `make signoff` rebuilds both levels from the sources to GDS and the hand-off views, runs `signoff
 run` on the partition and then on the top, and then the project's own checks of the layouts. It
-runs outside CI and takes about two hours on 8 threads; its logs are in `build/signoff_runs`.
+runs outside CI and takes about three hours on 8 threads, most of it in the two levels' routing and the DRC of the top's GDS; its logs are in `build/signoff_runs`.
 
 | Target | What it makes or checks |
 |---|---|
 | `make partition-final`, `make top-final` | each level's final database and GDS, in stages that restart when their inputs' content changes |
+| `make partition-eco` | the scripted sizing ECO on the partition's final database, as the flow variant `eco` that its sign-off reads |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both levels, in `build/handoff` |
 | `make scan-shift` | a shift through every scan chain of both levels' final netlists, in Icarus |
 | `make reset-x` | a four-state Icarus run in which no control output may be unknown after reset |
