@@ -22,7 +22,7 @@ routed figures from route_02 on are the signoff command's, with its corner extra
    route_02 route 2, rof_partition, 0d56327, GDS, -0.158, -0.158, +0.064, 0, 0, "531,820", route_02.rst
    route_02 route 3, rof_partition, 4e99a57, GDS, -0.418, -0.762, met, 0, 0, , route_02.rst
    route_02 route 5, rof_partition, 055c462, GDS, +0.410, 0, +0.072 (fast), 0, 0, "539,234", route_02.rst
-   route_02 ECO 1, rof_partition, c92c5b2, GDS (variant eco), +0.411, 0, +0.071 (fast), 0, 0, , route_02.rst
+   route_02 ECO 1, rof_partition, 853d4c2, "GDS (variant eco), SIGNOFF PASS", +0.411, 0, +0.071 (fast), 0, 0, , route_02.rst
    route_03 route 1, rof_top, 0d56327, 5_1_grt failed, not run, , , 133, not run, , route_03.rst
    route_03 route 2, rof_top, 055c462, GDS, met (sign-off run 1), 0, met, 0, 0 (main deck), , route_03.rst
-   route_03 route 3, rof_top, 9f0c748, GDS, +1.038, 0, +0.078 (fast), 0, TOP_DRC, TOP_AREA, route_03.rst
+   route_03 route 3, rof_top, 9f0c748, GDS, +1.038, 0, +0.078 (fast), 0, "main deck 0 on route 2; full run pending", "456,697", route_03.rst

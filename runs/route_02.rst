@@ -95,3 +95,16 @@ ECO 1 (commit c92c5b2)
 again and writes the final report and GDS as the flow variant ``eco``: 0 router violations and 0
 antenna nets in 4 minutes, and 1.2 minutes more for the report and the GDS. Sign-off run 4
 (build/signoff/rof_partition_eco) reads that variant; its electrical check passes.
+
+Sign-off run 5 (commit 853d4c2, build/signoff/rof_partition_eco) on the ECO variant, with the pending
+list empty for the partition:
+
+.. code-block:: text
+
+   SIGNOFF PASS rof_partition: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+   setup  func +0.411 slow, +3.013 typical, +3.383 fast; shift +5.776 slow, +7.496 fast
+   hold   +0.193 slow, +0.119 typical, +0.071 fast
+   clocks skew 0.447 ns, latency 1.893 ns, clock-pin slew 119 ps, port skew 0.336 ns
+   DRC 0, LVS clean, router violations 0, IR drop 0.05% (0.59 mV), power 47.3 mW
+   cell area 539,238 um2, wire 1.91 m, utilization 68.7%
+   mutants 93.3% (28 of 30 all, 20 of 20 control, with the extra bench), lines 100%, branches 98.7%

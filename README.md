@@ -11,7 +11,7 @@ asynchronous to each other: bc_clk 40.08 MHz, core_clk 117.5 MHz, link_clk 80 MH
 ![Routed top level, the partitions drawn as their abstracts](runs/rof_top_route.png)
 
 The design is **not signed off**. Both levels are routed to GDS and have been through full
-`signoff run`s: the partition passes every check after its sizing ECO (run 4), and the top passes every check but the DRC, still running at this commit, and the levels check, because it was built on the partition before that ECO. The open items are in `signoff/pending` and below. The RTL is
+`signoff run`s: **`rof_partition` is signed off (SIGNOFF PASS, run 5 of runs/route_02.rst, after its sizing ECO)**, and the top passes every check but its DRC, which was still running at this commit, and the levels check, because it was built on the partition before that ECO. The open items are in `signoff/pending` and below. The RTL is
 frozen at commit 57d6df7 (see "RTL freeze").
 
 ## Targets and results
@@ -22,8 +22,8 @@ one that holds the sources of the run; runs are recorded in `runs/`.
 
 | Target (the specification's) | Limit | Result | Commit, run |
 |---|---|---|---|
-| Setup, partition, every mode and corner | WNS >= 0 | +0.411 ns (func, slow); +3.383 ns fast | c92c5b2, route_02 ECO 1, signoff run 4 |
-| Hold, partition | WNS >= 0 | +0.071 ns (fast), +0.193 ns (slow) | c92c5b2, route_02 ECO 1, signoff run 4 |
+| Setup, partition, every mode and corner | WNS >= 0 | +0.411 ns (func, slow); +3.383 ns fast | 853d4c2, route_02 ECO 1, signoff run 5 (PASS) |
+| Hold, partition | WNS >= 0 | +0.071 ns (fast), +0.193 ns (slow) | 853d4c2, route_02 ECO 1, signoff run 5 (PASS) |
 | Setup, top (partitions by their Liberty views) | WNS >= 0 | +1.038 ns (func, slow); +5.203 ns (shift, slow) | 9f0c748, route_03 route 3, signoff run 2 |
 | Hold, top | WNS >= 0 | +0.078 ns (fast), +0.289 ns (slow) | 9f0c748, route_03 route 3, signoff run 2 |
 | Flat timing across both levels | WNS >= 0 | setup +0.410 ns (func, slow), hold +0.078 ns (fast), both modes | route_03, `make flat-timing` |
