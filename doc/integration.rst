@@ -32,7 +32,7 @@ the clock ports.
 
 The Liberty views carry the clock insertion inside each level, so a parent level times the
 block's ports against its clock pins as given. Measured flat at the slow corner with the 5% late
-derate (runs/route_03.rst), bc_clk and core_clk reach the partitions' registers 2.5 to 3.3 ns after
+derate (runs/route_03.rst), bc_clk and core_clk reach the partitions' registers 2.6 to 3.5 ns after
 the clock pins, link_clk the top's registers within 1.2 ns and hclk within 0.8 ns.
 
 Constraints
