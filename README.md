@@ -62,8 +62,8 @@ stop and restart run on the netlists, utilization, channels and TM2.bR.
 
 Open, each in `signoff/pending` or below:
 
-- The top's DRC run on its full GDS had not finished when this was written (the main deck found 0
-  on route 2; the extra rules take over an hour on one core each).
+- The top's DRC run on its full GDS had not finished when this was written: every deck that had
+  finished reports 0, and the two longest extra-rule runs had taken over 70 minutes on one core each.
 - The top was built on the partition before its sizing ECO, so its GDS merges the partition without
   it, and the top's levels check stays open until the top is built on the ECO variant.
 - The bc_clk trunk to u_part3 is 1.411 ns, 11 ps over the top's 1.4 ns share of the insertion;
