@@ -113,3 +113,54 @@ proc rof_split_clock_fanout {limit cell} {
   }
   puts "Clock fanout: $count buffers added"
 }
+
+# Give timed SRAM inputs hold margin for the routed wires
+# Every input of each SRAM of the master, other than its clocks, whose estimated hold slack at
+# either corner is under the margin gets one delay cell in front of its pin, as long as its setup
+# slack is at least 1.5 ns. Up to the given number of passes, each with legalization; returns the
+# number of delay cells added.
+proc rof_sram_hold_margin {master margin passes} {
+  set total 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set added 0
+    foreach sram [get_cells -hierarchical -filter "ref_name==$master"] {
+      foreach pin [get_pins -quiet [get_full_name $sram]/* -filter "direction==input"] {
+        if {[string match *_CLK [get_name $pin]]} {
+          continue
+        }
+        set hold [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        if {![string is double -strict $hold] || $hold >= $margin || $setup < 1.5} {
+          continue
+        }
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $pin] -load_pins $pin \
+          -buffer_name sram_margin_$total -net_name sram_margin_$total
+        incr total
+        incr added
+      }
+    }
+    puts "Clock tree repair: pass $pass, $added delay cells for SRAM hold margin $margin ns"
+    detailed_placement
+    estimate_parasitics -placement
+    if {$added == 0} {
+      break
+    }
+  }
+  return $total
+}
+
+# Report the estimated setup and hold slack at the slow and fast corners
+proc rof_report_corner_slack {} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set figures {}
+    foreach {name value} [list "setup WNS" [sta::worst_slack_scene $scene max] \
+                               "TNS" [sta::total_negative_slack_scene_cmd $scene max] \
+                               "hold WNS" [sta::worst_slack_scene $scene min] \
+                               "TNS" [sta::total_negative_slack_scene_cmd $scene min]] {
+      lappend figures "$name [format %.3f [sta::time_sta_ui $value]] ns"
+    }
+    puts "Clock tree repair: $corner corner, [join $figures {, }]"
+  }
+}

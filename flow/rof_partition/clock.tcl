@@ -67,37 +67,8 @@ check_placement -verbose
 
 # Give the SRAM inputs hold margin for the routed wires
 # Sign-off's extraction of the trial route found up to 0.1 ns less hold slack at these pins than
-# the placement estimate that repair had closed. Each timed SRAM input whose estimated hold
-# slack at either corner is under the margin gets one more delay cell in front of its pin, as
-# long as its setup slack is at least 1.5 ns.
-set sram_margin $::env(ROF_SRAM_HOLD_MARGIN)
-set sram_extra 0
-for {set pass 1} {$pass <= 3} {incr pass} {
-  set added 0
-  foreach sram [get_cells -hierarchical -filter "ref_name==RM_IHPSG13_2P_512x32_c2_bm_bist"] {
-    foreach pin [get_pins -quiet [get_full_name $sram]/* -filter "direction==input"] {
-      if {[string match *_CLK [get_name $pin]]} {
-        continue
-      }
-      set hold [get_property $pin slack_min]
-      set setup [get_property $pin slack_max]
-      if {![string is double -strict $hold] || $hold >= $sram_margin || $setup < 1.5} {
-        continue
-      }
-      set net [get_nets -of_objects $pin]
-      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins $pin \
-        -buffer_name sram_margin_$sram_extra -net_name sram_margin_$sram_extra
-      incr sram_extra
-      incr added
-    }
-  }
-  puts "Clock tree repair: pass $pass, $added delay cells for SRAM hold margin $sram_margin ns"
-  detailed_placement
-  estimate_parasitics -placement
-  if {$added == 0} {
-    break
-  }
-}
+# the placement estimate that repair had closed.
+rof_sram_hold_margin RM_IHPSG13_2P_512x32_c2_bm_bist $::env(ROF_SRAM_HOLD_MARGIN) 3
 check_placement -verbose
 
 # Join the supplies of the balance and repair buffers
@@ -106,14 +77,4 @@ global_connect
 # Report slack by corner
 estimate_parasitics -placement
 puts "Clock tree repair: [expr {[rof_hold_buffers] - $hold_before}] hold buffers added"
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  set figures {}
-  foreach {name value} [list "setup WNS" [sta::worst_slack_scene $scene max] \
-                             "TNS" [sta::total_negative_slack_scene_cmd $scene max] \
-                             "hold WNS" [sta::worst_slack_scene $scene min] \
-                             "TNS" [sta::total_negative_slack_scene_cmd $scene min]] {
-    lappend figures "$name [format %.3f [sta::time_sta_ui $value]] ns"
-  }
-  puts "Clock tree repair: $corner corner, [join $figures {, }]"
-}
+rof_report_corner_slack

@@ -75,33 +75,8 @@ estimate_parasitics -placement
 
 # Give the SRAM inputs hold margin for the routed wires
 # The output FIFO SRAMs need about 1 ns of hold at the slow corner, as the partition's do, and the
-# flow's estimate is optimistic at their pins. Each timed input under the margin at either
-# corner gets a delay cell, while its setup slack is at least 1.5 ns.
-set sram_margin $::env(ROF_SRAM_HOLD_MARGIN)
-for {set pass 1} {$pass <= 4} {incr pass} {
-  set added 0
-  foreach sram [get_cells -hierarchical -filter "ref_name==RM_IHPSG13_2P_256x32_c2_bm_bist"] {
-    foreach pin [get_pins -quiet [get_full_name $sram]/* -filter "direction==input"] {
-      if {[string match *_CLK [get_name $pin]]} {
-        continue
-      }
-      set hold [get_property $pin slack_min]
-      set setup [get_property $pin slack_max]
-      if {![string is double -strict $hold] || $hold >= $sram_margin || $setup < 1.5} {
-        continue
-      }
-      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $pin] -load_pins $pin \
-        -buffer_name sram_margin_$pass -net_name sram_margin_$pass
-      incr added
-    }
-  }
-  puts "Clock tree repair: pass $pass, $added delay cells for SRAM hold margin $sram_margin ns"
-  detailed_placement
-  estimate_parasitics -placement
-  if {$added == 0} {
-    break
-  }
-}
+# flow's estimate is optimistic at their pins.
+rof_sram_hold_margin RM_IHPSG13_2P_256x32_c2_bm_bist $::env(ROF_SRAM_HOLD_MARGIN) 4
 
 # Repair setup and hold at both corners against the propagated clocks, then legalize
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
@@ -114,15 +89,4 @@ global_connect
 rof_rename_clashing_nets
 
 # Report slack by corner
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  set figures {}
-  foreach {name value} [list "setup WNS" [sta::worst_slack_scene $scene max] \
-                             "TNS" [sta::total_negative_slack_scene_cmd $scene max] \
-                             "hold WNS" [sta::worst_slack_scene $scene min] \
-                             "TNS" [sta::total_negative_slack_scene_cmd $scene min]] {
-    lappend figures "$name [format %.3f [sta::time_sta_ui $value]] ns"
-  }
-  puts "Clock tree repair: $corner corner, [join $figures {, }]"
-}
+rof_report_corner_slack
