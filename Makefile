@@ -35,17 +35,21 @@ PARTITION_TYP_LIBS = $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(SRAM_LIB)/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 TOP_SLOW_LIBS = $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(SRAM_LIB)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
-  $(PARTITION_RESULTS)/rof_partition_slow.lib
+  $(PARTITION_FINAL)/rof_partition_slow.lib
 TOP_FAST_LIBS = $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM_LIB)/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
-  $(PARTITION_RESULTS)/rof_partition_fast.lib
+  $(PARTITION_FINAL)/rof_partition_fast.lib
 TOP_TYP_LIBS = $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(SRAM_LIB)/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
-  $(PARTITION_RESULTS)/rof_partition_typ.lib
+  $(PARTITION_FINAL)/rof_partition_typ.lib
 
 # Work folders
 PARTITION_WORK = $(BUILD)/rof_partition
 PARTITION_RESULTS = $(PARTITION_WORK)/$(PLATFORM_RESULTS)/rof_partition/base
+# The partition's final layout is the flow variant eco: the routed base with the sizing ECO below.
+# Its views, GDS, netlist and parasitics are what the top, the hand-off and the checks read.
+PARTITION_ECO = $(PARTITION_WORK)/$(PLATFORM_RESULTS)/rof_partition/eco
+PARTITION_FINAL = $(PARTITION_ECO)
 TOP_WORK = $(BUILD)/rof_top
 TOP_RESULTS = $(TOP_WORK)/$(PLATFORM_RESULTS)/rof_top/base
 
@@ -63,9 +67,9 @@ PARTITION_CTS_INPUTS = $(addprefix $(ROOT)/flow/,rof_partition/clock_trunk.tcl r
 PARTITION_GRT_INPUTS = $(addprefix $(ROOT)/flow/,rof_partition/route.tcl lib/macros.tcl lib/ports.tcl)
 TOP_INPUTS = $(TOP_RTL) $(FLOW_LIB) $(wildcard $(ROOT)/constraints/rof_top/*.sdc) \
   $(addprefix $(ROOT)/flow/rof_top/,config.mk floorplan.tcl pins.tcl keepout.tcl pdn.tcl place.tcl setup.tcl) \
-  $(PARTITION_RESULTS)/rof_partition.lef
+  $(PARTITION_FINAL)/rof_partition.lef
 TOP_CTS_INPUTS = $(addprefix $(ROOT)/flow/,rof_top/clock_trunk.tcl rof_top/clock.tcl lib/clock_balance.tcl lib/clock_tree.tcl lib/names.tcl) \
-  $(PARTITION_RESULTS)/6_final.odb.clock.txt
+  $(PARTITION_FINAL)/6_final.odb.clock.txt
 TOP_GRT_INPUTS = $(addprefix $(ROOT)/flow/,rof_top/route.tcl lib/diodes.tcl lib/ports.tcl lib/names.tcl)
 
 # content-stamp: move the stamp's date only when its inputs' names or content change
@@ -125,15 +129,15 @@ $(PARTITION_RESULTS)/3_place.odb: $(PARTITION_RESULTS)/2_floorplan.odb
 # Each timing view is written in a session of its own, since with several corners loaded the fast
 # view takes the slow corner's clock-to-output. The constraints are a copy without the driving
 # cell on the clock ports, which write_timing_model would count into every arc.
-PARTITION_ABSTRACT = $(PARTITION_RESULTS)/rof_partition.lef
-PARTITION_VIEW_SDC = $(PARTITION_RESULTS)/rof_partition_views.sdc
+PARTITION_ABSTRACT = $(PARTITION_FINAL)/rof_partition.lef
+PARTITION_VIEW_SDC = $(PARTITION_FINAL)/rof_partition_views.sdc
 partition-abstract: $(PARTITION_ABSTRACT)
 
-$(PARTITION_ABSTRACT): $(PARTITION_RESULTS)/6_final.odb $(ROOT)/flow/lib/views.tcl
+$(PARTITION_ABSTRACT): $(PARTITION_FINAL)/6_final.odb $(ROOT)/flow/lib/views.tcl
 	$(call view-sdc,$(ROOT)/constraints/rof_partition/rof_partition.sdc,$(PARTITION_VIEW_SDC))
-	$(call write-views,$(PARTITION_RESULTS),$(PARTITION_VIEW_SDC),fast,$(PARTITION_FAST_LIBS),$(PARTITION_RESULTS))
-	$(call write-views,$(PARTITION_RESULTS),$(PARTITION_VIEW_SDC),typ,$(PARTITION_TYP_LIBS),$(PARTITION_RESULTS))
-	$(call write-views,$(PARTITION_RESULTS),$(PARTITION_VIEW_SDC),slow,$(PARTITION_SLOW_LIBS),$(PARTITION_RESULTS))
+	$(call write-views,$(PARTITION_FINAL),$(PARTITION_VIEW_SDC),fast,$(PARTITION_FAST_LIBS),$(PARTITION_FINAL))
+	$(call write-views,$(PARTITION_FINAL),$(PARTITION_VIEW_SDC),typ,$(PARTITION_TYP_LIBS),$(PARTITION_FINAL))
+	$(call write-views,$(PARTITION_FINAL),$(PARTITION_VIEW_SDC),slow,$(PARTITION_SLOW_LIBS),$(PARTITION_FINAL))
 
 # view-sdc SDC COPY: the constraints with no driving cell on the clock ports
 define view-sdc
@@ -163,8 +167,8 @@ define write-view
 endef
 
 # Top
-# The top is built on the views of the routed partition.
-TOP_VIEWS = PARTITION_VIEWS=$(PARTITION_RESULTS)
+# The top is built on the views of the partition's final layout.
+TOP_VIEWS = PARTITION_VIEWS=$(PARTITION_FINAL)
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
@@ -437,10 +441,10 @@ HANDOFF = $(ROOT)/build/handoff
 handoff: $(PARTITION_ABSTRACT) $(TOP_RESULTS)/6_final.odb
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/rof_partition $(HANDOFF)/rof_top
-	cp $(PARTITION_RESULTS)/6_final.gds $(HANDOFF)/rof_partition/rof_partition.gds
-	cp $(PARTITION_RESULTS)/rof_partition.lef $(PARTITION_RESULTS)/rof_partition_*.lib $(HANDOFF)/rof_partition/
-	cp $(PARTITION_RESULTS)/6_final.v $(HANDOFF)/rof_partition/rof_partition.v
-	cp $(PARTITION_RESULTS)/6_final.spef $(HANDOFF)/rof_partition/rof_partition.spef
+	cp $(PARTITION_FINAL)/6_final.gds $(HANDOFF)/rof_partition/rof_partition.gds
+	cp $(PARTITION_FINAL)/rof_partition.lef $(PARTITION_FINAL)/rof_partition_*.lib $(HANDOFF)/rof_partition/
+	cp $(PARTITION_FINAL)/6_final.v $(HANDOFF)/rof_partition/rof_partition.v
+	cp $(PARTITION_FINAL)/6_final.spef $(HANDOFF)/rof_partition/rof_partition.spef
 	cp $(ROOT)/constraints/rof_partition/*.sdc $(HANDOFF)/rof_partition/
 	$(call view-sdc,$(ROOT)/constraints/rof_top/rof_top.sdc,$(HANDOFF)/rof_top/rof_top_views.sdc)
 	$(call write-views,$(TOP_RESULTS),$(HANDOFF)/rof_top/rof_top_views.sdc,fast,$(TOP_FAST_LIBS),$(HANDOFF)/rof_top)
@@ -470,7 +474,6 @@ list-layout-checks:
 # The cells in PARTITION_ECO_RESIZE (INSTANCE:MASTER, from sign-off's slew report) are resized with
 # every other cell held, their nets are routed again, and the final report and GDS are written as
 # the flow variant eco, which the partition's sign-off reads.
-PARTITION_ECO = $(PARTITION_WORK)/$(PLATFORM_RESULTS)/rof_partition/eco
 PARTITION_ECO_RESIZE = u_read_sequencer/_0594_:sg13g2_nor2_2
 .PHONY: partition-eco
 partition-eco: $(PARTITION_ECO)/6_final.odb
@@ -485,3 +488,4 @@ $(PARTITION_ECO)/6_final.odb: $(PARTITION_RESULTS)/6_final.odb $(ROOT)/flow/rof_
 	cp $(PARTITION_RESULTS)/6_final.sdc $(PARTITION_ECO)/5_route.sdc
 	cp $(PARTITION_RESULTS)/6_final.sdc $(PARTITION_ECO)/6_1_fill.sdc
 	$(call run-flow,rof_partition,$(PARTITION_WORK),eco,do-6_final.sdc do-6_report do-gds)
+	-$(MAKE) --no-print-directory partition-clock-report CLOCK_ODB=$@ CLOCK_SPEF=$(PARTITION_ECO)/6_final.spef

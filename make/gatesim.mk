@@ -1,6 +1,6 @@
 # Scan shift and reset simulations on the layout netlists
 
-PARTITION_NETLIST ?= $(PARTITION_RESULTS)/6_final.v
+PARTITION_NETLIST ?= $(PARTITION_FINAL)/6_final.v
 TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 GATESIM = $(ROOT)/build/gatesim
 GATESIM_MODELS = $(GATESIM)/models

@@ -1,8 +1,8 @@
 # Utilization, channels and TopMetal2 spacing of the final layouts
 
-PARTITION_ODB ?= $(PARTITION_RESULTS)/6_final.odb
+PARTITION_ODB ?= $(PARTITION_FINAL)/6_final.odb
 TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
-PARTITION_GDS ?= $(PARTITION_RESULTS)/6_final.gds
+PARTITION_GDS ?= $(PARTITION_FINAL)/6_final.gds
 TOP_GDS ?= $(TOP_RESULTS)/6_final.gds
 LAYOUT_WORK = $(ROOT)/build/layoutcheck
 LAYOUT_RUN = $(OPENROAD) -no_init -threads 2 -exit

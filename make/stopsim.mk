@@ -1,6 +1,6 @@
 # Stop and restart run on the layout netlists
 
-PARTITION_NETLIST ?= $(PARTITION_RESULTS)/6_final.v
+PARTITION_NETLIST ?= $(PARTITION_FINAL)/6_final.v
 TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 STOPSIM = $(ROOT)/build/stopsim
 NETLIST_SIM = python3 $(ROOT)/scripts/netlist_sim.py --partition $(PARTITION_NETLIST) --top $(TOP_NETLIST) --jobs 3

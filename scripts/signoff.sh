@@ -37,8 +37,8 @@ step signoff-top signoff run signoff/rof_top.toml -j $threads
 
 # Run the project's own checks on the layouts
 step partition-clock make partition-clock-report NUM_CORES=$threads \
-  CLOCK_ODB=build/flow/rof_partition/results/ihp-sg13g2/rof_partition/base/6_final.odb \
-  CLOCK_SPEF=build/flow/rof_partition/results/ihp-sg13g2/rof_partition/base/6_final.spef
+  CLOCK_ODB=build/flow/rof_partition/results/ihp-sg13g2/rof_partition/eco/6_final.odb \
+  CLOCK_SPEF=build/flow/rof_partition/results/ihp-sg13g2/rof_partition/eco/6_final.spef
 for target in $(make -s list-layout-checks); do
   step "$target" make "$target" NUM_CORES=$threads
 done

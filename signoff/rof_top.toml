@@ -3,7 +3,7 @@ design = "designs/rof_top.json"
 patience = 4
 
 [vars]
-views = "build/flow/rof_partition/results/ihp-sg13g2/rof_partition/base"
+views = "build/flow/rof_partition/results/ihp-sg13g2/rof_partition/eco"
 
 [files]
 synth = "build/flow/rof_top/results/ihp-sg13g2/rof_top/base/1_2_yosys.v"

@@ -22,8 +22,8 @@ export SDC_FILE = $(ROF_ROOT)/constraints/rof_top/rof_top.sdc
 # Constraints for the clock tree hook, which ORFS no longer gives SDC_FILE
 export ROF_SDC = $(SDC_FILE)
 
-# Views of the placed partition and of the output FIFO SRAM
-PARTITION_VIEWS ?= $(ROF_ROOT)/build/flow/rof_partition/results/ihp-sg13g2/rof_partition/base
+# Views of the partition's final layout (its ECO variant) and of the output FIFO SRAM
+PARTITION_VIEWS ?= $(ROF_ROOT)/build/flow/rof_partition/results/ihp-sg13g2/rof_partition/eco
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(PARTITION_VIEWS)/rof_partition.lef
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(PARTITION_VIEWS)/6_final.gds
 export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(PARTITION_VIEWS)/rof_partition_slow.lib
