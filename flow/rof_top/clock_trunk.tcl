@@ -45,12 +45,36 @@ foreach entry $gates {
 }
 
 # Lay out one trunk a gate, all of one length
-# Each trunk runs along the gate row to above its partition pin and down to it. The trunks to
-# the two middle partitions are shorter, so they first run away from their pin by half the
+# Each trunk drops from its gate into the band between the partitions and the output FIFO
+# SRAMs, runs along the middle of that band to above its partition pin and down to it. The
+# gate row itself runs through the SRAMs east of the centre: trunk buffers laid there were
+# legalized up to 133 um off their places, which made the trunk to u_part3 1.411 ns against
+# 1.26 ns for the others in sign-off's extraction of route 3. The trunks to the two middle
+# partitions are shorter, so they first run away from their pin along the band by half the
 # difference and back. Every trunk then has the same buffers at the same spacing and the same
 # wire between them. The first buffer stands at the gate, since the gate's own drive is weak.
 set spacing [expr {round(400 * $scale)}]
 set landing [expr {round(20 * $scale)}]
+set partition_top 0
+set sram_bottom ""
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$master getName] eq "rof_partition"} {
+    set partition_top [expr {max($partition_top, [$box yMax])}]
+  } elseif {$sram_bottom eq "" || [$box yMin] < $sram_bottom} {
+    set sram_bottom [$box yMin]
+  }
+}
+if {$sram_bottom eq "" || $sram_bottom <= $partition_top} {
+  utl::error FLW 933 "Clock trunk: no band between the partitions and the SRAMs"
+}
+set band_y [expr {($partition_top + $sram_bottom) / 2}]
+puts [format "Clock trunk: band at y %.1f um between the partitions (%.1f um) and the SRAMs (%.1f um)" \
+  [expr {$band_y / double($scale)}] [expr {$partition_top / double($scale)}] [expr {$sram_bottom / double($scale)}]]
 set paths {}
 set longest 0
 foreach entry $gates {
@@ -58,7 +82,7 @@ foreach entry $gates {
   lassign [$gate getLocation] gate_x gate_y
   lassign [$target getAvgXY] found pin_x pin_y
   set end_y [expr {$pin_y + $landing}]
-  set points [list $gate_x $gate_y $pin_x $gate_y $pin_x $end_y]
+  set points [list $gate_x $gate_y $gate_x $band_y $pin_x $band_y $pin_x $end_y]
   dict set paths [$gate getName] $points
   set longest [expr {max($longest, [rof_path_length $points])}]
 }
@@ -70,11 +94,11 @@ set trunk_nets {}
 foreach entry $gates {
   lassign $entry gate clock target
   set points [dict get $paths [$gate getName]]
-  lassign $points gate_x gate_y pin_x
+  lassign $points gate_x gate_y - - pin_x
   set detour [expr {($longest - [rof_path_length $points]) / 2}]
   if {$detour > 0} {
     set away [expr {$pin_x > $gate_x ? -$detour : $detour}]
-    set points [concat [list $gate_x $gate_y [expr {$gate_x + $away}] $gate_y] $points]
+    set points [concat [lrange $points 0 3] [list [expr {$gate_x + $away}] $band_y] [lrange $points 2 end]]
   }
   set partition [[$target getInst] getName]
   set feed [[$gate findITerm GCLK] getNet]
