@@ -394,11 +394,11 @@ SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 .PHONY: pictures
 pictures:
 	mkdir -p $(PICTURES)
-	$(PYTHON_EXE) $(ROOT)/scripts/layout_picture.py $(PARTITION_RESULTS)/6_final.def $(PICTURES)/rof_partition_route.png 700 \
+	$(PYTHON_EXE) $(ROOT)/scripts/layout_picture.py $(PARTITION_FINAL)/6_final.def $(PICTURES)/rof_partition_route.png 700 \
 	  $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 	$(PYTHON_EXE) $(ROOT)/scripts/layout_picture.py $(TOP_RESULTS)/6_final.def $(PICTURES)/rof_top_route.png 1200 \
 	  $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
-	  $(PARTITION_RESULTS)/rof_partition.lef
+	  $(PARTITION_FINAL)/rof_partition.lef
 
 # Reset-free flops at the SRAM inputs and at the sources of Gray pointers, on each database in ODB
 ODB ?= $(PARTITION_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
