@@ -140,7 +140,7 @@ is named by its ``+test`` argument, and a layout run by the flow script that mak
        overflow in the band, and the floorplan script reports die and level utilization.
      - passed: the top's final route reaches 0 overflow after the DAQ pins moved below the FIFO
        SRAMs, whose 10 um gap to the east edge had overflowed by 133 (runs/route_03.rst);
-       ``make check-layout`` on the final databases gives a 154.7 um band under the FIFO SRAMs,
+       ``make check-layout`` on the final databases (runs/route_04.rst) gives a 154.7 um band under the FIFO SRAMs,
        die 56.1% and partition 63.2% by the netlist's cells (68.7% counted with buffers and
        diodes)
    * - R12
@@ -175,9 +175,10 @@ is named by its ``+test`` argument, and a layout run by the flow script that mak
      - The top's trunk gets 1.4 ns and the partition's tree 3.4 ns, both with the 5% late derate,
        which leaves 0.3 ns.
      - Flat insertion delay at the slow corner with the 5% late derate on clock cells and nets.
-     - passed in ``make clock-tree-flat`` on the final netlists of both levels (runs/route_03.rst):
-       top trunk 1.22 to 1.30 ns, partition tree up to 1.91 ns, insertion into a partition at most
-       3.21 ns (bc_clk) and 3.05 ns (core_clk), all with the 5% late derate at the slow corner
+     - passed in ``make clock-tree-flat`` on the final netlists of both levels (runs/route_04.rst):
+       top trunk 1.298 to 1.390 ns, partition tree up to 1.994 ns, insertion into a partition at
+       most 3.384 ns (bc_clk) and 3.179 ns (core_clk), all with the 5% late derate at the slow
+       corner; route 3 (runs/route_03.rst) had one trunk at 1.411 ns
    * - R15
      - A partition is stopped while its drain times out. The stop erases its outstanding fragments,
        and the event builder waits for ever for a fragment that its mask names.

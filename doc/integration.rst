@@ -22,17 +22,18 @@ the clock ports.
      - Source
    * - partition LEF and Liberty (slow, typical, fast)
      - ``make partition-abstract``
-     - the partition's final database and its SPEF
+     - the partition's final database (its ECO variant) and its SPEF
    * - final databases, GDS, netlists and SPEF of both levels
-     - ``make partition-final``, ``make top-final``
-     - the flow's final stage
+     - ``make partition-eco``, ``make top-final``
+     - the flow's final stage; for the partition, the flow variant ``eco``, the routed database with
+       its sizing ECO
    * - top LEF and Liberty, and the copies of every view
      - ``make handoff``
      - the final databases
 
 The Liberty views carry the clock insertion inside each level, so a parent level times the
 block's ports against its clock pins as given. Measured flat at the slow corner with the 5% late
-derate (runs/route_03.rst), bc_clk and core_clk reach the partitions' registers 2.6 to 3.5 ns after
+derate (runs/route_04.rst), bc_clk and core_clk reach the partitions' registers 2.7 to 3.4 ns after
 the clock pins, link_clk the top's registers within 1.2 ns and hclk within 0.8 ns.
 
 Constraints

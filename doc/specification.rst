@@ -588,8 +588,10 @@ channels beside the pins. The address paths have about 5 ns of setup to spare fo
 
 Top clock trunks. The eight partition clock gates stand in one row under the clock pins, each with
 its enable flop one row below it. From each gate, six ``sg13g2_buf_16`` carry the clock 1803 um to
-its partition's clock pin, the two middle partitions' trunks running away from their pins and back
-so that all eight have the same buffers and wire. The top's own registers and the FIFO SRAMs are
+its partition's clock pin: down into the middle of the band between the partitions and the output
+FIFO SRAMs, along it, and down to the pin, the two middle partitions' trunks running away from their
+pins and back so that all eight have the same buffers and wire. The gate row itself runs through
+the FIFO SRAMs east of the centre, where trunk buffers were moved up to 133 um off their places. The top's own registers and the FIFO SRAMs are
 delayed at the tap of their tree to the mean latency of the partitions' registers.
 
 RTL freeze

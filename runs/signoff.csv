@@ -13,3 +13,17 @@ rof_partition,setup_slack_ns,0.410832
 rof_partition,synth_cells,20848
 rof_partition,timed_endpoints,17066
 rof_partition,wire_length_um,1.91102e+06
+rof_top,bench_event_rate_khz,1680
+rof_top,cell_area_um2,457476
+rof_top,core_area_um2,8.51218e+06
+rof_top,die_area_um2,8.6528e+06
+rof_top,excepted_endpoints,976
+rof_top,exceptions,32
+rof_top,hold_slack_ns,0.076105
+rof_top,max_delays_ns,8.51
+rof_top,period_ns,8.51
+rof_top,power_mw,233.061
+rof_top,setup_slack_ns,0.973746
+rof_top,synth_cells,17560
+rof_top,timed_endpoints,16723
+rof_top,wire_length_um,1.80039e+06

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 logs=build/signoff_runs
 mkdir -p "$logs"
-threads=${NUM_CORES:-8}
+threads=${SIGNOFF_CORES:-8}
 passed=0
 failed=0
 failures=()
@@ -29,7 +29,9 @@ step() {
 }
 
 # Build both levels to GDS and the hand-off views
-step build make partition-eco top-final handoff NUM_CORES=$threads
+# The flow runs at 4 threads, the Makefile's default, at which its results repeat exactly; the
+# recorded layouts were built at it. SIGNOFF_CORES sets the threads of the checks that follow.
+step build make partition-eco top-final handoff NUM_CORES=4
 
 # Run the signoff command on the partition, then on the top
 step signoff-partition signoff run signoff/rof_partition.toml -j $threads

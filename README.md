@@ -10,8 +10,11 @@ asynchronous to each other: bc_clk 40.08 MHz, core_clk 117.5 MHz, link_clk 80 MH
 
 ![Routed top level, the partitions drawn as their abstracts](runs/rof_top_route.png)
 
-The design is **not signed off**. Both levels are routed to GDS and have been through full
-`signoff run`s: **`rof_partition` is signed off (SIGNOFF PASS, run 5 of runs/route_02.rst, after its sizing ECO)**, and the top passes every check but its DRC, which was still running at this commit, and the levels check, because it was built on the partition before that ECO. The open items are in `signoff/pending` and below. The RTL is
+The design is **not signed off** at this commit. Both levels are built by `make` to GDS, the top on
+the partition's final (ECO) views and GDS, and have been through full `signoff run`s (runs/route_04.rst):
+**`rof_partition` is signed off (SIGNOFF PASS, run 6)**. The top's run 3 passed 28 checks, DRC (0)
+and the levels check among their items, and failed only on the three rows of `signoff/pending` that
+nothing failed under any more; run 4, with the rows removed, was running at this commit. The RTL is
 frozen at commit 57d6df7 (see "RTL freeze").
 
 ## Targets and results
@@ -22,29 +25,29 @@ one that holds the sources of the run; runs are recorded in `runs/`.
 
 | Target (the specification's) | Limit | Result | Commit, run |
 |---|---|---|---|
-| Setup, partition, every mode and corner | WNS >= 0 | +0.411 ns (func, slow); +3.383 ns fast | 853d4c2, route_02 ECO 1, signoff run 5 (PASS) |
-| Hold, partition | WNS >= 0 | +0.071 ns (fast), +0.193 ns (slow) | 853d4c2, route_02 ECO 1, signoff run 5 (PASS) |
-| Setup, top (partitions by their Liberty views) | WNS >= 0 | +1.038 ns (func, slow); +5.203 ns (shift, slow) | 9f0c748, route_03 route 3, signoff run 2 |
-| Hold, top | WNS >= 0 | +0.078 ns (fast), +0.289 ns (slow) | 9f0c748, route_03 route 3, signoff run 2 |
-| Flat timing across both levels | WNS >= 0 | setup +0.410 ns (func, slow), hold +0.078 ns (fast), both modes | route_03, `make flat-timing` |
-| Insertion into the partitions, bc_clk and core_clk | 5.1 ns | at most 3.405 ns (bc_clk), 3.138 ns (core_clk), flat with the 5% late derate | route_03, `make clock-tree-flat` |
-| Top trunk, the architecture's share | 1.4 ns | 1.240 to **1.411 ns** (bc_clk trunk to u_part3 over by 11 ps) | route_03, `make clock-tree-flat` |
-| Partition's own tree | 3.4 ns | at most 1.994 ns | route_03, `make clock-tree-flat` |
-| Insertion, link_clk and hclk | 3.0 ns | 1.159 ns and 0.705 ns | route_03, `make clock-tree-flat` |
-| Skew within a partition, every sink | 0.6 ns | 0.470 ns (bc_clk), 0.400 ns (core_clk) | route_03, `make clock-tree-flat` |
-| Skew across the block | 0.8 ns | 0.623 ns (bc_clk), 0.670 ns (core_clk) | route_03, `make clock-tree-flat` |
-| Clock-pin slew at typical | 150 ps | 119 ps flat; sign-off's clocks check passes at both levels | route_03 |
-| IR drop | 5% | partition 0.05%, top passes (signoff ir) | route_02, route_03 |
-| DRC, LVS | 0, clean | partition: DRC 0, LVS clean; top: LVS clean, DRC see below | route_02, route_03 |
+| Setup, partition, every mode and corner | WNS >= 0 | +0.411 ns (func, slow); +3.383 ns fast | 3e2cfb8, route_04 partition route 6 (ECO variant), signoff run 6 (PASS) |
+| Hold, partition | WNS >= 0 | +0.071 ns (fast), +0.193 ns (slow) | 3e2cfb8, route_04 partition route 6 (ECO variant), signoff run 6 (PASS) |
+| Setup, top (partitions by their Liberty views) | WNS >= 0 | +0.974 ns (func, slow); +4.870 ns (shift, slow) | 3e2cfb8, route_04 top route 4, signoff run 3 |
+| Hold, top | WNS >= 0 | +0.076 ns (fast), +0.338 ns (slow) | 3e2cfb8, route_04 top route 4, signoff run 3 |
+| Flat timing across both levels | WNS >= 0 | setup +0.411 ns (func, slow), hold +0.107 ns (fast), both modes | route_04, `make flat-timing` |
+| Insertion into the partitions, bc_clk and core_clk | 5.1 ns | at most 3.384 ns (bc_clk), 3.179 ns (core_clk), flat with the 5% late derate | route_04, `make clock-tree-flat` |
+| Top trunk, the architecture's share | 1.4 ns | 1.298 to 1.390 ns (route 3 had 1.411 ns on one trunk) | route_04, `make clock-tree-flat` |
+| Partition's own tree | 3.4 ns | at most 1.994 ns | route_04, `make clock-tree-flat` |
+| Insertion, link_clk and hclk | 3.0 ns | 1.180 ns and 0.701 ns | route_04, `make clock-tree-flat` |
+| Skew within a partition, every sink | 0.6 ns | 0.469 ns (bc_clk), 0.398 ns (core_clk) | route_04, `make clock-tree-flat` |
+| Skew across the block | 0.8 ns | 0.562 ns (bc_clk), 0.656 ns (core_clk) | route_04, `make clock-tree-flat` |
+| Clock-pin slew at typical | 150 ps | 119 ps flat; sign-off's clocks check passes at both levels | route_04 |
+| IR drop | 5% | partition 0.05%, top passes (signoff ir) | route_04 |
+| DRC, LVS | 0, clean | 0 and clean at both levels (partition run 6; top run 3, 862 rules, partitions as black boxes) | route_04 |
 | Event rate, full occupancy, window 5 | at least 1000 kHz | 1680 kHz (bench run workload) | 57d6df7, signoff bench |
 | Zero loss at 1 MHz, latency 480 | 0 lost | 0 lost (bench run random_1mhz) | 57d6df7, signoff bench |
-| Stop and restart on the final netlists of both levels | within 40,000 core cycles | pass, 35,163 cycles | route_03, `make netlist-stop-restart` |
-| Scan shift through every chain | pass | 4 chains in the partition, 8 at the top (97 to 4129 flops), no mismatch | route_03, `make scan-shift` |
-| No control output unknown after reset | pass | pass at both levels, four-state Icarus | route_03, `make reset-x` |
-| Starting utilization of the die | 56% | 56.1% on 4160 x 2080 um (8.65 mm2) | route_03, `make check-layout` |
-| Partition utilization | about 63% | 63.2% by the netlist's cells, 68.7% with buffers and diodes | route_03, `make check-layout` |
-| Channels between partitions | at most 40 um | 39.84 um | route_03, `make check-layout` |
-| TM2.bR in straps and rings | 5.0 um between wide TopMetal2 | 10.0 um | route_03, `make check-tm2` |
+| Stop and restart on the final netlists of both levels | within 40,000 core cycles | pass, 35,163 cycles | route_04, `make netlist-stop-restart` |
+| Scan shift through every chain | pass | 4 chains in the partition (421 to 1212 flops), 8 at the top (98 to 4129), no mismatch | route_04, `make scan-shift` |
+| No control output unknown after reset | pass | pass at both levels, four-state Icarus | route_04, `make reset-x` |
+| Starting utilization of the die | 56% | 56.1% on 4160 x 2080 um (8.65 mm2) | route_04, `make check-layout` |
+| Partition utilization | about 63% | 63.2% by the netlist's cells, 68.7% with buffers and diodes | route_04, `make check-layout` |
+| Channels between partitions | at most 40 um | 39.84 um | route_04, `make check-layout` |
+| TM2.bR in straps and rings | 5.0 um between wide TopMetal2 | 10.0 um | route_04, `make check-tm2` |
 | Partition cells, planned 19,000 | at most 38,000 | 18,998 logic cells, 20,848 with buffers | route_02, signoff size |
 | Mutants caught | 26 of 30, 14 of 20 | partition 28 of 30 with its extra bench (22 of 30 by the top's bench alone); top passes | signoff mutants |
 | Coverage of lines and branches | 90% | partition 100% and 98.7%; top passes | signoff coverage |
@@ -56,23 +59,20 @@ Closed: the specification and interface pages, the reference model and its cases
 (frozen), the testbench with twelve runs at the top and four at the partition, the per-mode
 constraints of both levels, and both levels routed to GDS with 0 router violations and 0 antenna
 nets. Sign-off runs pass timing in both modes at every corner at both levels, equivalence, the RTL
-comparison, crossings, LVS, IR drop, power, the gate-level runs and the clock checks. The project's
+comparison, crossings, DRC, LVS, IR drop, power, the gate-level runs and the clock checks. The project's
 own checks pass on the final layouts: flat timing, the scan shift, the four-state reset run, the
 stop and restart run on the netlists, utilization, channels and TM2.bR.
 
-Open, each in `signoff/pending` or below:
+Open:
 
-- The top's DRC run on its full GDS had not finished when this was written: every deck that had
-  finished reports 0, and the two longest extra-rule runs had taken over 70 minutes on one core each.
-- The top was built on the partition before its sizing ECO, so its GDS merges the partition without
-  it, and the top's levels check stays open until the top is built on the ECO variant.
-- The bc_clk trunk to u_part3 is 1.411 ns, 11 ps over the top's 1.4 ns share of the insertion;
-  the insertion into the partitions (at most 3.405 ns) is within the specification's 5.1 ns.
+- The top's sign-off run 4, the first with an empty `signoff/pending`, had not ended at this
+  commit (its DRC takes about 93 minutes).
 - At a release an extra bench does not count: the partition's mutants by the top's bench alone
   are 22 of 30 (73.3%), because the top hides the partition's refill, tag and pending-command
   logic. Parity errors cannot be made from any port, so their two mutants survive.
-- `make` rebuilds both levels for the RTL change of 184854d (initial values that only simulation
-  reads); the databases in `runs/` were built before it, and their netlists are those of the RTL.
+- Sign-off's DRC takes the partitions as black boxes that passed in their own runs, and checks no
+  density (its note); the antenna check cannot see the partitions' inputs, which have no
+  ANTENNAGATEAREA in their abstract, so the top puts a diode beside each of them.
 
 
 ## Tools
@@ -90,7 +90,9 @@ self-tests, and runs `signoff run --early` at both levels, in about 8 minutes.
 
 `make signoff` rebuilds both levels from the sources to GDS and the hand-off views, runs `signoff
 run` on the partition and then on the top, and then the project's own checks of the layouts. It
-runs outside CI and takes about three hours on 8 threads, most of it in the two levels' routing and the DRC of the top's GDS; its logs are in `build/signoff_runs`.
+runs outside CI and takes about four hours: the flow at 4 threads a run, at which its results
+repeat exactly (about 80 minutes for both levels, route_04), and the checks at `SIGNOFF_CORES`
+threads (8 unless set), most of it in the DRC of the top's GDS; its logs are in `build/signoff_runs`.
 
 | Target | What it makes or checks |
 |---|---|
