@@ -30,7 +30,9 @@ the output FIFO SRAMs (y = 1853.3 um) and run along it. In route 3 they ran alon
 which passes through the FIFO SRAMs east of the centre: the legalizer had moved three buffers of
 the trunk to u_part3 by up to 133 um, one wire of that trunk carried 0.171 pF against about
 0.06 pF for the others, and that trunk was 1.411 ns (flat, slow corner, 5% late derate). With the
-trunk laid out in the band, every buffer stands within a few um of its place.
+trunk laid out in the band, every buffer stands within a few um of its place. The change is in
+flow/rof_top/clock_trunk.tcl, committed in 3e2cfb8 together with the Makefile's renamed placement-ECO
+targets, which that commit's message alone names.
 
 Synthesis to GDS took 18.7 minutes on 4 threads: 0 overflow at global routing, detailed routing to
 0 violations in 8.3 minutes, four antenna nets repaired. The clock tree stage matched the top's
