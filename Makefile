@@ -457,6 +457,17 @@ handoff: $(PARTITION_ABSTRACT) $(TOP_RESULTS)/6_final.odb
 	cp $(ROOT)/constraints/rof_top/*.sdc $(HANDOFF)/rof_top/
 	ls -l $(HANDOFF)/rof_partition $(HANDOFF)/rof_top
 
+# The step runner of make ci and make signoff must fail on a failing step and pass on passing ones
+.PHONY: steps-selftest
+steps-selftest:
+	rm -rf $(BUILD)/selftest/steps
+	mkdir -p $(BUILD)/selftest/steps
+	cd $(ROOT) && step_label=selftest step_logs=$(BUILD)/selftest/steps step_tail=1 \
+	  bash -c 'source scripts/steps.sh; step good true; step bad false; step good2 true; ! steps_summary'
+	cd $(ROOT) && step_label=selftest step_logs=$(BUILD)/selftest/steps step_tail=1 \
+	  bash -c 'source scripts/steps.sh; step good true; steps_summary'
+	@echo "steps-selftest: a failing step failed the run, and passing steps passed it"
+
 # Full build and sign-off of both levels, outside CI
 # Every level is rebuilt from its sources to GDS, then the signoff command runs on the partition
 # and on the top, and then the project's own checks. Each step's log is in build/signoff_runs.

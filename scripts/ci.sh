@@ -10,26 +10,10 @@ partition_gp=$ci_results/rof_partition/base/3_3_place_gp.odb
 top_netlist=$ci_results/rof_top/base/1_2_yosys.v
 top_synth=$ci_results/rof_top/base/1_synth.odb
 partition_views=$ci_results/rof_partition/base
-passed=0
-failed=0
-failures=()
-
-# Run one step, keep its log and count the result
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  echo "ci: $name started"
-  if "$@" > "$ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "ci: $name passed in $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $ci/$name.log:"
-    tail -n 25 "$ci/$name.log"
-  fi
-}
+step_label=ci
+step_logs=$ci
+step_tail=25
+source scripts/steps.sh
 
 # Check the model and its cases
 step model python3 -m pytest -q -p no:cacheprovider tests
@@ -44,6 +28,7 @@ step signoff-top-function signoff run signoff/rof_top.toml --only lock,design,be
 step flow make --no-print-directory ci-top-synth NUM_CORES=8
 
 # Show that the project's own checks reject their bad inputs
+step steps-selftest make --no-print-directory steps-selftest
 step floorplan-selftest make --no-print-directory check-floorplan-selftest FLOORPLAN_ODB=$partition_gp
 step checks-selftest make --no-print-directory ci-checks-selftest CHECKS_ODB=$partition_gp
 step reset-free make --no-print-directory check-reset-free ODB="$partition_gp $top_synth"
@@ -53,8 +38,4 @@ step reset-free-selftest make --no-print-directory check-reset-free-selftest ODB
 step early-partition signoff run signoff/rof_partition.toml --early $partition_gp
 step early-top signoff run signoff/rof_top.toml --early $top_netlist -D views=$partition_views
 
-if [ $failed -gt 0 ]; then
-  echo "ci: failed steps: ${failures[*]}"
-fi
-echo "ci: $passed passed, $failed failed"
-[ $failed -eq 0 ]
+steps_summary

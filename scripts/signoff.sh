@@ -6,26 +6,15 @@ cd "$(dirname "$0")/.."
 logs=build/signoff_runs
 mkdir -p "$logs"
 threads=${SIGNOFF_CORES:-8}
-passed=0
-failed=0
-failures=()
+step_label=signoff
+step_logs=$logs
+step_tail=15
+source scripts/steps.sh
 
-# Run one step, keep its log and count the result
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  echo "signoff: $name started"
-  if "$@" > "$logs/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "signoff: $name passed in $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "signoff: $name FAILED in $((SECONDS - start)) s, last lines of $logs/$name.log:"
-    tail -n 15 "$logs/$name.log"
-  fi
-  grep -h '^SIGNOFF ' "$logs/$name.log" || true
+# Run a step of the signoff command and show its verdict line
+signoff_step() {
+  step "$@"
+  grep -h '^SIGNOFF ' "$logs/$1.log" || true
 }
 
 # Build both levels to GDS and the hand-off views
@@ -34,8 +23,8 @@ step() {
 step build make partition-eco top-final handoff NUM_CORES=4
 
 # Run the signoff command on the partition, then on the top
-step signoff-partition signoff run signoff/rof_partition.toml -j $threads
-step signoff-top signoff run signoff/rof_top.toml -j $threads
+signoff_step signoff-partition signoff run signoff/rof_partition.toml -j $threads
+signoff_step signoff-top signoff run signoff/rof_top.toml -j $threads
 
 # Run the project's own checks on the layouts
 step partition-clock make partition-clock-report NUM_CORES=$threads \
@@ -45,8 +34,4 @@ for target in $(make -s list-layout-checks); do
   step "$target" make "$target" NUM_CORES=$threads
 done
 
-if [ $failed -gt 0 ]; then
-  echo "signoff: failed steps: ${failures[*]}"
-fi
-echo "signoff: $passed passed, $failed failed"
-[ $failed -eq 0 ]
+steps_summary
