@@ -106,7 +106,7 @@ $(TOP_WORK)/inputs.stamp: $(STAMPS)/top.sha
 	touch $@
 
 .PHONY: all partition-synth partition-floorplan partition-place partition-abstract \
-        top-synth top-floorplan top-place place partition-timing top-timing partition-place-eco top-place-eco cells derand-sizing \
+        top-synth top-floorplan top-place place partition-timing top-timing cells derand-sizing \
         ci-flow ci-top-synth check-floorplan check-floorplan-top check-floorplan-selftest ci-checks-selftest clean-flow
 
 all: place
@@ -266,19 +266,6 @@ top-timing:
 	ROF_STAGE_ODB=$(TOP_RESULTS)/3_place.odb ROF_SLOW_LIBS="$(TOP_SLOW_LIBS)" \
 	  ROF_SDC=$(ROOT)/constraints/rof_top/rof_top.sdc \
 	  $(OPENROAD_RUN) $(ROOT)/flow/lib/timing_report.tcl
-
-# Placement ECO rounds, on a copy of each level's placed database
-partition-place-eco:
-	ROF_STAGE_ODB=$(PARTITION_RESULTS)/3_place.odb ROF_ECO_ODB=$(PARTITION_RESULTS)/3_eco.odb \
-	  ROF_SLOW_LIBS="$(PARTITION_SLOW_LIBS)" ROF_FAST_LIBS="$(PARTITION_FAST_LIBS)" ROF_DONT_USE="$(DONT_USE)" \
-	  ROF_SDC=$(ROOT)/constraints/rof_partition/rof_partition.sdc \
-	  $(OPENROAD_RUN) $(ROOT)/flow/rof_partition/eco.tcl
-
-top-place-eco:
-	ROF_STAGE_ODB=$(TOP_RESULTS)/3_place.odb ROF_ECO_ODB=$(TOP_RESULTS)/3_eco.odb \
-	  ROF_SLOW_LIBS="$(TOP_SLOW_LIBS)" ROF_FAST_LIBS="$(TOP_FAST_LIBS)" ROF_DONT_USE="$(DONT_USE)" \
-	  ROF_SDC=$(ROOT)/constraints/rof_top/rof_top.sdc \
-	  $(OPENROAD_RUN) $(ROOT)/flow/rof_top/eco.tcl
 
 # Cell counts at the first synthesis of each level
 cells: partition-synth top-synth
