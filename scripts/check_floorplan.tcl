@@ -2,22 +2,7 @@
 
 # Every failed item is printed and counted, and the script exits non-zero if any failed.
 # An item that cannot be measured counts as failed.
-set failures 0
-proc fail {message} {
-  global failures
-  incr failures
-  puts "FAIL: $message"
-}
-proc pass {message} {
-  puts "ok:   $message"
-}
-proc expect {condition message} {
-  if {[uplevel 1 [list expr $condition]]} {
-    pass $message
-  } else {
-    fail $message
-  }
-}
+source [file join [file dirname [info script]] check_items.tcl]
 
 # Read the flow settings
 # Only plain assignments are read, with $(NAME) replaced where NAME was assigned before.

@@ -1,21 +1,6 @@
 # Utilization and channel check
 
-set failures 0
-proc fail {message} {
-  global failures
-  incr failures
-  puts "FAIL: $message"
-}
-proc pass {message} {
-  puts "ok:   $message"
-}
-proc expect {condition message} {
-  if {[uplevel 1 [list expr $condition]]} {
-    pass $message
-  } else {
-    fail $message
-  }
-}
+source [file join [file dirname [info script]] check_items.tcl]
 proc near {a b tolerance} {
   return [expr {abs($a - $b) <= $tolerance}]
 }
