@@ -73,6 +73,15 @@ top run 3):
                         channels 39.84 um, band under the FIFO SRAMs 154.69 um
    make check-tm2       PASS: nearest wide TopMetal2 straps 10.0 um apart against TM2.bR's 5.0 um
 
+The stricter copy of the kit's antenna deck that the sign-off command's notes give (it does not take
+a driver that only a higher metal joins as the gate's protection) ran on the top's full GDS, the four
+partitions merged, in 21 minutes: 10 markers (Ant.b on Metal3 to TopMetal2), all on one net inside
+the partition, at a gate of the scan flop ``u_capture/write_crossing[7]`` at (445.1, 121.7) um of
+its own frame, with a cumulative Metal1 to Metal3 ratio of
+200.7 against the rule's 200; the notes let a ratio up to 220 stand. Sign-off's own antenna check
+passes at both levels; at the top it cannot see the partitions' inputs, which have no
+ANTENNAGATEAREA in the abstract, and the top puts a diode beside each of them.
+
 The trunks are within the top's 1.4 ns share, the longest (bc_clk to u_part1) by 10 ps. The spread
 between trunks of one clock, 92 ps on bc_clk, comes from the routed wires; the trunk buffers and
 their spacing are the same on all eight.
