@@ -25,6 +25,6 @@ routed figures from route_02 on are the signoff command's, with its corner extra
    route_02 ECO 1, rof_partition, 853d4c2, "GDS (variant eco), SIGNOFF PASS", +0.411, 0, +0.071 (fast), 0, 0, , route_02.rst
    route_03 route 1, rof_top, 0d56327, 5_1_grt failed, not run, , , 133, not run, , route_03.rst
    route_03 route 2, rof_top, 055c462, GDS, met (sign-off run 1), 0, met, 0, 0 (main deck), , route_03.rst
-   route_03 route 3, rof_top, 9f0c748, GDS, +1.038, 0, +0.078 (fast), 0, "main deck 0 on route 2; full run pending", "456,697", route_03.rst
+   route_03 route 3, rof_top, 9f0c748, GDS, +1.038, 0, +0.078 (fast), 0, "main deck 0 on route 2; route 3's full run stopped at a session end, superseded by route_04", "456,697", route_03.rst
    route_04 route 6, rof_partition, 3e2cfb8, "GDS (variant eco), SIGNOFF PASS (run 6)", +0.411, 0, +0.071 (fast), 0, 0, "539,238", route_04.rst
-   route_04 route 4, rof_top, 3e2cfb8, GDS, +0.974, 0, +0.076 (fast), 0, 0 (run 3), "457,476", route_04.rst
+   route_04 route 4, rof_top, 3e2cfb8, "GDS, SIGNOFF PASS (run 4)", +0.974, 0, +0.076 (fast), 0, 0, "457,476", route_04.rst

@@ -1,5 +1,5 @@
-route_04: both levels rebuilt by make, the top on the partition's ECO variant
-=============================================================================
+route_04: both levels rebuilt by make, the top on the partition's ECO variant, both signed off
+===========================================================================================
 
 Both levels were rebuilt from empty flow folders by ``make partition-eco`` and ``make top-final
 handoff``, both with NUM_CORES=4, on the sources of commit 3e2cfb8, so that the top reads the views and the GDS of the partition that sign-off passed, and so that the
@@ -50,8 +50,11 @@ registers to the partitions' latency with 17 buffers on bc_clk and 4 on core_clk
    failed     drc, levels, record: only for the three rows of signoff/pending that nothing failed
               under any more ("remove the row"); the rows were removed for run 4
 
+   signoff run 4 of the top (build/signoff/rof_top, --record), the same layout, signoff/pending empty
+   SIGNOFF PASS rof_top: 30 passed; DRC 0 (106 minutes), the same slack, power and area as run 3
+
 Flat checks on the signoff command's netlists and corner parasitics of both levels (partition run 6,
-top run 3):
+top run 3; run 4 wrote the same layout again):
 
 .. code-block:: text
 

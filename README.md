@@ -10,11 +10,10 @@ asynchronous to each other: bc_clk 40.08 MHz, core_clk 117.5 MHz, link_clk 80 MH
 
 ![Routed top level, the partitions drawn as their abstracts](runs/rof_top_route.png)
 
-The design is **not signed off** at this commit. Both levels are built by `make` to GDS, the top on
-the partition's final (ECO) views and GDS, and have been through full `signoff run`s (runs/route_04.rst):
-**`rof_partition` is signed off (SIGNOFF PASS, run 6)**. The top's run 3 passed 28 checks, DRC (0)
-and the levels check among their items, and failed only on the three rows of `signoff/pending` that
-nothing failed under any more; run 4, with the rows removed, was running at this commit. The RTL is
+**Both levels are signed off: SIGNOFF PASS for `rof_partition` (run 6) and for `rof_top` (run 4)**,
+with `signoff/pending` empty (runs/route_04.rst). Both are built by `make` to GDS, the top on the
+partition's final (ECO) views and GDS, at commit 3e2cfb8. The release bars (`signoff run --release`)
+were not run; one of them is not met (below). The RTL is
 frozen at commit 57d6df7 (see "RTL freeze").
 
 ## Targets and results
@@ -27,8 +26,8 @@ one that holds the sources of the run; runs are recorded in `runs/`.
 |---|---|---|---|
 | Setup, partition, every mode and corner | WNS >= 0 | +0.411 ns (func, slow); +3.383 ns fast | 3e2cfb8, route_04 partition route 6 (ECO variant), signoff run 6 (PASS) |
 | Hold, partition | WNS >= 0 | +0.071 ns (fast), +0.193 ns (slow) | 3e2cfb8, route_04 partition route 6 (ECO variant), signoff run 6 (PASS) |
-| Setup, top (partitions by their Liberty views) | WNS >= 0 | +0.974 ns (func, slow); +4.870 ns (shift, slow) | 3e2cfb8, route_04 top route 4, signoff run 3 |
-| Hold, top | WNS >= 0 | +0.076 ns (fast), +0.338 ns (slow) | 3e2cfb8, route_04 top route 4, signoff run 3 |
+| Setup, top (partitions by their Liberty views) | WNS >= 0 | +0.974 ns (func, slow); +4.870 ns (shift, slow) | 3e2cfb8, route_04 top route 4, signoff runs 3 and 4 (PASS) |
+| Hold, top | WNS >= 0 | +0.076 ns (fast), +0.338 ns (slow) | 3e2cfb8, route_04 top route 4, signoff runs 3 and 4 (PASS) |
 | Flat timing across both levels | WNS >= 0 | setup +0.411 ns (func, slow), hold +0.107 ns (fast), both modes | route_04, `make flat-timing` |
 | Insertion into the partitions, bc_clk and core_clk | 5.1 ns | at most 3.384 ns (bc_clk), 3.179 ns (core_clk), flat with the 5% late derate | route_04, `make clock-tree-flat` |
 | Top trunk, the architecture's share | 1.4 ns | 1.298 to 1.390 ns (route 3 had 1.411 ns on one trunk) | route_04, `make clock-tree-flat` |
@@ -38,7 +37,7 @@ one that holds the sources of the run; runs are recorded in `runs/`.
 | Skew across the block | 0.8 ns | 0.562 ns (bc_clk), 0.656 ns (core_clk) | route_04, `make clock-tree-flat` |
 | Clock-pin slew at typical | 150 ps | 119 ps flat; sign-off's clocks check passes at both levels | route_04 |
 | IR drop | 5% | partition 0.05%, top passes (signoff ir) | route_04 |
-| DRC, LVS | 0, clean | 0 and clean at both levels (partition run 6; top run 3, 862 rules, partitions as black boxes) | route_04 |
+| DRC, LVS | 0, clean | 0 and clean at both levels (partition run 6; top runs 3 and 4, 862 rules, partitions as black boxes) | route_04 |
 | Event rate, full occupancy, window 5 | at least 1000 kHz | 1680 kHz (bench run workload) | 57d6df7, signoff bench |
 | Zero loss at 1 MHz, latency 480 | 0 lost | 0 lost (bench run random_1mhz) | 57d6df7, signoff bench |
 | Stop and restart on the final netlists of both levels | within 40,000 core cycles | pass, 35,163 cycles | route_04, `make netlist-stop-restart` |
@@ -63,16 +62,18 @@ comparison, crossings, DRC, LVS, IR drop, power, the gate-level runs and the clo
 own checks pass on the final layouts: flat timing, the scan shift, the four-state reset run, the
 stop and restart run on the netlists, utilization, channels and TM2.bR.
 
-Open:
+Open, or weaknesses found and listed:
 
-- The top's sign-off run 4, the first with an empty `signoff/pending`, had not ended at this
-  commit (its DRC takes about 93 minutes).
 - At a release an extra bench does not count: the partition's mutants by the top's bench alone
   are 22 of 30 (73.3%), because the top hides the partition's refill, tag and pending-command
   logic. Parity errors cannot be made from any port, so their two mutants survive.
 - Sign-off's DRC takes the partitions as black boxes that passed in their own runs, and checks no
   density (its note); the antenna check cannot see the partitions' inputs, which have no
   ANTENNAGATEAREA in their abstract, so the top puts a diode beside each of them.
+- The stricter antenna deck that the sign-off command's notes give finds one net inside the
+  partition at a cumulative ratio of 200.7 against 200 (runs/route_04.rst); the notes let up to
+  220 stand.
+- The top trunks meet their 1.4 ns share by 10 ps at the longest (1.390 ns, route_04).
 
 
 ## Tools
