@@ -36,3 +36,8 @@ ir_drop_pct = 1.5
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# outline at RTL freeze: 984.96 x 1746 um, four in a row with 40 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 1719741

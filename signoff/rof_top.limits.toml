@@ -121,3 +121,8 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_event_rate_khz"
 min = 1000
+
+# outline at RTL freeze: 4160 x 2080 um, from 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8652800
