@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 logs=build/signoff_runs
 mkdir -p "$logs"
-threads=${SIGNOFF_CORES:-8}
+threads=${SIGNOFF_CORES:-6}
 step_label=signoff
 step_logs=$logs
 step_tail=15
@@ -17,21 +17,71 @@ signoff_step() {
   grep -h '^SIGNOFF ' "$logs/$1.log" || true
 }
 
+# Run steps in the background as a branch, whose lines are shown when it ends
+branches=()
+start_branch() {
+  local name=$1
+  shift
+  echo "$step_label: branch $name started"
+  (
+    passed=0
+    failed=0
+    failures=()
+    "$@"
+    steps_summary
+  ) > "$logs/$name.branch" 2>&1 &
+  branches+=("$!:$name")
+}
+
+# Wait for every branch and count each as one step
+join_branches() {
+  local entry name
+  for entry in "${branches[@]}"; do
+    name=${entry#*:}
+    if wait "${entry%%:*}"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+    fi
+    sed "s/^/  $name | /" "$logs/$name.branch"
+  done
+  branches=()
+}
+
 # Build both levels to GDS and the hand-off views
 # The flow runs at 4 threads, the Makefile's default, at which its results repeat exactly; the
 # recorded layouts were built at it. SIGNOFF_CORES sets the threads of the checks that follow.
 step build make partition-eco top-final handoff NUM_CORES=4
 
-# Run the signoff command on the partition, then on the top
-signoff_step signoff-partition signoff run signoff/rof_partition.toml -j $threads
-signoff_step signoff-top signoff run signoff/rof_top.toml -j $threads
+# Sign off the partition under the release bars, and record its figures
+# The release run comes first because it records: the full run, which adds the kit's extra DRC
+# rules and the extra bench, is then judged against the same figures.
+signoff_step signoff-partition-release signoff run signoff/rof_partition.toml --release --record -j $threads
 
-# Run the project's own checks on the layouts
-step partition-clock make partition-clock-report NUM_CORES=$threads \
-  CLOCK_ODB=build/flow/rof_partition/results/ihp-sg13g2/rof_partition/eco/6_final.odb \
-  CLOCK_SPEF=build/flow/rof_partition/results/ihp-sg13g2/rof_partition/eco/6_final.spef
-for target in $(make -s list-layout-checks); do
-  step "$target" make "$target" NUM_CORES=$threads
-done
+# The top's release run, beside the partition's full run
+partition_full() {
+  signoff_step signoff-partition-full signoff run signoff/rof_partition.toml -j 4 \
+    --out build/signoff/rof_partition_full
+}
+start_branch partition-full partition_full
+signoff_step signoff-top-release signoff run signoff/rof_top.toml --release --record -j $threads
+join_branches
+
+# The top's full run, beside the project's own checks of the layouts
+top_full() {
+  signoff_step signoff-top-full signoff run signoff/rof_top.toml -j $threads --out build/signoff/rof_top_full
+}
+own_checks() {
+  step partition-clock make partition-clock-report NUM_CORES=4 \
+    CLOCK_ODB=build/flow/rof_partition/results/ihp-sg13g2/rof_partition/eco/6_final.odb \
+    CLOCK_SPEF=build/flow/rof_partition/results/ihp-sg13g2/rof_partition/eco/6_final.spef
+  for target in $(make -s list-layout-checks); do
+    step "$target" make "$target" NUM_CORES=4
+  done
+}
+start_branch top-full top_full
+start_branch own-checks own_checks
+join_branches
 
 steps_summary

@@ -35,8 +35,8 @@ one that holds the sources of the run; runs are recorded in `runs/`.
 | Insertion, link_clk and hclk | 3.0 ns | 1.180 ns and 0.701 ns | route_04, `make clock-tree-flat` |
 | Skew within a partition, every sink | 0.6 ns | 0.469 ns (bc_clk), 0.398 ns (core_clk) | route_04, `make clock-tree-flat` |
 | Skew across the block | 0.8 ns | 0.562 ns (bc_clk), 0.656 ns (core_clk) | route_04, `make clock-tree-flat` |
-| Clock-pin slew at typical | 150 ps | 119 ps flat; sign-off's clocks check passes at both levels | route_04 |
-| IR drop | 5% | partition 0.05%, top passes (signoff ir) | route_04 |
+| Clock-pin slew at typical | 150 ps, sign-off's own bar (`clock_slew_ps` in `signoff help limits`); the specification sets no clock slew limit | 119 ps flat; sign-off's clocks check passes at both levels | route_04, `make clock-tree-flat` |
+| Static IR drop | 3% per rail, shared as 1.5% in a partition and 1.5% in the top (`ir_drop_pct` in each level's locked limits) | partition 0.05%, top 0.048% (VSS) and 0.045% (VDD) | route_04, partition signoff run 6, top signoff run 4 |
 | DRC, LVS | 0, clean | 0 and clean at both levels (partition run 6; top runs 3 and 4, 862 rules, partitions as black boxes) | route_04 |
 | Event rate, full occupancy, window 5 | at least 1000 kHz | 1680 kHz (bench run workload) | 57d6df7, signoff bench |
 | Zero loss at 1 MHz, latency 480 | 0 lost | 0 lost (bench run random_1mhz) | 57d6df7, signoff bench |
