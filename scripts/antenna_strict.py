@@ -60,7 +60,7 @@ def main():
     parser.add_argument("--report-only", action="store_true", help="judge an existing report")
     args = parser.parse_args()
 
-    out = Path(args.out)
+    out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     report = out / "antenna.lyrdb"
     if not args.report_only:
@@ -71,7 +71,7 @@ def main():
         write_deck(kit_deck, deck)
         report.unlink(missing_ok=True)
         print(f"antenna-strict: {args.top} in {args.gds}, {args.threads} threads", flush=True)
-        command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={args.gds}", "-rd", f"topcell={args.top}",
+        command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={Path(args.gds).resolve()}", "-rd", f"topcell={args.top}",
                    "-rd", f"report={report}", "-rd", f"threads={args.threads}"]
         with open(out / "run.log", "w") as log:
             status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
