@@ -64,13 +64,13 @@ TOP_RTL = $(sort $(wildcard $(ROOT)/rtl/common/*.sv) $(wildcard $(ROOT)/rtl/top/
 PARTITION_INPUTS = $(PARTITION_RTL) $(FLOW_LIB) $(wildcard $(ROOT)/constraints/rof_partition/*.sdc) \
   $(addprefix $(ROOT)/flow/rof_partition/,config.mk floorplan.tcl pins.tcl keepout.tcl pdn.tcl place.tcl setup.tcl)
 PARTITION_CTS_INPUTS = $(addprefix $(ROOT)/flow/,rof_partition/clock_trunk.tcl rof_partition/clock.tcl lib/clock_balance.tcl)
-PARTITION_GRT_INPUTS = $(addprefix $(ROOT)/flow/,rof_partition/route.tcl lib/macros.tcl lib/ports.tcl lib/antenna_grt.tcl)
+PARTITION_GRT_INPUTS = $(addprefix $(ROOT)/flow/,rof_partition/route.tcl lib/macros.tcl lib/ports.tcl)
 TOP_INPUTS = $(TOP_RTL) $(FLOW_LIB) $(wildcard $(ROOT)/constraints/rof_top/*.sdc) \
   $(addprefix $(ROOT)/flow/rof_top/,config.mk floorplan.tcl pins.tcl keepout.tcl pdn.tcl place.tcl setup.tcl) \
   $(PARTITION_FINAL)/rof_partition.lef
 TOP_CTS_INPUTS = $(addprefix $(ROOT)/flow/,rof_top/clock_trunk.tcl rof_top/clock.tcl lib/clock_balance.tcl lib/clock_tree.tcl lib/names.tcl) \
   $(PARTITION_FINAL)/6_final.odb.clock.txt
-TOP_GRT_INPUTS = $(addprefix $(ROOT)/flow/,rof_top/route.tcl lib/diodes.tcl lib/ports.tcl lib/names.tcl lib/antenna_grt.tcl)
+TOP_GRT_INPUTS = $(addprefix $(ROOT)/flow/,rof_top/route.tcl lib/diodes.tcl lib/ports.tcl lib/names.tcl)
 
 # content-stamp: move the stamp's date only when its inputs' names or content change
 define content-stamp

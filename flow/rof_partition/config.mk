@@ -94,9 +94,6 @@ export SLEW_MARGIN = 20
 # Fill takes no decap cells, since decap placed after routing breaks spacing to the wires.
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-# Repair antennas to 10% under the limit after global routing (flow/lib/antenna_grt.tcl)
-export ROF_ANTENNA_MARGIN = 10
-export POST_GLOBAL_ROUTE_TCL = $(LIB_DIR)/antenna_grt.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Reports
