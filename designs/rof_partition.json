@@ -42,39 +42,21 @@
     }
   ],
   "bench": {
-    "top": "rof_tb",
+    "top": "rof_partition_tb",
     "files": [
-      "rtl/top/rof_accept_fifo.sv",
-      "rtl/top/rof_ahb_slave.sv",
-      "rtl/top/rof_clock_reset_ctrl.sv",
-      "rtl/top/rof_core_bridge.sv",
-      "rtl/top/rof_crc32.sv",
-      "rtl/top/rof_event_builder.sv",
-      "rtl/top/rof_output_fifo.sv",
-      "rtl/top/rof_top.sv",
-      "rtl/top/rof_trigger.sv",
-      "tb/rof_tb_pkg.sv",
-      "tb/rof_tb.sv"
+      "tb/rof_partition_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
+    "data": [],
     "seconds": 40,
-    "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
-      "+test=random_1mhz +seed=1",
-      "+test=stop_restart +seed=2",
-      "+test=resets +seed=3",
-      "+test=ahb",
-      "+test=model_cases",
-      "+test=r1_r2_r4 +seed=4",
-      "+test=r3_bursts",
-      "+test=r5_refill",
-      "+test=r6_core_stop",
-      "+test=r7_stop_offsets",
-      "+test=r8_r10_loss"
+      "+test=parity +sram_flip=5A3C6",
+      "+test=refill",
+      "+test=tag",
+      "+test=commands +seed=3",
+      "+test=registers",
+      "+test=resets +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -15,19 +15,25 @@ sdc = ["constraints/rof_partition/rof_partition.sdc", "constraints/rof_partition
 name = "shift"
 sdc = ["constraints/rof_partition/shift.sdc"]
 
+# a model with the kit's ports and behaviour that can also invert a stored bit, for the parity run
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/rof_sram_512x32_model.sv"]
 
 # the top's output FIFO, in the rest of the RTL that the bench needs
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# the partition's own bench, for the refill rule, the tag check, the pending command slot and the
-# registers, which the top's builder never exercises
+# the top's bench with the four copies of the partition in place, which counts outside a release only
 [[extra_bench]]
-top = "rof_partition_tb"
-files = ["tb/rof_partition_tb.sv"]
-plusargs = ["+test=refill", "+test=tag", "+test=commands +seed=3", "+test=registers"]
+top = "rof_tb"
+files = ["rtl/top/rof_accept_fifo.sv", "rtl/top/rof_ahb_slave.sv", "rtl/top/rof_clock_reset_ctrl.sv",
+         "rtl/top/rof_core_bridge.sv", "rtl/top/rof_crc32.sv", "rtl/top/rof_event_builder.sv",
+         "rtl/top/rof_output_fifo.sv", "rtl/top/rof_top.sv", "rtl/top/rof_trigger.sv", "tb/rof_tb_pkg.sv",
+         "tb/rof_tb.sv"]
+plusargs = ["+test=workload", "+test=random_1mhz +seed=1", "+test=stop_restart +seed=2", "+test=resets +seed=3",
+            "+test=ahb", "+test=model_cases", "+test=r1_r2_r4 +seed=4", "+test=r3_bursts", "+test=r5_refill",
+            "+test=r6_core_stop", "+test=r7_stop_offsets", "+test=r8_r10_loss"]
 
 # the configuration bus is 16 bits wide for every register at the top; the partition's registers
 # hold 10-bit thresholds and take the low bits

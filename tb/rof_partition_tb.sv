@@ -21,6 +21,7 @@ module rof_partition_tb;
   localparam logic [15:0] PART_ID_VALUE = 16'h0C12;
 
   // Fragment status bits, counted from bit 42
+  localparam int STATUS_PARITY = 0;
   localparam int STATUS_TAG = 1;
   localparam int STATUS_UNWRITTEN = 2;
   localparam int STATUS_INVALID = 4;
@@ -167,11 +168,10 @@ module rof_partition_tb;
     logic [119:0] energy;
   } crossing_t;
 
+  // A row as the SRAMs hold it, four words of three towers, parity and valid or tag
   typedef struct packed {
     logic         known;
-    logic [12:0]  count;
-    logic         valid;
-    logic [119:0] energy;
+    logic [3:0][31:0] word;
   } row_t;
 
   row_t      buffer_row [BUFFER_ROWS];
@@ -194,14 +194,81 @@ module rof_partition_tb;
   bit filled = 1'b0;
   int refill_change_edge = 0;
 
+  // Bit errors. With +sram_flip=MARKER the SRAM model stores a word whose bits 19:0 equal MARKER with
+  // the bit that its bits 24:20 number inverted. A planned crossing carries the marker in the first two
+  // towers of each word to be hit and the bit number in the third.
+  bit          flip_on = 1'b0;
+  logic [19:0] flip_marker = '0;
+  int          flip_plan [int];
+  int          flip_valid [int];
+  bit          flip_each = 1'b0;
+  int          flip_each_plan = 0;
+
+  function automatic logic [4:0] flip_bit(int plan, int k);
+    return 5'(plan >> (8 * k));
+  endfunction
+
+  function automatic bit flip_hit(int plan, int k);
+    return plan[8 * k + 7];
+  endfunction
+
+  // Plan bit errors in the row of a crossing: word k gets bit[k] inverted where bit[k] >= 0
+  function automatic void plan_flip(int count, int bit0, int bit1, int bit2, int bit3, int valid = -1);
+    int bits [4];
+    int plan;
+    bits = '{bit0, bit1, bit2, bit3};
+    plan = 0;
+    for (int k = 0; k < 4; k++) begin
+      if (bits[k] >= 0) plan |= (32'h80 | (bits[k] & 31)) << (8 * k);
+    end
+    flip_plan[wrap(count)] = plan;
+    if (valid >= 0) flip_valid[wrap(count)] = valid;
+  endfunction
+
   function automatic crossing_t new_crossing(int count);
     crossing_t crossing;
+    int plan;
     crossing.count = 13'(wrap(count));
     crossing.valid = chance(valid_per_mille);
     for (int t = 0; t < 12; t++) begin
       crossing.energy[10*t +: 10] = chance(zero_per_mille) ? 10'd0 : 10'(random_range(1, 1023));
     end
+    if (!flip_on) return crossing;
+
+    plan = 0;
+    if (flip_plan.exists(wrap(count))) begin
+      plan = flip_plan[wrap(count)];
+      flip_plan.delete(wrap(count));
+    end else if (flip_each) begin
+      plan = flip_each_plan;
+    end
+    if (flip_valid.exists(wrap(count))) begin
+      crossing.valid = flip_valid[wrap(count)][0];
+      flip_valid.delete(wrap(count));
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (flip_hit(plan, k)) begin
+        crossing.energy[30*k +: 20] = flip_marker;
+        crossing.energy[30*k + 20 +: 5] = flip_bit(plan, k);
+      end else if (crossing.energy[30*k +: 20] == flip_marker) begin
+        crossing.energy[30*k] = ~crossing.energy[30*k];
+      end
+    end
     return crossing;
+  endfunction
+
+  // Row words in the SRAM row format, then the bit errors that the model injects
+  function automatic logic [3:0][31:0] row_words(crossing_t crossing);
+    logic [3:0][31:0] words;
+    logic [3:0] top;
+    top = {crossing.count[11:9], crossing.valid};
+    for (int k = 0; k < 4; k++) begin
+      logic [29:0] towers;
+      towers = crossing.energy[30*k +: 30];
+      words[k] = {top[k], ^{top[k], towers}, towers};
+      if (flip_on && words[k][19:0] == flip_marker) words[k][words[k][24:20]] = ~words[k][words[k][24:20]];
+    end
+    return words;
   endfunction
 
   function automatic void drive_pins();
@@ -227,7 +294,7 @@ module rof_partition_tb;
     crossing = taken[(edge_index + 1) % 4];
     row = int'(crossing.count[8:0]);
     if (state == WRITE_DONE) begin
-      buffer_row[row] = {1'b1, crossing.count, crossing.valid, crossing.energy};
+      buffer_row[row] = {1'b1, row_words(crossing)};
       row_write_edge[row] = edge_index;
       if (!first_valid) begin
         first_valid = 1'b1;
@@ -292,6 +359,10 @@ module rof_partition_tb;
 
   task automatic assert_bc_reset();
     bc_wait(1);
+    assert_bc_reset_now();
+  endtask
+
+  task automatic assert_bc_reset_now();
     bc_rst_n = 1'b0;
     bc_was_running = !bc_in_reset;
     bc_in_reset = 1'b1;
@@ -413,6 +484,7 @@ module rof_partition_tb;
     logic [MAX_WORDS-1:0][63:0] word;
   } fragment_t;
 
+  int expected_parity_errors = 0;
   int expected_tag_errors = 0;
   int expected_unwritten_reads = 0;
 
@@ -442,8 +514,8 @@ module rof_partition_tb;
     return 1'b1;
   endfunction
 
-  function automatic fragment_t expected_fragment(int start, int window, int seq, output int tag_rows,
-                                                  output bit unwritten);
+  function automatic fragment_t expected_fragment(int start, int window, int seq, output int parity_rows,
+                                                  output int tag_rows, output bit unwritten);
     fragment_t fragment;
     logic [9:0] sample [5][12];
     logic [11:0] bitmap;
@@ -453,6 +525,7 @@ module rof_partition_tb;
     int words;
 
     if (!refill_steady()) fail("bench: window read while the refill state changes");
+    parity_rows = 0;
     tag_rows = 0;
     unwritten = 1'b0;
     bitmap = '0;
@@ -461,6 +534,7 @@ module rof_partition_tb;
     for (int j = 0; j < window; j++) begin
       int crossing;
       int row;
+      logic [3:0][31:0] words;
       crossing = wrap(start + j);
       row = crossing % BUFFER_ROWS;
       for (int t = 0; t < 12; t++) sample[j][t] = '0;
@@ -470,15 +544,20 @@ module rof_partition_tb;
         if (!buffer_row[row].known || !row_steady(row)) begin
           fail($sformatf("bench: window row %0d (row %0d) has no known content", crossing, row));
         end
-        if (buffer_row[row].count[11:9] != 3'(crossing >> 9)) begin
+        words = buffer_row[row].word;
+        if ((^words[0]) || (^words[1]) || (^words[2]) || (^words[3])) begin
+          status[STATUS_PARITY] = 1'b1;
+          parity_rows++;
+        end
+        if ({words[3][31], words[2][31], words[1][31]} != 3'(crossing >> 9)) begin
           status[STATUS_TAG] = 1'b1;
           tag_rows++;
         end
-        if (!buffer_row[row].valid) begin
+        if (!words[0][31]) begin
           status[STATUS_INVALID] = 1'b1;
         end else begin
           for (int t = 0; t < 12; t++) begin
-            sample[j][t] = buffer_row[row].energy[10*t +: 10];
+            sample[j][t] = words[t / 3][10 * (t % 3) +: 10];
             if (sample[j][t] > threshold[t]) bitmap[t] = 1'b1;
           end
         end
@@ -521,11 +600,17 @@ module rof_partition_tb;
   int credits = STORE_CREDITS;
   int next_seq = 0;
   int windows_unwritten = 0;
+  int windows_parity = 0;
   int windows_tag = 0;
   int windows_invalid = 0;
 
   // Every read command goes through one driver, so the expected fragment is built in one place.
   int command_pending = 0;
+
+  // A command to an idle partition is registered at the next edge (cycle 0), and its credit comes in
+  // cycle W + k + 6 for k kept towers, after the header in cycle W + 5 and one tower a cycle.
+  localparam int CREDIT_CYCLE = 6;
+  int credit_due_edge = -1;
   int command_start [$];
   int command_window [$];
 
@@ -538,15 +623,21 @@ module rof_partition_tb;
 
   task automatic send_command(int start, int window);
     fragment_t fragment;
+    int parity_rows;
     int tag_rows;
     bit unwritten;
-    fragment = expected_fragment(start, window, next_seq, tag_rows, unwritten);
+    fragment = expected_fragment(start, window, next_seq, parity_rows, tag_rows, unwritten);
+    expected_parity_errors += parity_rows;
     expected_tag_errors += tag_rows;
     expected_unwritten_reads += int'(unwritten);
     windows_unwritten += int'(unwritten);
+    windows_parity += int'(fragment.word[0][42 + STATUS_PARITY]);
     windows_tag += int'(fragment.word[0][42 + STATUS_TAG]);
     windows_invalid += int'(fragment.word[0][42 + STATUS_INVALID]);
     if (credits <= 0) fail("bench: read command without a credit");
+    if (credits == STORE_CREDITS && issued_count == received_count && !grant_open && command_pending == 0) begin
+      credit_due_edge = core_edge + 1 + window + $countones(fragment.word[0][11:0]) + CREDIT_CYCLE;
+    end
     credits--;
     expected_queue.push_back(fragment);
     issue_edges.push_back(core_edge);
@@ -575,6 +666,10 @@ module rof_partition_tb;
     forever begin
       step();
       if (monitors_on && rd_credit === 1'b1) begin
+        if (credit_due_edge >= 0 && core_edge != credit_due_edge) begin
+          fail($sformatf("rd_credit %0d cycles after its idle-partition cycle", core_edge - credit_due_edge));
+        end
+        credit_due_edge = -1;
         credits++;
         if (credits > STORE_CREDITS) fail("rd_credit returned more credits than commands");
       end
@@ -764,7 +859,7 @@ module rof_partition_tb;
   task automatic check_counters(string label);
     expect_register(REG_TAG_ERRORS, saturated(expected_tag_errors), {label, ": TAG_ERRORS"});
     expect_register(REG_UNWRITTEN_READS, saturated(expected_unwritten_reads), {label, ": UNWRITTEN_READS"});
-    expect_register(REG_PARITY_ERRORS, 0, {label, ": PARITY_ERRORS"});
+    expect_register(REG_PARITY_ERRORS, saturated(expected_parity_errors), {label, ": PARITY_ERRORS"});
   endtask
 
   // Refill run
@@ -965,6 +1060,23 @@ module rof_partition_tb;
       issue(recent_start(5, random_range(0, 12)), 5);
     end
     wait_idle();
+    progress("first kept tower at each index, one fragment at a time");
+    zero_per_mille = 0;
+    grant_mode = GRANT_EARLY;
+    bc_wait(24);
+    step();
+    for (int first = 0; first < 12; first++) begin
+      int window;
+      for (int t = 0; t < 12; t++) begin
+        if (t == first) threshold[t] = 10'd0;
+        else if (t < first || chance(500)) threshold[t] = 10'd1023;
+        else threshold[t] = 10'(random_range(0, 500));
+        write_register(4'(t), {6'd0, threshold[t]});
+      end
+      window = 1 + first % 5;
+      issue_and_wait(recent_start(window, random_range(0, 400)), window);
+    end
+
     progress($sformatf("%0d fragments, %0d words", received_count, fragment_words));
     check_counters("commands");
   endtask
@@ -1062,7 +1174,7 @@ module rof_partition_tb;
     row = row_crossing % BUFFER_ROWS;
     for (int t = 0; t < 12; t++) begin
       logic [9:0] energy;
-      energy = buffer_row[row].energy[10*t +: 10];
+      energy = buffer_row[row].word[t / 3][10 * (t % 3) +: 10];
       if (t % 2 == 0 || energy == 10'd0) threshold[t] = energy;
       else threshold[t] = energy - 10'd1;
       write_register(4'(t), {6'd0, threshold[t]});
@@ -1148,6 +1260,388 @@ module rof_partition_tb;
     release_bc_reset();
   endtask
 
+  // Workload run
+
+  localparam int WORKLOAD_LATENCY = 480;
+  localparam int WORKLOAD_WINDOW = 5;
+  localparam int AGE_LIMIT = 504;
+  localparam real WORKLOAD_NS = 300000.0;
+  localparam real CROSSINGS_PER_ACCEPT = 40.08;
+
+  // Trigger rules: at most LIMIT accepts in any SPAN consecutive crossings
+  localparam int RULE_SPAN [4] = '{3, 25, 100, 40080};
+  localparam int RULE_LIMIT [4] = '{1, 2, 3, 1000};
+
+  bit accepts_on = 1'b0;
+  int accept_edges [$];
+  int accept_counts [$];
+  int accept_rule_history [$];
+  int accepts_made = 0;
+  int accepts_first_edge = 0;
+  int command_delay_max = 0;
+
+  function automatic bit rules_allow(int edge_index);
+    while (accept_rule_history.size() != 0 && accept_rule_history[0] <= edge_index - RULE_SPAN[3]) begin
+      void'(accept_rule_history.pop_front());
+    end
+    for (int r = 0; r < 4; r++) begin
+      int seen;
+      seen = 0;
+      for (int n = accept_rule_history.size() - 1; n >= 0; n--) begin
+        if (accept_rule_history[n] <= edge_index - RULE_SPAN[r]) break;
+        seen++;
+      end
+      if (seen >= RULE_LIMIT[r]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Draw accepts under the trigger rules, paced to one per 40.08 crossings on average
+  initial begin
+    wait (clocks_running);
+    forever begin
+      bc_wait(1);
+      if (accepts_on && rules_allow(bc_edge)) begin
+        if (real'(accepts_made) < real'(bc_edge - accepts_first_edge) / CROSSINGS_PER_ACCEPT && chance(300)) begin
+          accept_rule_history.push_back(bc_edge);
+          accept_edges.push_back(bc_edge);
+          accept_counts.push_back(int'(taken[bc_edge % 4].count));
+          accepts_made++;
+        end
+      end
+    end
+  end
+
+  // Turn each accept into a read command as the event builder does, a crossing and two core cycles
+  // after the accept, once a credit is free
+  initial begin
+    int accept_edge;
+    int start;
+    int age;
+    wait (clocks_running);
+    forever begin
+      step();
+      if (accept_edges.size() != 0 && bc_edge >= accept_edges[0] + 1) begin
+        accept_edge = accept_edges.pop_front();
+        start = accept_counts.pop_front() - WORKLOAD_LATENCY;
+        step(2);
+        wait_for_credits();
+        age = wrap(int'(taken[bc_edge % 4].count) - start);
+        if (bc_edge - accept_edge > command_delay_max) command_delay_max = bc_edge - accept_edge;
+        if (age + WORKLOAD_WINDOW > AGE_LIMIT) begin
+          fail($sformatf("accept of crossing %0d waited %0d crossings, past the age limit", wrap(start + WORKLOAD_LATENCY),
+                         bc_edge - accept_edge));
+        end
+        issue(start, WORKLOAD_WINDOW);
+      end
+    end
+  end
+
+  task automatic run_workload();
+    int first_fragments;
+    int first_accepts;
+    realtime window_start;
+    real window_ns;
+    int rate;
+
+    valid_per_mille = 1000;
+    zero_per_mille = 0;
+    power_up('h03A0);
+    set_thresholds(0);
+    grant_mode = GRANT_RANDOM;
+    wait_filled();
+
+    progress($sformatf("accepts under the trigger rules at 1 MHz, latency %0d, window %0d, every tower kept",
+                       WORKLOAD_LATENCY, WORKLOAD_WINDOW));
+    accepts_first_edge = bc_edge;
+    accepts_on = 1'b1;
+    #(20000.0);
+    first_fragments = received_count;
+    first_accepts = accepts_made;
+    window_start = $realtime;
+    #(WORKLOAD_NS);
+    window_ns = $realtime - window_start;
+    rate = int'((received_count - first_fragments) / (window_ns / 1.0e6));
+    accepts_on = 1'b0;
+    progress($sformatf("%0d accepts and %0d fragments of %0d words in %0.1f us of steady state",
+                       accepts_made - first_accepts, received_count - first_fragments, fragment_words,
+                       window_ns / 1000.0));
+    progress($sformatf("longest wait from accept to read command: %0d crossings", command_delay_max));
+    while (accept_edges.size() != 0) step();
+    wait_idle();
+    check_counters("workload");
+    $display("FIGURE event_rate_khz %0d", rate);
+  endtask
+
+  // Parity run
+
+  // Plan bit errors in a crossing that has not reached the tower pins yet, and return its count
+  function automatic int crossing_ahead(int crossings);
+    return wrap(int'(pin_crossing.count) + crossings);
+  endfunction
+
+  task automatic wait_written(int count);
+    while (wrap(newest_written() - count) > BUFFER_ROWS) bc_wait(1);
+  endtask
+
+  task automatic run_parity();
+    int c;
+    int f;
+
+    if (!flip_on) begin
+      fail("the parity run needs +sram_flip=MARKER for the SRAM model");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    valid_per_mille = 950;
+    power_up('h0C40);
+    set_thresholds(2);
+    wait_filled();
+
+    progress("single bit errors, one word at a time");
+    c = crossing_ahead(8);
+    plan_flip(c, -1, 7, -1, -1, 1);
+    plan_flip(c + 3, 30, -1, -1, -1, 1);
+    plan_flip(c + 6, -1, -1, -1, 31, 1);
+    plan_flip(c + 9, 31, -1, -1, -1, 1);
+    plan_flip(c + 12, 31, -1, -1, -1, 0);
+    plan_flip(c + 15, 3, 12, 22, 29, 1);
+    plan_flip(c + 16, 30, 30, 30, 30, 1);
+    plan_flip(c + 18, -1, -1, 0, -1, 1);
+    wait_written(c + 20);
+    bc_wait(2);
+    step();
+    issue_and_wait(c, 1);
+    check_counters("data bit of word 1");
+    issue_and_wait(c, 3);
+    issue_and_wait(c - 2, 3);
+    issue_and_wait(c + 1, 2);
+    check_counters("windows beside the error");
+    issue_and_wait(c + 3, 1);
+    check_counters("parity bit of word 0");
+    issue_and_wait(c + 6, 1);
+    check_counters("tag bit of word 3");
+    issue_and_wait(c + 9, 1);
+    issue_and_wait(c + 12, 1);
+    check_counters("valid bit of word 0");
+    issue_and_wait(c + 15, 1);
+    issue_and_wait(c + 16, 1);
+    check_counters("every word of one row");
+    issue_and_wait(c + 12, 5);
+    issue_and_wait(c + 14, 5);
+    issue_and_wait(c + 4, 5);
+    check_counters("windows with several error rows");
+
+    progress("PARITY_ERRORS write and increment in one cycle");
+    c = crossing_ahead(8);
+    plan_flip(c, -1, -1, 17, -1);
+    wait_written(c + 4);
+    bc_wait(2);
+    step();
+    same_cycle_rule(REG_PARITY_ERRORS, c, "PARITY_ERRORS");
+    write_register(REG_PARITY_ERRORS, 16'h5A5A);
+    expected_parity_errors = 0;
+    check_counters("cleared");
+
+    // Rows 507 to 511 after the first write count as written and still hold the last lap before the
+    // reset, so their errors are counted. Rows before the first write count as unwritten, so theirs are not.
+    f = crossing_ahead(640);
+    progress($sformatf("bit errors around a bc reset, first write at %0d", f));
+    plan_flip(f - 515, 9, -1, -1, -1, 1);
+    plan_flip(f - 514, -1, -1, -1, 30, 1);
+    plan_flip(f - 40, -1, 2, -1, -1, 1);
+    plan_flip(f - 38, 30, -1, 5, -1, 1);
+    reset_bc_side(f);
+    bc_wait(12);
+    step();
+    if (first_count != f) fail($sformatf("bench: first write at %0d, planned %0d", first_count, f));
+    issue_and_wait(f - 40, 3);
+    issue_and_wait(f - 41, 5);
+    check_counters("unwritten rows with errors");
+    issue_and_wait(f + 507, 5);
+    issue_and_wait(f + 509, 2);
+    issue_and_wait(f + 510, 1);
+    check_counters("rows of the last lap with errors");
+    wait_filled();
+
+    progress("PARITY_ERRORS saturates at 65535");
+    set_thresholds(4);
+    flip_each_plan = 32'h84;
+    flip_each = 1'b1;
+    bc_wait(16);
+    step();
+    for (int n = 0; n <= 65535 / 5; n++) begin
+      wait_for_credits();
+      issue(recent_start(5, random_range(0, 20)), 5);
+      if (n % 4096 == 4095) progress($sformatf("%0d windows with errors", n + 1));
+    end
+    wait_idle();
+    flip_each = 1'b0;
+    check_counters("PARITY_ERRORS saturated");
+
+    progress("core reset clears PARITY_ERRORS");
+    core_rst_n = 1'b0;
+    step(MIN_CORE_RESET);
+    release_core_reset();
+    for (int t = 0; t < 12; t++) threshold[t] = '0;
+    expected_parity_errors = 0;
+    expected_tag_errors = 0;
+    expected_unwritten_reads = 0;
+    check_counters("after the core reset");
+    c = crossing_ahead(8);
+    plan_flip(c, -1, -1, -1, 11, 1);
+    wait_written(c + 4);
+    bc_wait(2);
+    step();
+    issue_and_wait(c - 1, 3);
+    check_counters("first error after the core reset");
+  endtask
+
+  // Resets run
+
+  // Start a core reset in traffic. The fragments in flight and the counters go with it.
+  task automatic start_core_reset();
+    monitors_on = 1'b0;
+    step();
+    core_rst_n = 1'b0;
+    credit_due_edge = -1;
+    for (int n = issued_count - received_count; n > 0; n--) end_edges.push_back(core_edge);
+    expected_queue.delete();
+    received_count = issued_count;
+    granted_count = issued_count;
+    grant_open = 1'b0;
+    expected_parity_errors = 0;
+    expected_tag_errors = 0;
+    expected_unwritten_reads = 0;
+    for (int t = 0; t < 12; t++) threshold[t] = '0;
+  endtask
+
+  task automatic hold_core_reset(int cycles);
+    repeat (cycles) begin
+      step();
+      if (frag_valid !== 1'b0 || rd_credit !== 1'b0 || part_ready !== 1'b0) begin
+        fail($sformatf("frag_valid %b, rd_credit %b, part_ready %b during the core reset", frag_valid, rd_credit,
+                       part_ready));
+      end
+    end
+  endtask
+
+  // A read command and a threshold write while the core side is in reset must have no effect
+  task automatic requests_in_core_reset();
+    rd_valid = 1'b1;
+    rd_start = 13'(recent_start(5, 10));
+    rd_window = 3'd5;
+    rd_seq = 4'(random32());
+    cfg_valid = 1'b1;
+    cfg_write = 1'b1;
+    cfg_addr = 4'(random_range(0, 11));
+    cfg_wdata = 16'h03FF;
+    step();
+    rd_valid = 1'b0;
+    cfg_valid = 1'b0;
+  endtask
+
+  task automatic end_core_reset();
+    release_core_reset();
+    monitors_on = 1'b1;
+  endtask
+
+  task automatic run_resets();
+    int f;
+    int window;
+
+    valid_per_mille = 980;
+    grant_mode = GRANT_EARLY;
+    power_up('h15F0);
+    wait_filled();
+
+    progress("core reset alone at each cycle of two windows in flight");
+    for (int offset = 0; offset < 48; offset++) begin
+      if (offset % 8 == 0) set_thresholds(offset % 16 == 0 ? 3 : 2);
+      wait_for_credits(2);
+      issue(recent_start(5, random_range(0, 400)), 5);
+      window = random_range(1, 5);
+      issue(recent_start(window, random_range(0, 400)), window);
+      step(offset);
+      start_core_reset();
+      hold_core_reset(6);
+      requests_in_core_reset();
+      hold_core_reset(MIN_CORE_RESET - 8);
+      end_core_reset();
+
+      // first command in the first cycle after part_ready
+      window = random_range(1, 5);
+      issue(recent_start(window, random_range(0, 400)), window);
+      wait_idle();
+      if (offset % 8 == 7) begin
+        for (int i = 0; i < 12; i++) expect_register(4'(i), 0, $sformatf("THRESHOLD %0d after the core reset", i));
+        check_counters($sformatf("core reset at offset %0d", offset));
+      end
+    end
+
+    // The reads of both windows end before the bc reset reaches the core side, and the fragments
+    // are still being packed or sent.
+    progress("bc reset alone with fragments in flight");
+    set_thresholds(0);
+    for (int n = 0; n < 6; n++) begin
+      f = crossing_ahead(MIN_BC_RESET + 20);
+      wait_for_credits(2);
+      issue(recent_start(5, random_range(0, 300)), 5);
+      issue(recent_start(5, random_range(0, 300)), 5);
+      step(12 + 3 * n);
+      assert_bc_reset_now();
+      wait_idle();
+      bc_wait(4);
+      step();
+      issue_and_wait(recent_start(3, 5), 3);
+      release_for_first(f);
+      bc_wait(12);
+      step();
+      if (first_count != f) fail($sformatf("bench: first write at %0d, planned %0d", first_count, f));
+      refill_windows($sformatf("bc reset %0d in traffic", n));
+    end
+
+    progress("bc reset again at each edge after its release");
+    assert_bc_reset();
+    bc_wait(MIN_BC_RESET - 1);
+    for (int delay = 0; delay < 10; delay++) begin
+      release_bc_reset();
+      bc_wait(delay);
+      assert_bc_reset();
+      bc_wait(4);
+      step();
+      issue_and_wait(recent_start(2, 3), 2);
+      bc_wait(MIN_BC_RESET - 5);
+    end
+    f = crossing_ahead(12);
+    release_for_first(f);
+    bc_wait(12);
+    step();
+    if (first_count != f) fail($sformatf("bench: first write at %0d, planned %0d", first_count, f));
+    refill_windows("after the short releases");
+
+    progress("both resets together in traffic");
+    for (int n = 0; n < 4; n++) begin
+      f = crossing_ahead(MIN_BC_RESET + 24);
+      set_thresholds(2);
+      wait_for_credits(2);
+      issue(recent_start(5, random_range(0, 300)), 5);
+      issue(recent_start(4, random_range(0, 300)), 4);
+      step(5 * n);
+      start_core_reset();
+      assert_bc_reset_now();
+      hold_core_reset(MIN_CORE_RESET);
+      end_core_reset();
+      issue(recent_start(5, 2), 5);
+      wait_idle();
+      release_for_first(f);
+      bc_wait(12);
+      step();
+      if (first_count != f) fail($sformatf("bench: first write at %0d, planned %0d", first_count, f));
+      refill_windows($sformatf("both resets %0d", n));
+    end
+  endtask
+
   // Runs
 
   task automatic run_test(string name);
@@ -1156,12 +1650,15 @@ module rof_partition_tb;
       "tag": run_tag();
       "commands": run_commands();
       "registers": run_registers();
+      "workload": run_workload();
+      "parity": run_parity();
+      "resets": run_resets();
       default: fail({"unknown test ", name});
     endcase
     wait_idle();
     if (expected_queue.size() != 0) fail($sformatf("%0d fragments never came", expected_queue.size()));
-    progress($sformatf("%0d windows: %0d unwritten, %0d with TAG, %0d with INVALID", issued_count, windows_unwritten,
-                       windows_tag, windows_invalid));
+    progress($sformatf("%0d windows: %0d unwritten, %0d with PARITY, %0d with TAG, %0d with INVALID", issued_count,
+                       windows_unwritten, windows_parity, windows_tag, windows_invalid));
     if (issued_count == 0) fail("no window was read");
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -1178,7 +1675,8 @@ module rof_partition_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = CORE_PERIOD;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
-    if (test_name == "registers") watchdog_ns = 8.0e6;
+    if ($value$plusargs("sram_flip=%h", flip_marker)) flip_on = 1'b1;
+    if (test_name == "registers" || test_name == "parity") watchdog_ns = 8.0e6;
     progress($sformatf("seed %0d, core_clk period %0.3f ns, watchdog %0.0f us", seed, core_period,
                        watchdog_ns / 1000.0));
     run_test(test_name);
