@@ -504,9 +504,26 @@ Verification
 ------------
 
 A Python model (model/) gives the expected records from the tower data, accepts, thresholds, latency and
-window. The self-checking testbench (tb/) drives ``rof_top`` and checks every record on the DAQ port.
-The runs and the review findings that they cover are listed in the review table
+window. The self-checking testbench of the top (tb/rof_tb.sv) drives ``rof_top`` and checks every record
+on the DAQ port. The runs and the review findings that they cover are listed in the review table
 (doc/design_review.rst).
+
+The partition has a testbench of its own (tb/rof_partition_tb.sv), which drives its ports directly and
+is the partition's bench in sign-off, the one that counts at a release. The top's testbench also runs
+over the four copies of the partition as an extra bench, which counts outside a release only. The
+partition's power is taken from the activity of its ``workload`` run: random tower data in every
+crossing, and a read command for each accept drawn under the trigger rules at 1 MHz on average, with
+latency 480, a five-crossing window and every tower kept.
+
+Parity errors cannot be made at any port, so the ``parity`` run uses an SRAM model
+(tb/rof_sram_512x32_model.sv) with the ports and behaviour of ``RM_IHPSG13_2P_512x32_c2_bm_bist``. With
+``+sram_flip=MARKER`` it stores a word whose bits 19:0 equal the marker with the bit that its bits 24:20
+number inverted, so the testbench places single-bit errors in chosen words and rows through the tower
+data alone. The run checks that a failing row sets ``PARITY`` with its samples sent as read, adds
+``TAG`` or ``INVALID`` when the inverted bit is a tag or valid bit, and adds one to ``PARITY_ERRORS``
+however many of its words fail. Rows that count as unwritten after a bc reset must not be counted. The
+run also checks the register's write-and-increment rule, its saturation at 65535 and its clear by a
+core reset.
 
 Floorplan
 ---------
