@@ -66,7 +66,7 @@ PARTITION_INPUTS = $(PARTITION_RTL) $(FLOW_LIB) $(wildcard $(ROOT)/constraints/r
 PARTITION_CTS_INPUTS = $(addprefix $(ROOT)/flow/,rof_partition/clock_trunk.tcl rof_partition/clock.tcl lib/clock_balance.tcl)
 PARTITION_GRT_INPUTS = $(addprefix $(ROOT)/flow/,rof_partition/route.tcl lib/macros.tcl lib/ports.tcl)
 TOP_INPUTS = $(TOP_RTL) $(FLOW_LIB) $(wildcard $(ROOT)/constraints/rof_top/*.sdc) \
-  $(addprefix $(ROOT)/flow/rof_top/,config.mk floorplan.tcl pins.tcl keepout.tcl pdn.tcl place.tcl setup.tcl) \
+  $(addprefix $(ROOT)/flow/rof_top/,config.mk floorplan.tcl pins.tcl keepout.tcl pdn.tcl place.tcl scan_balance.tcl setup.tcl) \
   $(PARTITION_FINAL)/rof_partition.lef
 TOP_CTS_INPUTS = $(addprefix $(ROOT)/flow/,rof_top/clock_trunk.tcl rof_top/clock.tcl lib/clock_balance.tcl lib/clock_tree.tcl lib/names.tcl) \
   $(PARTITION_FINAL)/6_final.odb.clock.txt

@@ -284,6 +284,9 @@ proc check_pins {side patterns from to} {
 # clocked from one port and does not end on the first stage of a synchronizer. Every scan flop
 # is on exactly one chain, and no plain flop is left. The flow's own tracing of clocks and
 # synchronizer stages is used.
+# Chain lengths are counted in flops, with a partition's chain taken at the flops that the
+# partition's own database has on it. Where a clock has several chains, the longest must be
+# within 10% of the clock's flops divided by its chain count.
 source $::env(ROF_ROOT)/flow/lib/scan.tcl
 # The loads of a net, through any buffers and delay cells that repair inserted, with output
 # ports given as {port NAME}.
@@ -314,7 +317,90 @@ proc scan_loads {net} {
   return $loads
 }
 
-proc check_chains {expected segments} {
+# Follow chain index of a block from scan_in[index] through the SCD pins of flops and through
+# segments, as {master {in_pin {out_pin clock_pin} ...}}. Returns whether the last net reaches
+# scan_out[index], and the elements as {name out_pin clock_pin in_pin}.
+proc trace_chain {target_block index segments} {
+  set net [[$target_block findBTerm "scan_in\[$index\]"] getNet]
+  set ended 0
+  set members {}
+  for {set guard 0} {$guard < 200000} {incr guard} {
+    set next ""
+    set ended 0
+    foreach iterm [scan_loads $net] {
+      if {[string match "port *" $iterm]} {
+        if {[lindex $iterm 1] eq "scan_out\[$index\]"} {
+          set ended 1
+        }
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      set inst [$iterm getInst]
+      if {$pin eq "SCD"} {
+        set next [list [$inst getName] Q CLK SCD]
+      } elseif {[dict exists $segments [[$inst getMaster] getName] $pin]} {
+        lassign [dict get $segments [[$inst getMaster] getName] $pin] out_pin clock_pin
+        set next [list [$inst getName] $out_pin $clock_pin $pin]
+      }
+    }
+    if {$next eq ""} break
+    lappend members $next
+    set net [[[$target_block findInst [lindex $next 0]] findITerm [lindex $next 1]] getNet]
+    if {$net eq "NULL"} {
+      set ended 0
+      break
+    }
+  }
+  return [list $ended $members]
+}
+
+# Count the flops on each segment chain in the hardened block's own database, as
+# {master {in_pin flops ...}}.
+proc segment_weights {path segments} {
+  if {![file exists $path]} {
+    fail "no partition database $path to count the segment flops"
+    return {}
+  }
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $path
+  set hardened [[$db getChip] getBlock]
+  set master [$hardened getName]
+  if {![dict exists $segments $master]} {
+    fail "[file tail $path] holds $master, which has no segments here"
+    return {}
+  }
+  set weights {}
+  foreach in_pin [dict keys [dict get $segments $master]] {
+    regexp {\[([0-9]+)\]} $in_pin -> index
+    lassign [trace_chain $hardened $index {}] ended members
+    if {!$ended} {
+      fail "chain $index of $master in [file tail $path] reaches no scan_out\[$index\] ([llength $members] flops)"
+      continue
+    }
+    dict set weights $master $in_pin [llength $members]
+  }
+  if {![dict size $weights]} {
+    return {}
+  }
+  puts "      $master chains in [file tail $path]: [join [dict values [dict get $weights $master]] {, }] flops"
+  return $weights
+}
+
+# Every split of ports among groups, at least one each
+proc port_splits {ports groups} {
+  if {$groups == 1} {
+    return [list [list $ports]]
+  }
+  set result {}
+  for {set first 1} {$first <= $ports - $groups + 1} {incr first} {
+    foreach rest [port_splits [expr {$ports - $first}] [expr {$groups - 1}]] {
+      lappend result [concat $first $rest]
+    }
+  }
+  return $result
+}
+
+proc check_chains {expected segments weights} {
   global block
   set plain 0
   set scan {}
@@ -340,50 +426,42 @@ proc check_chains {expected segments} {
   }
   expect {$open == 0} "every scan data pin is connected ($open open)"
 
+  set lengths {}
   dict for {index clock} $expected {
     set bterm [$block findBTerm "scan_in\[$index\]"]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
       fail "chain $index has no scan_in\[$index\]"
       continue
     }
-    set net [$bterm getNet]
-    set length 0
+    lassign [trace_chain $block $index $segments] ended members
     set clocks {}
-    set ended 0
-    set last {}
-    for {set guard 0} {$guard < 200000} {incr guard} {
-      set next ""
-      foreach iterm [scan_loads $net] {
-        if {[string match "port *" $iterm]} {
-          if {[lindex $iterm 1] eq "scan_out\[$index\]"} {
-            set ended 1
-          }
-          continue
-        }
-        set pin [[$iterm getMTerm] getName]
-        set inst [$iterm getInst]
-        if {$pin eq "SCD"} {
-          set next [list [$inst getName] Q CLK]
-        } elseif {[dict exists $segments [[$inst getMaster] getName] $pin]} {
-          lassign [dict get $segments [[$inst getMaster] getName] $pin] out_pin clock_pin
-          set next [list [$inst getName] $out_pin $clock_pin]
-        }
-      }
-      if {$next eq ""} break
-      lassign $next name out_pin clock_pin
+    set flops 0
+    set counted 1
+    foreach member $members {
+      lassign $member name out_pin clock_pin in_pin
       set inst [$block findInst $name]
       if {[dict exists $scan $name]} {
         dict incr scan $name
       }
       dict set clocks [rof_clock_root [$inst findITerm $clock_pin]] 1
-      set last [list $name [expr {$out_pin eq "Q" ? "SCD" : ""}]]
-      incr length
-      set net [[$inst findITerm $out_pin] getNet]
-      if {$net eq "NULL"} break
+      if {$in_pin eq "SCD"} {
+        incr flops
+      } elseif {[dict exists $weights [[$inst getMaster] getName] $in_pin]} {
+        incr flops [dict get $weights [[$inst getMaster] getName] $in_pin]
+      } else {
+        set counted 0
+      }
     }
-    expect {$ended} "chain $index reaches scan_out\[$index\] ($length elements)"
+    set last [lindex $members end]
+    expect {$ended} "chain $index reaches scan_out\[$index\] ([llength $members] elements, $flops flops)"
     expect {[dict keys $clocks] eq [list $clock]} "chain $index is clocked from $clock only ([dict keys $clocks])"
-    expect {[llength $last] && ![rof_is_first_stage $last]} "chain $index ends on [lindex $last 0], not a synchronizer's first stage"
+    expect {[llength $last] && ![rof_is_first_stage [list [lindex $last 0] [lindex $last 3]]]} \
+      "chain $index ends on [lindex $last 0], not a synchronizer's first stage"
+    if {$counted && $ended} {
+      dict lappend lengths $clock $flops
+    } else {
+      fail "chain $index is not counted in flops: it is open or a segment has no flop count"
+    }
   }
   set missing 0
   set twice 0
@@ -392,6 +470,61 @@ proc check_chains {expected segments} {
     if {$count > 1} { incr twice }
   }
   expect {$missing == 0 && $twice == 0} "every scan flop on one chain ($missing on none, $twice on several)"
+
+  # Balance each clock's chains
+  set chain_counts {}
+  dict for {index clock} $expected {
+    dict incr chain_counts $clock
+  }
+  set totals {}
+  set longest 0
+  dict for {clock count} $chain_counts {
+    if {![dict exists $lengths $clock] || [llength [dict get $lengths $clock]] != $count} {
+      fail "$clock chains are not all counted in flops"
+      continue
+    }
+    set clock_lengths [dict get $lengths $clock]
+    set total [tcl::mathop::+ {*}$clock_lengths]
+    set clock_longest [tcl::mathfunc::max {*}$clock_lengths]
+    set longest [expr {max($longest, $clock_longest)}]
+    dict set totals $clock $total
+    set mean [expr {double($total) / $count}]
+    if {$count == 1} {
+      puts "      $clock: one chain of $total flops"
+      continue
+    }
+    expect {$clock_longest <= 1.1 * $mean} [format "%s chains within 10%% of the mean: longest %d flops, %.1f%% over the mean of %.1f (%s)" \
+      $clock $clock_longest [expr {100.0 * ($clock_longest / $mean - 1.0)}] $mean [join $clock_lengths {, }]]
+  }
+
+  # Compare every other split of the scan ports among the clocks
+  # A split's longest chain is at least each clock's flops over its chain count, so a split
+  # whose bound is no shorter than the longest chain now cannot shorten it.
+  if {[dict size $totals] != [dict size $chain_counts]} {
+    fail "the split of the scan ports among the clocks is not judged, since a clock is not counted"
+    return
+  }
+  set best ""
+  foreach split [port_splits [dict size $expected] [dict size $totals]] {
+    if {$split eq [dict values $chain_counts]} continue
+    set bound 0
+    foreach total [dict values $totals] count $split {
+      set bound [expr {max($bound, ($total + $count - 1) / $count)}]
+    }
+    if {$best eq "" || $bound < [lindex $best 0]} {
+      set best [list $bound $split]
+    }
+  }
+  if {$best eq ""} {
+    puts "      one split of the scan ports among the clocks is possible"
+    return
+  }
+  set named {}
+  foreach clock [dict keys $totals] count [lindex $best 1] {
+    lappend named "$clock $count"
+  }
+  expect {[lindex $best 0] >= $longest} [format "no other split of the scan ports could shorten the longest chain of %d flops (the best other, %s, needs at least %d)" \
+    $longest [join $named {, }] [lindex $best 0]]
 }
 
 # TopMetal2 spacing
@@ -472,7 +605,7 @@ if {$design eq "rof_partition"} {
 
   puts "Scan"
   expect {[setting ROF_SCAN_CHAINS] == 4} "four scan chains configured"
-  check_chains {0 bc_clk 1 core_clk 2 core_clk 3 core_clk} {}
+  check_chains {0 bc_clk 1 core_clk 2 core_clk 3 core_clk} {} {}
 }
 
 # Top targets
@@ -526,7 +659,13 @@ if {$design eq "rof_top"} {
   set segments {rof_partition {
     {scan_in[0]} {{scan_out[0]} bc_clk} {scan_in[1]} {{scan_out[1]} core_clk}
     {scan_in[2]} {{scan_out[2]} core_clk} {scan_in[3]} {{scan_out[3]} core_clk}}}
-  check_chains {0 bc_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk 6 link_clk 7 hclk} $segments
+  set weights {}
+  if {[info exists ::env(ROF_PARTITION_ODB)]} {
+    set weights [segment_weights $::env(ROF_PARTITION_ODB) $segments]
+  } else {
+    fail "chain lengths need the partition's database (ROF_PARTITION_ODB)"
+  }
+  check_chains {0 bc_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk 6 link_clk 7 hclk} $segments $weights
 }
 
 if {$failures} {
