@@ -421,27 +421,22 @@ check-reset-free-selftest:
 include $(sort $(wildcard $(ROOT)/make/*.mk))
 
 # Hand-off views of both levels
-# Each level's GDS, LEF, Liberty at three corners, netlist, SPEF and constraints, from its final
-# database, in build/handoff/LEVEL.
+# Each level's GDS, LEF, netlist, SPEF and Liberty at three corners, and its constraints in each
+# mode as read on the layout, from its final database, in build/handoff/LEVEL. The partition's
+# LEF is the one that the top was built on. The steps are in make/handoff.mk.
 HANDOFF = $(ROOT)/build/handoff
 .PHONY: handoff
 handoff: $(PARTITION_ABSTRACT) $(TOP_RESULTS)/6_final.odb
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/rof_partition $(HANDOFF)/rof_top
+	mkdir -p $(HANDOFF)/rof_partition $(HANDOFF)/rof_top $(HANDOFF)/work
 	cp $(PARTITION_FINAL)/6_final.gds $(HANDOFF)/rof_partition/rof_partition.gds
-	cp $(PARTITION_FINAL)/rof_partition.lef $(PARTITION_FINAL)/rof_partition_*.lib $(HANDOFF)/rof_partition/
-	cp $(PARTITION_FINAL)/6_final.v $(HANDOFF)/rof_partition/rof_partition.v
-	cp $(PARTITION_FINAL)/6_final.spef $(HANDOFF)/rof_partition/rof_partition.spef
-	cp $(ROOT)/constraints/rof_partition/*.sdc $(HANDOFF)/rof_partition/
-	$(call view-sdc,$(ROOT)/constraints/rof_top/rof_top.sdc,$(HANDOFF)/rof_top/rof_top_views.sdc)
-	$(call write-views,$(TOP_RESULTS),$(HANDOFF)/rof_top/rof_top_views.sdc,fast,$(TOP_FAST_LIBS),$(HANDOFF)/rof_top)
-	$(call write-views,$(TOP_RESULTS),$(HANDOFF)/rof_top/rof_top_views.sdc,typ,$(TOP_TYP_LIBS),$(HANDOFF)/rof_top)
-	$(call write-views,$(TOP_RESULTS),$(HANDOFF)/rof_top/rof_top_views.sdc,slow,$(TOP_SLOW_LIBS),$(HANDOFF)/rof_top)
-	rm $(HANDOFF)/rof_top/rof_top_views.sdc
+	cp $(PARTITION_FINAL)/rof_partition.lef $(HANDOFF)/rof_partition/
+	$(call handoff-layout,rof_partition,$(PARTITION_FINAL),0)
+	$(call handoff-views,rof_partition)
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/rof_top/rof_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/rof_top/rof_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/rof_top/rof_top.spef
-	cp $(ROOT)/constraints/rof_top/*.sdc $(HANDOFF)/rof_top/
+	$(call handoff-layout,rof_top,$(TOP_RESULTS),1)
+	$(call handoff-views,rof_top)
+	rm -r $(HANDOFF)/work
 	ls -l $(HANDOFF)/rof_partition $(HANDOFF)/rof_top
 
 # The step runner of make ci and make signoff must fail on a failing step and pass on passing ones

@@ -1,81 +1,573 @@
 Leyte-ROF integration notes
 ===========================
 
-These notes are for the owner of the chip that places ``rof_top``. The ports, formats and registers
-are in the interface page, and the clocking, resets and floorplan in the specification.
+``rof_top`` is a hard block of 4160 x 2080 um in IHP SG13G2. It holds four copies of the hardened
+partition ``rof_partition`` in a row along its south edge, two output FIFO SRAMs at the north-east
+corner and the top's own logic in the north strip and the channels. You place it as one macro and
+join its clocks, resets, tower buses, trigger lines, DAQ link, AHB-Lite port and supplies. The ports,
+formats and registers are given in the interface page, and the clocking, resets and floorplan in the
+specification.
 
-Hand-off
---------
+Every figure below names the run that made it. "route_04" is the last signed-off build (the top's
+sign-off run 4 and the partition's run 6, run record route_04). "Hand-off run" means
+``make handoff``, ``make handoff-check``, ``make reset-gating-report`` and the stop and restart runs
+on the route_04 databases. The tables are meant to be refreshed after the release build.
 
-The block is handed over as its GDS, LEF, Liberty views at the slow, typical and fast corners, the
-netlist, SPEF, and one SDC per mode (``func`` and ``shift``), together with the testbench and its
-stop and restart run. ``make handoff`` rebuilds every view of both levels from the committed
-sources into ``build/handoff/LEVEL``. Each Liberty view is written from the final database with its
-extracted wires, in a session with that corner alone, from constraints without a driving cell on
-the clock ports.
+Views
+-----
+
+``make handoff`` writes the views of both levels from the final databases into
+``build/handoff/rof_top`` and ``build/handoff/rof_partition``. It runs before sign-off in
+``make signoff``, so it extracts the parasitics itself. ``make handoff-check`` then reads every view
+back (below).
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Target
-     - Source
-   * - partition LEF and Liberty (slow, typical, fast)
-     - ``make partition-abstract``
-     - the partition's final database (its ECO variant) and its SPEF
-   * - final databases, GDS, netlists and SPEF of both levels
-     - ``make partition-eco``, ``make top-final``
-     - the flow's final stage; for the partition, the flow variant ``eco``, the routed database with
-       its sizing ECO
-   * - top LEF and Liberty, and the copies of every view
-     - ``make handoff``
-     - the final databases
+   * - File
+     - Content
+     - How it is made
+   * - ``LEVEL.gds``
+     - the layout, with the partitions' and SRAMs' layouts merged, top cell named as in the LEF
+     - the flow's final GDS
+   * - ``LEVEL.lef``
+     - outline, signal and supply pins, obstructions on every layer the block draws
+     - ``write_abstract_lef -bloat_occupied_layers`` (the partition's is the one the top was built on)
+   * - ``LEVEL.v``
+     - the final netlist, antenna diodes included, fill cells left out
+     - written from the final database, so that it pairs with the SPEF
+   * - ``LEVEL_slow.spef``, ``_typ``, ``_fast``
+     - parasitics at max RC, nominal and min RC
+     - OpenRCX with the kit's extraction rules, capacitance scaled by 1.12 and 0.88
+   * - ``LEVEL_slow.lib``, ``_typ``, ``_fast``
+     - timing views at 1.08 V 125 C, 1.2 V 25 C, 1.32 V -40 C
+     - ``write_timing_model``, one corner a session, on the netlist and that corner's SPEF
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode as read on the layout, needing no other file
+     - ``write_sdc`` after reading ``constraints/LEVEL``, whose comments give each exception's reason
 
-The Liberty views carry the clock insertion inside each level, so a parent level times the
-block's ports against its clock pins as given. Measured flat at the slow corner with the 5% late
-derate (runs/route_04.rst), bc_clk and core_clk reach the partitions' registers 2.7 to 3.4 ns after
-the clock pins, link_clk the top's registers within 1.2 ns and hclk within 0.8 ns.
+The kit ships one extraction model, so the max and min RC corners scale its capacitance by 12% up
+and down with the resistance as extracted, the same spread as sign-off's corner parasitics. Net
+names that equal an instance name are renamed in the netlist and the SPEF alike, because OpenSTA's
+SPEF reader would take such a net's nodes as pins of the instance. The route_04 databases have none.
 
-Constraints
------------
+The Liberty views are written from ``constraints/LEVEL/LEVEL.sdc``, which sets no case analysis,
+with three changes. There is no driving cell on the clock ports and no load on the outputs, because
+``write_timing_model`` would count the first into every arc and add the second to every load of the
+output tables. There are no derates, because an arc holds one value. The views are therefore nominal
+at their corner, and you must apply the specification's 5% on-chip variation to them yourself. The
+cost of that variation, measured on the block, is in the check's table below.
 
-Each level has one flow SDC (``constraints/LEVEL/LEVEL.sdc``) with the clocks, port budgets,
-derates and crossing bounds, ``func.sdc`` with the case analysis of functional mode, and
-``shift.sdc`` for scan shift at 25 MHz. Port budgets count from the mean clock arrival at the
-registers (``at_mean_arrival``), so they follow the built clock tree. Every clock-domain crossing
-and asynchronous reset input is bounded by ``set_max_delay -ignore_clock_latency`` of 8.51 ns with
-``set_false_path -hold``. The four clocks must never be grouped or made false to each other in a
-chip-level SDC, or those bounds are lost.
+The port budgets in the SDC files refer to register clock pins of the netlist (``-reference_pin``),
+the register nearest the mean clock arrival. They are exact when you time the block flat with its
+netlist and SPEF. With the Liberty view, take a budget against the clock pin as the budget plus the
+mean arrival of its clock.
 
-Clocks and resets at the chip
------------------------------
+.. list-table:: Mean clock arrival at the registers (ns), nominal, ideal edge at the pin (hand-off run)
+   :header-rows: 1
 
-Drive ``bc_clk`` and ``core_clk`` at the centre of the north edge, ``link_clk`` at the north end of
-the east edge and ``hclk`` on the north edge. The insertion budget inside the block is 5.1 ns for
-bc_clk and core_clk into the partitions and 3.0 ns for link_clk and hclk, so the chip's own tree
-should balance to the block's clock pins and not beyond.
+   * - Level
+     - Corner
+     - bc_clk
+     - core_clk
+     - link_clk
+     - hclk
+   * - ``rof_top``
+     - slow
+     - 3.002
+     - 2.656
+     - 1.012
+     - 0.604
+   * - ``rof_top``
+     - typ
+     - 1.935
+     - 1.697
+     - 0.653
+     - 0.390
+   * - ``rof_top``
+     - fast
+     - 1.366
+     - 1.188
+     - 0.457
+     - 0.274
+   * - ``rof_partition``
+     - slow
+     - 1.836
+     - 1.427
+     -
+     -
+   * - ``rof_partition``
+     - typ
+     - 1.234
+     - 0.931
+     -
+     -
+   * - ``rof_partition``
+     - fast
+     - 0.888
+     - 0.658
+     -
+     -
 
-Each reset may be asserted at any time, asynchronously, and must be held for its minimum length with
-its clock running (specification, minimum reset lengths). bc_clk and link_clk may stop at any time,
-but only together with their resets. After a core reset, software must load the thresholds and set
-``RUN`` again.
+Read-back check
+~~~~~~~~~~~~~~~
 
-Software start-up
------------------
+``make handoff-check`` (``HANDOFF=`` names another folder) reads each level's views and fails on:
 
-1. Release the four resets.
-2. Wait until ``PART_STATUS`` shows ``part_ready`` for every partition.
-3. Write ``LATENCY``, ``WINDOW`` and the 12 thresholds of each partition.
-4. Set ``RUN``. Each partition takes part once it has also refilled, 520 crossings after its bc
-   reset.
+* the LEF, read with the kit's technology LEF in OpenROAD: a warning or error, a class other than
+  BLOCK, a pin that is not a port of the netlist or has another direction, a signal pin that is not on
+  exactly one edge or not on Metal1 to Metal5, a supply pin off the supply layer (TopMetal1 for the
+  partition, TopMetal2 for the top), a missing VDD or VSS;
+* the GDS, read in KLayout: a top cell other than the LEF's macro, an outline other than the LEF's
+  size, a placed cell without shapes (an unmerged SRAM or partition), a pin without its label inside
+  its LEF shape on its layer, a drawn metal that the LEF neither obstructs nor pins;
+* the Liberty, read in OpenSTA: a missing pin or direction, a nominal voltage or temperature other
+  than the cells', and a port whose worst setup or hold slack through the view differs from the
+  block's own (flat netlist with the hand-off SPEF, both nominal, same clocks and budgets counted
+  from the clock pin) by more than 30 ps, below the 50 ps hold uncertainty. The top's block side
+  holds all four partitions as netlists. Ports that the constraints bound by ``set_max_delay`` from
+  the port (the four resets, ``scan_en``, ``test_mode``) are listed and not judged, because their
+  arcs count the clock latency that the bound ignores. Through the top's view they read up to
+  3.06 ns more slack than on the block at slow (``bc_rst_n``, hand-off run), so time these pins with
+  the netlist and SPEF against the 8.51 ns bound of the SDC.
 
-To take a partition out for a dead input link, write 1 to its ``STOP`` bit and wait for the stopped
-bit in ``PART_STATUS``. Check the drain time-out bit in ``EVENT_STATUS``. To bring it back, write 0,
-wait for ``part_ready``, load its thresholds and set its ``RUN`` bit.
+``make handoff-check-selftest`` copies the partition's views with ``frag_valid`` moved to TopMetal1
+in the LEF, the label of ``frag_last`` taken out of the GDS and the arcs of ``frag_valid`` 0.2 ns late
+in the slow Liberty, and passes only when the check names all three.
+
+.. list-table:: Hand-off run on the route_04 databases
+   :header-rows: 1
+
+   * - Level
+     - LEF, GDS
+     - Corner
+     - Largest view error (ns)
+     - Result
+     - Cost of 5% OCV, inputs / outputs (ns)
+   * - ``rof_partition``
+     - pass
+     - slow
+     - +0.029 (``frag_last`` setup)
+     - pass
+     - 0.150 / 0.177
+   * - ``rof_partition``
+     - pass
+     - typ
+     - +0.017
+     - pass
+     - 0.097 / 0.111
+   * - ``rof_partition``
+     - pass
+     - fast
+     - +0.010
+     - pass
+     - 0.068 / 0.074
+   * - ``rof_top``
+     - pass
+     - slow
+     - +0.229 (``hreadyout`` hold)
+     - FAIL, 6 ports
+     - 0.218 / 0.211
+   * - ``rof_top``
+     - pass
+     - typ
+     - +0.147 (``hreadyout`` hold)
+     - FAIL, 3 ports
+     - 0.141 / 0.133
+   * - ``rof_top``
+     - pass
+     - fast
+     - +0.089 (``hreadyout`` hold)
+     - FAIL, 3 ports
+     - 0.098 / 0.090
+
+The top's view fails at these ports, so treat them as follows. A positive error is optimistic.
+
+.. list-table:: Ports where the top's view is off (slow corner, hand-off run)
+   :header-rows: 1
+
+   * - Port
+     - Setup, hold error (ns)
+     - Cause
+   * - ``hreadyout``
+     - -0.050, +0.229
+     - one table serves the early and the late clock-to-output, and this output's paths differ
+       (1.61 ns from ``u_ahb_slave/in_reset``, 1.89 ns from the hclk reset synchronizer)
+   * - ``daq_ready``
+     - -0.108, +0.123
+     - a long input net, lumped into a pin capacitance of 97.5 fF
+   * - ``ttc_bc0``
+     - -0.090, +0.102
+     - a long input net, pin capacitance 80.2 fF
+   * - ``haddr[7]``, ``haddr[8]``, ``hwdata[27]``
+     - up to -0.031, +0.034
+     - within 4 ps of the tolerance
+
+Time these ports flat, or add the hold error above as margin on them. The view's
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the top are not usable for balancing
+(2.337 ns over 1.233 ns for core_clk at slow): take the insertion from the clock table below.
+
+Pins
+----
+
+Signal pins are 0.4 um wide on Metal3 (east and west edges) and Metal4 (north and south edges),
+flush with the outline. Positions are in um along the edge from the south-west corner.
+
+.. list-table:: rof_top pins (hand-off run LEF)
+   :header-rows: 1
+
+   * - Edge, layer
+     - Ports
+     - From, to
+   * - south, Metal4
+     - ``tower0_data[119:0]``, ``tower0_valid`` to ``tower3_*``, one bus under each partition
+     - 70.1 to 4089.1
+   * - west, Metal3
+     - ``ttc_accept``, ``ttc_bc0``, ``ttc_busy``
+     - 1876.1 to 1916.0
+   * - east, Metal3
+     - ``link_clk``, ``link_rst_n``, ``daq_ready``, ``daq_valid``, ``daq_data[63:0]``
+     - 1795.9 to 1920.7
+   * - north, Metal4
+     - ``hclk``, ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``,
+       ``hready``, ``hrdata``, ``hreadyout``, ``hresp``
+     - 831.8 to 1880.2
+   * - north, Metal4
+     - ``core_rst_n``, ``core_clk``, ``bc_clk``, ``bc_rst_n``
+     - 2064.0 to 2096.2
+   * - north, Metal4
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 2180.2 to 2280.0
+
+That is 484 pins on the south edge, 110 on the north, 68 on the east and 3 on the west, 665 in all.
 
 Power
 -----
 
-The partitions' supply pins are on TopMetal1, and the top joins them from TopMetal2 straps. The
-static drop budget is 3% per rail, shared as 1.5% inside a partition and 1.5% in the top. The drop
-has not been analysed yet.
+The top's supply pins are its TopMetal2 straps: 10 um wide, 80 um apart, running east to west across
+the whole block, VDD and VSS alternating with 10 um between them, 76 pin shapes for each net (top
+sign-off run 4). Join them at the east and west edges, where every strap ends. Inside, TopMetal2
+meets the TopMetal1 straps (4 um wide, 50.4 um pitch) of the top and the TopMetal1 supply pins of the
+partitions. There is no other supply pin and no separate SRAM supply (``VDDARRAY`` is joined to VDD
+inside).
+
+The specification allows 3% of static drop per rail and shares it as 1.5% inside a partition and
+1.5% in the top, because the drops of the two levels add.
+
+.. list-table:: Static IR drop, route_04 sign-off (ideal supplies at the level's pins)
+   :header-rows: 1
+
+   * - Level, run
+     - VDD
+     - VSS
+     - Limit
+   * - ``rof_partition``, partition run 6
+     - 0.0385% (0.462 mV)
+     - 0.0493% (0.592 mV)
+     - 1.5%
+   * - ``rof_top``, top run 4
+     - 0.0454% (0.545 mV)
+     - 0.0475% (0.570 mV)
+     - 1.5%
+
+Together that is under 0.1% per rail against the 3%. Power on the sustained workload is 233 mW for the
+whole block (top run 4) and 47.3 mW for one partition (partition run 6).
+
+Clocks
+------
+
+The four clocks are asynchronous to each other. Each enters on its pin and is buffered inside, so
+you deliver it to the pin and balance your own registers against the insertion below. The
+specification limits the insertion to 5.1 ns for bc_clk and core_clk into the partitions and 3.0 ns
+for link_clk and hclk.
+
+.. list-table:: Insertion from the pin, flat, slow corner with the 5% late derate (route_04, make clock-tree-flat)
+   :header-rows: 1
+
+   * - Clock
+     - Period (ns)
+     - Pin
+     - Registers reached
+     - Insertion (ns)
+   * - ``bc_clk``
+     - 24.950
+     - north, 2084.2
+     - partitions; top balanced to them
+     - 2.822 to 3.384
+   * - ``core_clk``
+     - 8.510
+     - north, 2076.0
+     - partitions; top balanced to them
+     - 2.734 to 3.179
+   * - ``link_clk``
+     - 12.500
+     - east, 1795.9
+     - output FIFO read side
+     - 0.911 to 1.180
+   * - ``hclk``
+     - 20.000
+     - north, 831.8
+     - AHB slave
+     - 0.688 to 0.701
+
+bc_clk and core_clk pass the eight partition clock gates next to the root, so a partition's two
+clocks stop when software stops it. In ``shift`` all four clocks run at 40 ns and ``test_mode``
+holds every gate open.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer next to its clock root.
+Hold a reset low, with its own clock running, for at least its minimum length (specification,
+Resets, Minimum reset lengths). bc_clk and link_clk may stop at any time, but only together with
+their resets, and the same holds for core_clk and hclk in the stop and restart test. A stopped clock
+comes back while its reset is still low, and the reset is then held for the minimum length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it clears
+   * - ``bc_rst_n``
+     - 16 bc_clk cycles (400 ns)
+     - trigger and every partition's capture; the partitions refill for 520 crossings
+   * - ``core_rst_n``
+     - 32 core_clk cycles (272 ns)
+     - event builder, partitions' read side and core registers; software must set ``RUN`` again
+   * - ``link_rst_n``
+     - 16 link_clk cycles (200 ns)
+     - DAQ side of the output FIFO; the record on the port ends and the next one is flagged
+   * - ``hresetn``
+     - 16 hclk cycles (320 ns)
+     - AHB slave; no event is lost
+
+At power-on, hold all four resets for their minimum lengths. All resets together give the same
+state as each alone (specification, Resets, What each reset alone does).
+
+``make reset-gating-report`` times every reset tree and the partition clock gates flat across both
+levels, on sign-off's netlists and corner parasitics, in the functional mode at the slow and fast
+corners. It fails on a negative slack and on a domain or gate that finds no path. Its self-test
+(``make reset-gating-report-selftest``) must see it fail on a 4 ns core_clk and on a gate whose enable
+pin is open.
+
+.. list-table:: Worst recovery and removal slack (ns), route_04 databases, make reset-gating-report
+   :header-rows: 1
+
+   * - Reset tree
+     - Endpoints
+     - Recovery, slow
+     - Removal, fast
+   * - top core (``u_clock_reset/u_core_reset_sync``)
+     - 688
+     - 3.929
+     - 0.285
+   * - top bc
+     - 122
+     - 18.376
+     - 0.470
+   * - top link
+     - 18
+     - 10.361
+     - 0.324
+   * - top hclk
+     - 51
+     - 15.828
+     - 0.546
+   * - each partition's core (``u_partN/u_core_reset_sync``)
+     - 233
+     - 4.242
+     - 0.320
+   * - each partition's bc
+     - 11
+     - 22.229
+     - 0.316
+   * - into each partition's core synchronizer, worst of four
+     - 2
+     - 4.155
+     - 0.466
+   * - into each partition's bc synchronizer, worst of four
+     - 4
+     - 5.168
+     - 1.362
+
+.. list-table:: Partition clock gate enables (ns), route_04 databases, make reset-gating-report
+   :header-rows: 1
+
+   * - Gates
+     - Setup, slow
+     - Hold, fast
+     - Clock at the enable flop, slow / fast
+     - Clock at the gate, slow / fast
+   * - four bc_clk gates
+     - 20.585
+     - 1.388
+     - 3.336 / 1.532
+     - 0.191 / 0.080
+   * - four core_clk gates
+     - 4.659
+     - 1.230
+     - 2.857 / 1.277
+     - 0.186 / 0.081
+
+Synthesis merged each core gate's enable flop with the identical ``bc_gate_request[p]`` flop, which
+the report names as the enable flop of the core gates.
+
+Software
+--------
+
+After the resets:
+
+1. Wait until ``PART_STATUS`` shows ``part_ready`` for every partition.
+2. Write ``LATENCY``, ``WINDOW`` and the 12 thresholds of each partition.
+3. Set ``RUN``. A partition takes part in events once it has also refilled, 520 crossings after its
+   bc reset.
+
+To stop partition *p* (for example for a dead input link):
+
+1. Write 1 to bit *p* of ``STOP``. The builder leaves the partition out of new events at once.
+2. Poll ``PART_STATUS`` until its stopped bit is set. The controller waits for every issued fragment
+   of the partition, at most 2048 core cycles, then asserts both partition resets and 32 core cycles
+   later closes both clock gates.
+3. Read ``EVENT_STATUS``. A set drain time-out bit means that the outstanding fragments were replaced
+   by ``STOPPED`` headers and counted as lost. Write 1 to clear it.
+
+To restart it, write 0 to bit *p* of ``STOP``, wait for its ``part_ready`` bit, write its 12
+thresholds and set its ``RUN`` bit. An access to the partition ends with ERROR until ``part_ready``
+is high. The other partitions run on throughout.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's registers (table above), with
+``sg13g2_buf_4`` driving each input and 10 fF on each output. The ``-min`` budget of every port is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func`` (ns)
+     - ``shift`` (ns)
+   * - ``tower*``
+     - bc_clk
+     - input 11.2
+     - input 11.2
+   * - ``ttc_accept``, ``ttc_bc0``; ``ttc_busy``
+     - bc_clk
+     - input 10.0; output 10.0
+     - the same
+   * - ``daq_data``, ``daq_valid``; ``daq_ready``
+     - link_clk
+     - output 5.6; input 5.0
+     - the same
+   * - AHB inputs; ``hrdata``, ``hreadyout``, ``hresp``
+     - hclk
+     - input 9.0; output 9.0
+     - the same
+   * - ``scan_in[0]``, ``scan_out[0]``; ``[7]``
+     - bc_clk; hclk
+     - 10.0
+     - 10.0 at 40 ns
+   * - ``scan_in[1:5]``, ``scan_out[1:5]``
+     - core_clk
+     - 4.255
+     - 10.0 at 40 ns
+   * - ``scan_in[6]``, ``scan_out[6]``
+     - link_clk
+     - 6.25
+     - 10.0 at 40 ns
+   * - four resets, ``scan_en``, ``test_mode``
+     - none
+     - ``set_max_delay`` 8.51 from the pin, no hold check
+     - the same
+
+``func`` holds ``scan_en`` and ``test_mode`` at 0, ``shift`` at 1. Every crossing between the clocks is
+bounded by ``set_max_delay -ignore_clock_latency`` of 8.51 ns with ``set_false_path -hold``. Never
+group the four clocks or make them false to each other in your SDC, or those bounds are lost.
+
+Stop and restart test
+---------------------
+
+The testbench's ``stop_restart`` run drives the sustained workload (full occupancy, window 5, an
+accept whenever ``ttc_busy`` allows) and, in a random order, stops each of the four clocks at its pin
+ten times with its reset sequence and stops and restarts each partition ten times by software, 80
+stops in all, which must end within 40,000 core cycles. It passes when no record is corrupted or
+misaligned, every record's lost count and cause flags agree with the accepts and resets applied, and
+no AHB transfer hangs. Run it on RTL with ``bash scripts/run_bench.sh stop_restart`` (sign-off runs
+``+test=stop_restart +seed=2``), and on the final netlists of both levels together with
+``make netlist-stop-restart``.
+
+.. list-table:: stop_restart, seed 2 (RTL in top sign-off run 4; netlists in the hand-off run)
+   :header-rows: 1
+
+   * - Figure
+     - RTL
+     - Netlists
+   * - core cycles for the 80 stops
+     - 35,163
+     - 35,163
+   * - accepts, records, words
+     - 1913, 1682, 15,874
+     - the same
+   * - lost events reported, records cut by a link reset
+     - 48, 7
+     - the same
+   * - records with no partition in the mask
+     - 1119
+     - 1119
+   * - corrupted or misaligned records
+     - 0
+     - 0
+   * - drain time-outs, ``STOPPED`` fragments
+     - 0, 0
+     - 0, 0
+   * - AHB transfers, longest
+     - 365, 7 cycles
+     - the same
+   * - resets seen (10 stops and power-on)
+     - 11 of each
+     - 11 of each
+
+What the test does not cover:
+
+* The netlist run is zero-delay. The kit's flop and latch primitives are replaced by behavioural
+  models, and the SRAMs run as the kit's ideal behavioural model, so no synchronizer ever sees a
+  metastable or late sample.
+* The stops never overlap, and no AHB transfer is in flight when a clock stops at its pin, because
+  the run's only AHB traffic is the software sequence between stops.
+* A clock stays stopped for 50 to 450 ns only, and ``daq_ready`` stays high.
+* Two thirds of the records (1119 of 1682) have an empty partition mask, because a partition refills
+  for 520 crossings (13 us) after each bc reset or restart while the stops come 1.2 to 3.6 us apart.
+* The thresholds are 0, their reset value, so a partition that rejoined without its thresholds
+  would pass. The ``ahb`` run covers that case instead.
+* After a core or bc reset the lost count is held only to the accept-count gap as an upper bound.
+  The cause flag is checked exactly.
+* No drain time-out happens, so the ``STOPPED`` path is left to the ``r7_stop_offsets`` run.
+* ``make netlist-stop-restart`` runs one seed. In the hand-off run seeds 1 to 10 passed on RTL
+  (33,483 to 36,369 core cycles) and seeds 1 to 4 on the netlists, each with the same figures as
+  on RTL.
+
+Known weaknesses
+----------------
+
+* The Liberty views are nominal. Apply the 5% on-chip variation to them. At the top's inputs the
+  variation costs up to 0.218 ns of slack at slow (hand-off run), which a ``-cell_delay`` derate on
+  the view does not reproduce, since it leaves the setup and hold arcs as they are.
+* The top's view errs at ``hreadyout``, ``daq_ready`` and ``ttc_bc0`` (table above), and
+  ``make handoff-check`` fails on the top for it.
+* The top was built and signed off on partition views written by ``make partition-abstract``. Those
+  keep the 10 fF output load, which puts the partition's clock-to-output about 45 ps late at slow
+  (the hand-off check with the load kept read up to -0.052 ns at the partition's outputs), and
+  they carry no on-chip variation, worth up to 0.150 ns at the partition's inputs at slow. The top's
+  sign-off slack at the partition boundary is optimistic by those amounts. Flat timing of both levels
+  on sign-off's netlists and corner parasitics passes (route_04, ``make flat-timing``: setup +0.411 ns
+  at slow, hold +0.107 ns at fast).
+* Sign-off's DRC of the top takes the partitions and SRAMs as black boxes that passed in their own
+  runs, and no run checks density.
+* The partition's abstract has no antenna figures, so the top puts a diode beside each partition
+  input. The stricter copy of the kit's antenna deck finds one net inside the partition at a
+  cumulative ratio of 200.7 against 200 (route_04); the deck's notes let up to 220 stand.
+* The SRAMs' fast Liberty is characterized at -55 C and the cells' at -40 C, so the fast views mix
+  the two as the kit ships them.
+* The top's clock trunks meet their 1.4 ns share with 10 ps to spare (route_04).
