@@ -55,33 +55,31 @@ join_branches() {
 step build make partition-eco top-final handoff NUM_CORES=4
 
 # Sign off the partition under the release bars, and record its figures
-# The release run comes first because it records: the full run, which adds the kit's extra DRC
-# rules and the extra bench, is then judged against the same figures.
+# The release runs record the figures that the full runs are then judged against. The full runs
+# add the kit's extra DRC rules and the extra bench.
 signoff_step signoff-partition-release signoff run signoff/rof_partition.toml --release --record -j $threads
 
-# The top's release run, beside the partition's full run
+# The partition's full run and the top's, beside the top's release run
+# Both top runs record, from the same layout, so either order gives the same figures.
 partition_full() {
-  signoff_step signoff-partition-full signoff run signoff/rof_partition.toml -j 4 \
+  signoff_step signoff-partition-full signoff run signoff/rof_partition.toml -j 3 \
     --out build/signoff/rof_partition_full
 }
-start_branch partition-full partition_full
-signoff_step signoff-top-release signoff run signoff/rof_top.toml --release --record -j $threads
-join_branches
-
-# The top's full run, beside the project's own checks of the layouts
 top_full() {
-  signoff_step signoff-top-full signoff run signoff/rof_top.toml -j $threads --out build/signoff/rof_top_full
+  signoff_step signoff-top-full signoff run signoff/rof_top.toml --record -j $threads \
+    --out build/signoff/rof_top_full
 }
-own_checks() {
-  step partition-clock make partition-clock-report NUM_CORES=4 \
-    CLOCK_ODB=build/flow/rof_partition/results/ihp-sg13g2/rof_partition/eco/6_final.odb \
-    CLOCK_SPEF=build/flow/rof_partition/results/ihp-sg13g2/rof_partition/eco/6_final.spef
-  for target in $(make -s list-layout-checks); do
-    step "$target" make "$target" NUM_CORES=4
-  done
-}
+start_branch partition-full partition_full
 start_branch top-full top_full
-start_branch own-checks own_checks
+signoff_step signoff-top-release signoff run signoff/rof_top.toml --release --record -j 5
+
+# Run the project's own checks of the layouts, which read the top's release run
+step partition-clock make partition-clock-report NUM_CORES=4 \
+  CLOCK_ODB=build/flow/rof_partition/results/ihp-sg13g2/rof_partition/eco/6_final.odb \
+  CLOCK_SPEF=build/flow/rof_partition/results/ihp-sg13g2/rof_partition/eco/6_final.spef
+for target in $(make -s list-layout-checks); do
+  step "$target" make "$target" NUM_CORES=4
+done
 join_branches
 
 steps_summary
