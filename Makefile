@@ -463,21 +463,20 @@ LAYOUT_CHECKS ?=
 list-layout-checks:
 	@echo $(LAYOUT_CHECKS)
 
-# Sizing ECO on the partition's final database
-# The cells in PARTITION_ECO_RESIZE (INSTANCE:MASTER, from sign-off's slew report) are resized with
-# every other cell held, their nets are routed again, and the final report and GDS are written as
+# ECO on the partition's final database
+# The stage in make/eco.mk times the routed base one corner a session with extracted parasitics,
+# resizes the drivers of pins near their slew or capacitance limit, repairs setup and hold where
+# they fail, routes the changed nets again and times the result. It fails on any miss left, and
+# with nothing to change it writes the base unchanged. The final report and GDS are written as
 # the flow variant eco, which the partition's sign-off reads.
-PARTITION_ECO_RESIZE = u_read_sequencer/_0594_:sg13g2_nor2_2
 .PHONY: partition-eco
 partition-eco: $(PARTITION_ECO)/6_final.odb
 
-$(PARTITION_ECO)/6_final.odb: $(PARTITION_RESULTS)/6_final.odb $(ROOT)/flow/rof_partition/eco_final.tcl
+$(PARTITION_ECO)/6_final.odb: $(PARTITION_RESULTS)/6_final.odb $(ROOT)/make/eco.mk \
+    $(addprefix $(ROOT)/flow/,rof_partition/eco_final.tcl lib/eco_limits.tcl lib/eco_timing.tcl lib/antenna_margin.tcl)
 	rm -rf $(PARTITION_ECO)
 	mkdir -p $(PARTITION_ECO)
-	ROF_STAGE_ODB=$(PARTITION_RESULTS)/6_final.odb ROF_ECO_OUT=$(PARTITION_ECO) ROF_ROOT=$(ROOT) \
-	  FLOW_HOME=$(FLOW_HOME) ROF_SLOW_LIBS="$(PARTITION_SLOW_LIBS)" \
-	  ROF_SDC=$(ROOT)/constraints/rof_partition/rof_partition.sdc ROF_ECO_RESIZE="$(PARTITION_ECO_RESIZE)" \
-	  $(OPENROAD_RUN) $(ROOT)/flow/rof_partition/eco_final.tcl
+	$(MAKE) --no-print-directory partition-eco-stage ECO_ODB=$(PARTITION_RESULTS)/6_final.odb ECO_OUT=$(PARTITION_ECO)
 	cp $(PARTITION_RESULTS)/6_final.sdc $(PARTITION_ECO)/5_route.sdc
 	cp $(PARTITION_RESULTS)/6_final.sdc $(PARTITION_ECO)/6_1_fill.sdc
 	$(call run-flow,rof_partition,$(PARTITION_WORK),eco,do-6_final.sdc do-6_report do-gds)
