@@ -29,6 +29,7 @@ step flow make --no-print-directory ci-top-synth NUM_CORES=8
 
 # Show that the project's own checks reject their bad inputs
 step steps-selftest make --no-print-directory steps-selftest
+step antenna-strict-selftest make --no-print-directory antenna-strict-selftest
 step floorplan-selftest make --no-print-directory check-floorplan-selftest FLOORPLAN_ODB=$partition_gp
 step checks-selftest make --no-print-directory ci-checks-selftest CHECKS_ODB=$partition_gp
 step reset-free make --no-print-directory check-reset-free ODB="$partition_gp $top_synth"
