@@ -54,26 +54,31 @@ join_branches() {
 # recorded layouts were built at it. SIGNOFF_CORES sets the threads of the checks that follow.
 step build make partition-eco top-final handoff NUM_CORES=4
 
-# Sign off the partition under the release bars, and record its figures
-# The release runs record the figures that the full runs are then judged against. The full runs
-# add the kit's extra DRC rules and the extra bench.
-signoff_step signoff-partition-release signoff run signoff/rof_partition.toml --release --record -j $threads
-
-# The partition's full run and the top's, beside the top's release run
-# Both top runs record, from the same layout, so either order gives the same figures.
-partition_full() {
-  signoff_step signoff-partition-full signoff run signoff/rof_partition.toml -j 3 \
-    --out build/signoff/rof_partition_full
-}
+# Sign off the partition in full, and record its figures
+# A release run compares its figures with runs/signoff.csv and cannot record them, so each level's
+# figures are recorded first: the partition's by its full run, the top's by a run of the checks
+# that give them. The full runs add the kit's extra DRC rules and the extra bench.
+# The top's full run starts beside the partition's, since it judges the levels and the record at
+# its end.
 top_full() {
-  signoff_step signoff-top-full signoff run signoff/rof_top.toml --record -j $threads \
-    --out build/signoff/rof_top_full
+  signoff_step signoff-top-full signoff run signoff/rof_top.toml -j $threads --out build/signoff/rof_top_full
 }
-start_branch partition-full partition_full
 start_branch top-full top_full
-signoff_step signoff-top-release signoff run signoff/rof_top.toml --release --record -j 5
+signoff_step signoff-partition-full signoff run signoff/rof_partition.toml --record -j 5
 
-# Run the project's own checks of the layouts, which read the top's release run
+# The partition's release run, beside the run that records the top's figures
+partition_release() {
+  signoff_step signoff-partition-release signoff run signoff/rof_partition.toml --release -j 3 \
+    --out build/signoff/rof_partition_release
+}
+start_branch partition-release partition_release
+step signoff-top-record signoff run signoff/rof_top.toml --record -j 4 \
+  --only bench,size,placement,routing,power,slack,constrained,exceptions --out build/signoff/rof_top_record
+
+# The top's release run, whose netlist and parasitics the own checks read
+signoff_step signoff-top-release signoff run signoff/rof_top.toml --release -j 5
+
+# Run the project's own checks of the layouts
 step partition-clock make partition-clock-report NUM_CORES=4 \
   CLOCK_ODB=build/flow/rof_partition/results/ihp-sg13g2/rof_partition/eco/6_final.odb \
   CLOCK_SPEF=build/flow/rof_partition/results/ihp-sg13g2/rof_partition/eco/6_final.spef
