@@ -58,15 +58,14 @@ step build make partition-eco top-final handoff NUM_CORES=4
 # A release run compares its figures with runs/signoff.csv and cannot record them, so each level's
 # figures are recorded first: the partition's by its full run, the top's by a run of the checks
 # that give them. The full runs add the kit's extra DRC rules and the extra bench.
-# The top's full run starts beside the partition's, since it judges the levels and the record at
-# its end.
+signoff_step signoff-partition-full signoff run signoff/rof_partition.toml --record -j $threads
+
+# The top's full run, and the partition's release run beside the run that records the top's
+# figures; the top's full run compares with the record at its end
 top_full() {
   signoff_step signoff-top-full signoff run signoff/rof_top.toml -j $threads --out build/signoff/rof_top_full
 }
 start_branch top-full top_full
-signoff_step signoff-partition-full signoff run signoff/rof_partition.toml --record -j 5
-
-# The partition's release run, beside the run that records the top's figures
 partition_release() {
   signoff_step signoff-partition-release signoff run signoff/rof_partition.toml --release -j 3 \
     --out build/signoff/rof_partition_release
