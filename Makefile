@@ -458,10 +458,14 @@ signoff:
 	bash $(ROOT)/scripts/signoff.sh
 
 # The project's own checks of the layouts, which the fragments in make/ add to
+# FLAT_CHECKS read the netlists and parasitics that the signoff command writes for each level.
 LAYOUT_CHECKS ?=
-.PHONY: list-layout-checks
+FLAT_CHECKS ?=
+.PHONY: list-layout-checks list-flat-checks
 list-layout-checks:
 	@echo $(LAYOUT_CHECKS)
+list-flat-checks:
+	@echo $(FLAT_CHECKS)
 
 # ECO on the partition's final database
 # The stage in make/eco.mk times the routed base one corner a session with extracted parasitics,

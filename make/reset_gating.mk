@@ -4,7 +4,7 @@ RESET_WORK = $(ROOT)/build/sta_reset
 RESET_STA = timeout 1800 sta -no_init -threads 4 -exit
 
 .PHONY: reset-gating-report reset-gating-report-selftest
-LAYOUT_CHECKS += reset-gating-report
+FLAT_CHECKS += reset-gating-report
 
 # reset-session FOLDER CORNER SDC TOP_NETLIST LOG
 reset-session = { echo "reset-gating-report: $(2) corner"; start=$$(date +%s); \

@@ -4,7 +4,7 @@ STA_WORK = $(ROOT)/build/sta
 STA_RUN = timeout 1800 sta -no_init -threads 2 -exit
 
 .PHONY: flat-timing flat-timing-selftest clock-tree-flat clock-tree-flat-selftest
-LAYOUT_CHECKS += flat-timing clock-tree-flat
+FLAT_CHECKS += flat-timing clock-tree-flat
 
 # Netlists and parasitics of both levels
 # The signoff command writes each level's final netlist and its parasitics at every corner, with

@@ -33,11 +33,15 @@ start_branch() {
   branches+=("$!:$name")
 }
 
-# Wait for every branch and count each as one step
+# Wait for the named branches, or for every branch, and count each as one step
 join_branches() {
-  local entry name
+  local entry name left=()
   for entry in "${branches[@]}"; do
     name=${entry#*:}
+    if [ $# -gt 0 ] && [[ " $* " != *" $name "* ]]; then
+      left+=("$entry")
+      continue
+    fi
     if wait "${entry%%:*}"; then
       passed=$((passed + 1))
     else
@@ -46,44 +50,57 @@ join_branches() {
     fi
     sed "s/^/  $name | /" "$logs/$name.branch"
   done
-  branches=()
+  branches=("${left[@]}")
 }
 
-# Build both levels to GDS and the hand-off views
-# The flow runs at 4 threads, the Makefile's default, at which its results repeat exactly; the
-# recorded layouts were built at it. SIGNOFF_CORES sets the threads of the checks that follow.
-step build make partition-eco top-final handoff NUM_CORES=4
+# Run a list of make targets as steps
+make_steps() {
+  local target
+  for target in "$@"; do
+    step "$target" make "$target" NUM_CORES=4
+  done
+}
 
-# Sign off the partition in full, and record its figures
+# Build the partition to GDS and its views, and sign it off in full while the top is built
+# The flow runs at 4 threads, the Makefile's default, at which its results repeat exactly; the
+# recorded layouts were built at it. SIGNOFF_CORES sets the threads of the checks.
 # A release run compares its figures with runs/signoff.csv and cannot record them, so each level's
 # figures are recorded first: the partition's by its full run, the top's by a run of the checks
 # that give them. The full runs add the kit's extra DRC rules and the extra bench.
-signoff_step signoff-partition-full signoff run signoff/rof_partition.toml --record -j $threads
+step build-partition make partition-eco partition-abstract NUM_CORES=4
+partition_full() {
+  signoff_step signoff-partition-full signoff run signoff/rof_partition.toml --record -j $threads
+}
+start_branch partition-full partition_full
+step build-top make top-final handoff NUM_CORES=4
 
-# The top's full run, and the partition's release run beside the run that records the top's
-# figures; the top's full run compares with the record at its end
+# Run the own checks that read the layouts alone, beside the rest
+layout_checks() {
+  step partition-clock make partition-clock-report NUM_CORES=4 \
+    CLOCK_ODB=build/flow/rof_partition/results/ihp-sg13g2/rof_partition/eco/6_final.odb \
+    CLOCK_SPEF=build/flow/rof_partition/results/ihp-sg13g2/rof_partition/eco/6_final.spef
+  make_steps $(make -s list-layout-checks)
+}
+start_branch layout-checks layout_checks
+join_branches partition-full
+
+# The top's full run and the partition's release run, beside the run that records the top's
+# figures and the top's release run; the top's full run compares with the record at its end
 top_full() {
   signoff_step signoff-top-full signoff run signoff/rof_top.toml -j $threads --out build/signoff/rof_top_full
 }
-start_branch top-full top_full
 partition_release() {
   signoff_step signoff-partition-release signoff run signoff/rof_partition.toml --release -j 3 \
     --out build/signoff/rof_partition_release
 }
+start_branch top-full top_full
 start_branch partition-release partition_release
 step signoff-top-record signoff run signoff/rof_top.toml --record -j 4 \
   --only bench,size,placement,routing,power,slack,constrained,exceptions --out build/signoff/rof_top_record
+signoff_step signoff-top-release signoff run signoff/rof_top.toml --release -j 4
 
-# The top's release run, whose netlist and parasitics the own checks read
-signoff_step signoff-top-release signoff run signoff/rof_top.toml --release -j 5
-
-# Run the project's own checks of the layouts
-step partition-clock make partition-clock-report NUM_CORES=4 \
-  CLOCK_ODB=build/flow/rof_partition/results/ihp-sg13g2/rof_partition/eco/6_final.odb \
-  CLOCK_SPEF=build/flow/rof_partition/results/ihp-sg13g2/rof_partition/eco/6_final.spef
-for target in $(make -s list-layout-checks); do
-  step "$target" make "$target" NUM_CORES=4
-done
+# Run the own checks that read sign-off's netlists and parasitics of both levels
+make_steps $(make -s list-flat-checks)
 join_branches
 
 steps_summary

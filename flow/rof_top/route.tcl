@@ -16,6 +16,40 @@ rof_corner_wire_rc {slow 1.4 fast 0.88}
 # Buffer the scan ports that stitching joined straight to flops
 rof_buffer_bare_ports sg13g2_buf_2
 
+# Buffer every partition output beside its pin
+# The partition drives its outputs for the 10 fF load of its port budgets. In the release build a
+# 200 um wire from u_part3's frag_data[33] took the slew at the sample flop to 2.695 ns against
+# 2.507 at the slow corner, where the flow's repair had left it. A buffer beside each pin takes the
+# top's wire instead, and is kept from repair, which would otherwise take it out again.
+set block [ord::get_db_block]
+set count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rof_partition"} {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || ![$pin isOutputSignal] || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set name block_output_$count
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -buffer_name $name -net_name $name
+
+    # Find the new buffer as the one load on the pin's new net
+    set loads [lmap load [[$pin getNet] getITerms] {expr {[$load getInst] eq $inst ? [continue] : [$load getInst]}}]
+    if {[llength $loads] != 1 || ![string match *$name* [[lindex $loads 0] getName]]} {
+      utl::error FLW 971 "Block output buffers: no single buffer on [$net getName] after insertion"
+    }
+    set buffer [lindex $loads 0]
+    set box [$pin getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    incr count
+  }
+}
+puts "Block output buffers: $count"
+
 # Protect the gates that the partitions' wires reach
 # The partition's abstract carries no antenna figures, so the router sees neither the driver
 # behind a partition output nor the gates that the wire reaches. A diode beside each such gate

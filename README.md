@@ -89,17 +89,23 @@ The test command is `make ci` (CI calls it through `.ci/run`). It checks the mod
 global placement with its checks, synthesizes the top, runs the project's own checks and their
 self-tests, and runs `signoff run --early` at both levels, in about 8 minutes.
 
-`make signoff` rebuilds both levels from the sources to GDS and the hand-off views, runs `signoff
-run` on the partition and then on the top, and then the project's own checks of the layouts. It
-runs outside CI and takes about four hours: the flow at 4 threads a run, at which its results
-repeat exactly (about 80 minutes for both levels, route_04), and the checks at `SIGNOFF_CORES`
-threads (8 unless set), most of it in the DRC of the top's GDS; its logs are in `build/signoff_runs`.
+`make signoff` rebuilds both levels from the sources to GDS and the hand-off views, and then runs
+`signoff run` on each level in full and under the release bars (`--release`), and the project's own
+checks of the layouts. The partition's full run and a run of the top's figure checks record
+`runs/signoff.csv` first, because a release run compares its figures with the record and cannot
+write it. The flow runs at 4 threads, at which its results repeat exactly, and the checks at
+`SIGNOFF_CORES` threads (6 unless set). Its logs are in `build/signoff_runs`, and its durations
+are in runs/release_1_0.rst.
 
 | Target | What it makes or checks |
 |---|---|
 | `make partition-final`, `make top-final` | each level's final database and GDS, in stages that restart when their inputs' content changes |
-| `make partition-eco` | the scripted sizing ECO on the partition's final database, as the flow variant `eco` that its sign-off reads |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both levels, in `build/handoff` |
+| `make partition-eco` | the scripted ECO on the partition's routed database, as the flow variant `eco` that its sign-off reads: it times both corners with its own extraction, fixes the slew, capacitance, setup and hold misses that it finds and every net within 10% of its antenna limits, and fails on any miss left |
+| `make handoff` | GDS, LEF, Liberty, netlist and SPEF at three corners, and an SDC for each mode, of both levels, in `build/handoff` |
+| `make handoff-check` | reads every hand-off view back and compares the Liberty's port arcs with the block's own timing (30 ps) |
+| `make reset-gating-report` | recovery and removal of every reset domain, and the partition clock gates' enables, flat at slow and fast |
+| `make antenna-strict` | the stricter antenna deck of the sign-off command's notes, on both levels' GDS |
+| `make check-floorplan-top` | the top's floorplan, pins and scan chains, with the chains' balance by flop count |
 | `make scan-shift` | a shift through every scan chain of both levels' final netlists, in Icarus |
 | `make reset-x` | a four-state Icarus run in which no control output may be unknown after reset |
 | `make netlist-stop-restart` | the bench's stop and restart run on both levels' final netlists together |
