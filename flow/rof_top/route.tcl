@@ -37,6 +37,11 @@ proc rof_buffer_beside_pin {pin name} {
   set box [$pin getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
+
+  # Join the supplies first, since global_connect leaves a dont_touch cell unconnected
+  foreach supply {VDD VSS} {
+    [$buffer findITerm $supply] connect [[ord::get_db_block] findNet $supply]
+  }
   $buffer setDoNotTouch 1
 }
 
