@@ -28,3 +28,7 @@ routed figures from route_02 on are the signoff command's, with its corner extra
    route_03 route 3, rof_top, 9f0c748, GDS, +1.038, 0, +0.078 (fast), 0, "main deck 0 on route 2; route 3's full run stopped at a session end, superseded by route_04", "456,697", route_03.rst
    route_04 route 6, rof_partition, 3e2cfb8, "GDS (variant eco), SIGNOFF PASS (run 6)", +0.411, 0, +0.071 (fast), 0, 0, "539,238", route_04.rst
    route_04 route 4, rof_top, 3e2cfb8, "GDS, SIGNOFF PASS (run 4)", +0.974, 0, +0.076 (fast), 0, 0, "457,476", route_04.rst
+   release_bars_01, rof_partition, 8031cee, "route_04 layouts, --release: SIGNOFF FAIL (mutants, 22 of 30)", +0.411, 0, +0.071 (fast), 0, 0, "539,238", release_bars_01.rst
+   release_bars_01, rof_top, 8031cee, "route_04 layouts, --release: SIGNOFF PASS", +0.974, 0, +0.076 (fast), 0, 0, "457,476", release_bars_01.rst
+   release build, rof_partition, f1f97ff, "GDS (variant eco), SIGNOFF PASS in full and under --release", +0.417, 0, +0.071 (fast), 0, 0, "539,369", release_1_0.rst
+   release build 4, rof_top, f5579a5, "GDS, SIGNOFF PASS under --release; full run stopped at session end", +0.453, 0, +0.081 (fast), 0, 0, "466,734", release_1_0.rst

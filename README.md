@@ -10,71 +10,73 @@ asynchronous to each other: bc_clk 40.08 MHz, core_clk 117.5 MHz, link_clk 80 MH
 
 ![Routed top level, the partitions drawn as their abstracts](runs/rof_top_route.png)
 
-**Both levels are signed off: SIGNOFF PASS for `rof_partition` (run 6) and for `rof_top` (run 4)**,
-with `signoff/pending` empty (runs/route_04.rst). Both are built by `make` to GDS, the top on the
-partition's final (ECO) views and GDS, at commit 3e2cfb8. The release bars (`signoff run --release`)
-were not run; one of them is not met (below). The RTL is
-frozen at commit 57d6df7 (see "RTL freeze").
+**Both levels pass the release bars: `signoff run --release` gives SIGNOFF PASS for `rof_partition`
+and for `rof_top`** in the release build, one `make signoff` in a clean clone at commit f5579a5
+(runs/release_1_0.rst), with `signoff/pending` and `tb/pending` empty. Release 1.0 is not declared
+yet: the top's full run (the kit's extra DRC rules) and the project's own checks of that build are
+recorded in runs/release_1_0.rst as they end, and the hand-off check of the top's Liberty views is
+a known miss (below). The RTL is frozen at commit 57d6df7 (see "RTL freeze").
 
 ## Targets and results
 
 Figures are at the slow corner (1.08 V, 125 C) with the 5% derates and the specification's
-uncertainty, from the signoff command's extraction unless the row says otherwise. The commit is the
-one that holds the sources of the run; runs are recorded in `runs/`.
+uncertainty, from the signoff command's extraction unless the row says otherwise. "Release build"
+is the `make signoff` of runs/release_1_0.rst, on the sources of commit f5579a5; earlier figures
+name their run.
 
-| Target (the specification's) | Limit | Result | Commit, run |
+| Target (the specification's unless said) | Limit | Result | Run |
 |---|---|---|---|
-| Setup, partition, every mode and corner | WNS >= 0 | +0.411 ns (func, slow); +3.383 ns fast | 3e2cfb8, route_04 partition route 6 (ECO variant), signoff run 6 (PASS) |
-| Hold, partition | WNS >= 0 | +0.071 ns (fast), +0.193 ns (slow) | 3e2cfb8, route_04 partition route 6 (ECO variant), signoff run 6 (PASS) |
-| Setup, top (partitions by their Liberty views) | WNS >= 0 | +0.974 ns (func, slow); +4.870 ns (shift, slow) | 3e2cfb8, route_04 top route 4, signoff runs 3 and 4 (PASS) |
-| Hold, top | WNS >= 0 | +0.076 ns (fast), +0.338 ns (slow) | 3e2cfb8, route_04 top route 4, signoff runs 3 and 4 (PASS) |
-| Flat timing across both levels | WNS >= 0 | setup +0.411 ns (func, slow), hold +0.107 ns (fast), both modes | route_04, `make flat-timing` |
+| Sign-off, partition | SIGNOFF PASS in full and under `--release` | both PASS (29 and 30 checks) | release build |
+| Sign-off, top | SIGNOFF PASS in full and under `--release` | release PASS (31 checks); the full run was stopped at the session's six-hour mark with 26 checks passed, before its DRC with the kit's extra rules, mutants, levels, goals and record had ended | release build |
+| Setup, partition, every mode and corner | WNS >= 0 | +0.417 ns (func, slow); +3.020 typ; +3.387 fast; shift +5.776 slow | release build |
+| Hold, partition | WNS >= 0 | +0.071 ns (fast), +0.119 typ, +0.193 slow | release build |
+| Setup, top (partitions by their Liberty views) | WNS >= 0 | +0.453 ns (func, slow); +2.585 typ; +3.095 fast; shift +5.160 slow | release build |
+| Hold, top | WNS >= 0 | +0.081 ns (fast), +0.173 typ, +0.273 slow | release build |
+| Mutants caught, partition by its own bench (the bench that counts at a release) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | release build |
+| Mutants caught, top | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | release build |
+| Coverage of lines and branches, partition | 90% | 100% and 98.7% | release build |
+| Static IR drop | 3% per rail, shared as 1.5% in a partition and 1.5% in the top (`ir_drop_pct` in each level's locked limits) | partition 0.049%, top 0.050% and 0.046% on its two rails | release build |
+| Die outline, fixed at RTL freeze (locked goal) | 8,652,800 um2 top, 1,719,741 um2 partition | 4160 x 2080 um, 984.96 x 1746 um | release build |
+| Power on the workload | recorded | partition 46.85 mW (its own 1 MHz workload), top 232.2 mW | release build |
+| Stricter antenna deck of the sign-off command's notes, both GDS | no marker | partition 0, top 0 (partitions merged) | release build, `make antenna-strict` |
+| Flat timing across both levels | WNS >= 0 | setup +0.417 ns (func, slow), hold +0.092 ns (fast), both modes | release build, `make flat-timing` |
 | Insertion into the partitions, bc_clk and core_clk | 5.1 ns | at most 3.384 ns (bc_clk), 3.179 ns (core_clk), flat with the 5% late derate | route_04, `make clock-tree-flat` |
-| Top trunk, the architecture's share | 1.4 ns | 1.298 to 1.390 ns (route 3 had 1.411 ns on one trunk) | route_04, `make clock-tree-flat` |
-| Partition's own tree | 3.4 ns | at most 1.994 ns | route_04, `make clock-tree-flat` |
-| Insertion, link_clk and hclk | 3.0 ns | 1.180 ns and 0.701 ns | route_04, `make clock-tree-flat` |
+| Top trunk, the architecture's share | 1.4 ns | 1.298 to 1.390 ns | route_04, `make clock-tree-flat` |
 | Skew within a partition, every sink | 0.6 ns | 0.469 ns (bc_clk), 0.398 ns (core_clk) | route_04, `make clock-tree-flat` |
 | Skew across the block | 0.8 ns | 0.562 ns (bc_clk), 0.656 ns (core_clk) | route_04, `make clock-tree-flat` |
-| Clock-pin slew at typical | 150 ps, sign-off's own bar (`clock_slew_ps` in `signoff help limits`); the specification sets no clock slew limit | 119 ps flat; sign-off's clocks check passes at both levels | route_04, `make clock-tree-flat` |
-| Static IR drop | 3% per rail, shared as 1.5% in a partition and 1.5% in the top (`ir_drop_pct` in each level's locked limits) | partition 0.05%, top 0.048% (VSS) and 0.045% (VDD) | route_04, partition signoff run 6, top signoff run 4 |
-| DRC, LVS | 0, clean | 0 and clean at both levels (partition run 6; top runs 3 and 4, 862 rules, partitions as black boxes) | route_04 |
-| Event rate, full occupancy, window 5 | at least 1000 kHz | 1680 kHz (bench run workload) | 57d6df7, signoff bench |
-| Zero loss at 1 MHz, latency 480 | 0 lost | 0 lost (bench run random_1mhz) | 57d6df7, signoff bench |
+| Clock-pin slew at typical | 150 ps, sign-off's own bar (`clock_slew_ps` in `signoff help limits`); the specification sets no clock slew limit | partition 119 ps; sign-off's clocks check passes at both levels | release build |
+| Event rate, full occupancy, window 5 | at least 1000 kHz | 1680 kHz (top bench, run workload) | release build |
+| Zero loss at 1 MHz, latency 480 | 0 lost | 0 lost (top bench, run random_1mhz) | release build |
 | Stop and restart on the final netlists of both levels | within 40,000 core cycles | pass, 35,163 cycles | route_04, `make netlist-stop-restart` |
-| Scan shift through every chain | pass | 4 chains in the partition (421 to 1212 flops), 8 at the top (98 to 4129), no mismatch | route_04, `make scan-shift` |
-| No control output unknown after reset | pass | pass at both levels, four-state Icarus | route_04, `make reset-x` |
+| Scan chains of the top, by flop count | longest within 10% of a clock's flops over its chains | core_clk 3053 to 3635 flops against a mean of 3402 (6.8% over); bc_clk 2232, link_clk 388 and hclk 98 in one chain each | release build, flow log and `make check-floorplan-top` |
 | Starting utilization of the die | 56% | 56.1% on 4160 x 2080 um (8.65 mm2) | route_04, `make check-layout` |
-| Partition utilization | about 63% | 63.2% by the netlist's cells, 68.7% with buffers and diodes | route_04, `make check-layout` |
 | Channels between partitions | at most 40 um | 39.84 um | route_04, `make check-layout` |
 | TM2.bR in straps and rings | 5.0 um between wide TopMetal2 | 10.0 um | route_04, `make check-tm2` |
-| Partition cells, planned 19,000 | at most 38,000 | 18,998 logic cells, 20,848 with buffers | route_02, signoff size |
-| Mutants caught | 26 of 30, 14 of 20 | partition 28 of 30 with its extra bench (22 of 30 by the top's bench alone); top passes | signoff mutants |
-| Coverage of lines and branches | 90% | partition 100% and 98.7%; top passes | signoff coverage |
-
 
 ## What is closed and what is open
 
 Closed: the specification and interface pages, the reference model and its cases, the full RTL
-(frozen), the testbench with twelve runs at the top and four at the partition, the per-mode
-constraints of both levels, and both levels routed to GDS with 0 router violations and 0 antenna
-nets. Sign-off runs pass timing in both modes at every corner at both levels, equivalence, the RTL
-comparison, crossings, DRC, LVS, IR drop, power, the gate-level runs and the clock checks. The project's
-own checks pass on the final layouts: flat timing, the scan shift, the four-state reset run, the
-stop and restart run on the netlists, utilization, channels and TM2.bR.
+(frozen), the testbenches (twelve runs at the top, seven at the partition), the per-mode
+constraints of both levels, and both levels built by `make` to GDS and signed off under the release
+bars. The partition's own testbench is its bench in sign-off, with a parity run through an SRAM
+model that can invert a stored bit. The partition's ECO selects its cells from the misses that it
+times on the database, and gives a diode to every net within 10% of its antenna limits, so that the
+stricter antenna deck finds nothing at either level. The top's scan chains are balanced by flop count.
 
 Open, or weaknesses found and listed:
 
-- At a release an extra bench does not count: the partition's mutants by the top's bench alone
-  are 22 of 30 (73.3%), because the top hides the partition's refill, tag and pending-command
-  logic. Parity errors cannot be made from any port, so their two mutants survive.
+- The hand-off check (`make handoff-check`) fails on the top's Liberty views at up to six ports in the
+  route_04 hand-off run: `hreadyout`'s one clock-to-output table stands for paths of 1.61 and 1.89 ns,
+  so hold through the view is 0.229 ns optimistic at the slow corner, and `daq_ready` and `ttc_bc0`
+  reach their input buffers over 550 and 700 um of wire, which the view folds into a pin
+  capacitance (0.12 and 0.10 ns). The partition's views pass. doc/integration.rst gives the figures.
 - Sign-off's DRC takes the partitions as black boxes that passed in their own runs, and checks no
-  density (its note); the antenna check cannot see the partitions' inputs, which have no
+  density (its note). The antenna check cannot see the partitions' inputs, which have no
   ANTENNAGATEAREA in their abstract, so the top puts a diode beside each of them.
-- The stricter antenna deck that the sign-off command's notes give finds one net inside the
-  partition at a cumulative ratio of 200.7 against 200 (runs/route_04.rst); the notes let up to
-  220 stand.
-- The top trunks meet their 1.4 ns share by 10 ps at the longest (1.390 ns, route_04).
-
+- The pin buffers of the top (452, beside each partition output and FIFO SRAM input) are dont_touch,
+  so repair cannot size them.
+- The top's flow repair still chases the flow-only path `test_mode` to `hreadyout`, which sign-off's
+  modes hold by case analysis.
 
 ## Tools
 
