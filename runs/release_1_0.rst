@@ -200,6 +200,9 @@ fast):
      -
      - 92,130
 
+The layout pictures runs/rof_top_route.png and runs/rof_partition_route.png are this build's (``make pictures`` in the
+clone).
+
 The top's setup slack at the slow corner fell from +0.974 ns (route_04) to +0.453 ns: the scan chains
 were stitched again by flop count, which moved the placement, and the pin buffers stand on the paths
 out of the partitions. The recorded figures are in runs/signoff.csv.
