@@ -143,10 +143,13 @@ Own checks of this build, from ``make signoff``'s logs:
    * - ``make flat-timing``
      - PASS: func slow setup +0.417 ns, hold +0.273 ns; shift slow +5.160 / +0.273; func fast
        +3.090 / +0.092; shift fast +7.234 / +0.092
+   * - ``make clock-tree-flat``
+     - PASS: insertion into the partitions at most 3.376 ns (bc_clk) and 3.140 ns (core_clk), trunks
+       1.273 to 1.379 ns against 1.4, skew in a partition 0.473 and 0.398 ns, bc_clk across the
+       block 0.542 ns
    * - ``make scan-shift``, ``reset-x``, ``handoff-check``, ``check-layout``, ``check-tm2``,
-       ``check-floorplan-top``, ``check-scan-balance-selftest``, ``netlist-stop-restart``,
-       ``clock-tree-flat``
-     - not reached: they were queued behind the runs above at the session's six-hour mark, so they
+       ``check-floorplan-top``, ``check-scan-balance-selftest``, ``netlist-stop-restart``
+     - not finished: scan-shift was running and the rest were queued behind it at the session's six-hour mark, so they
        have not been run on this build. On route_04 all passed but ``handoff-check``, which was
        written after it and fails on the top's Liberty views (README). The top's chain balance was
        checked on the scratch placement of the same stitching and in the flow's log of this build
