@@ -146,7 +146,7 @@ Own checks of this build, from ``make signoff``'s logs:
    * - ``make clock-tree-flat``
      - PASS: insertion into the partitions at most 3.376 ns (bc_clk) and 3.140 ns (core_clk), trunks
        1.273 to 1.379 ns against 1.4, skew in a partition 0.473 and 0.398 ns, bc_clk across the
-       block 0.542 ns
+       block 0.542 ns and core_clk 0.652 ns
    * - ``make scan-shift``, ``reset-x``, ``handoff-check``, ``check-layout``, ``check-tm2``,
        ``check-floorplan-top``, ``check-scan-balance-selftest``, ``netlist-stop-restart``
      - not finished: scan-shift was running and the rest were queued behind it at the session's six-hour mark, so they

@@ -43,7 +43,7 @@ name their run.
 | Insertion into the partitions, bc_clk and core_clk | 5.1 ns | at most 3.376 ns (bc_clk), 3.140 ns (core_clk), flat with the 5% late derate | release build, `make clock-tree-flat` |
 | Top trunk, the architecture's share | 1.4 ns | 1.273 to 1.379 ns | release build, `make clock-tree-flat` |
 | Skew within a partition, every sink | 0.6 ns | 0.473 ns (bc_clk), 0.398 ns (core_clk) | release build, `make clock-tree-flat` |
-| Skew across the block | 0.8 ns | 0.542 ns (bc_clk); core_clk in runs/release_1_0.rst's log | release build, `make clock-tree-flat` |
+| Skew across the block | 0.8 ns | 0.542 ns (bc_clk), 0.652 ns (core_clk) | release build, `make clock-tree-flat` |
 | Clock-pin slew at typical | 150 ps, sign-off's own bar (`clock_slew_ps` in `signoff help limits`); the specification sets no clock slew limit | partition 119 ps; sign-off's clocks check passes at both levels | release build |
 | Event rate, full occupancy, window 5 | at least 1000 kHz | 1680 kHz (top bench, run workload) | release build |
 | Zero loss at 1 MHz, latency 480 | 0 lost | 0 lost (top bench, run random_1mhz) | release build |
