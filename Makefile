@@ -67,7 +67,7 @@ PARTITION_CTS_INPUTS = $(addprefix $(ROOT)/flow/,rof_partition/clock_trunk.tcl r
 PARTITION_GRT_INPUTS = $(addprefix $(ROOT)/flow/,rof_partition/route.tcl lib/macros.tcl lib/ports.tcl)
 TOP_INPUTS = $(TOP_RTL) $(FLOW_LIB) $(wildcard $(ROOT)/constraints/rof_top/*.sdc) \
   $(addprefix $(ROOT)/flow/rof_top/,config.mk floorplan.tcl pins.tcl keepout.tcl pdn.tcl place.tcl scan_balance.tcl setup.tcl) \
-  $(PARTITION_FINAL)/rof_partition.lef
+  $(PARTITION_FINAL)/rof_partition.lef $(addprefix $(PARTITION_FINAL)/rof_partition_,slow.lib typ.lib fast.lib)
 TOP_CTS_INPUTS = $(addprefix $(ROOT)/flow/,rof_top/clock_trunk.tcl rof_top/clock.tcl lib/clock_balance.tcl lib/clock_tree.tcl lib/names.tcl) \
   $(PARTITION_FINAL)/6_final.odb.clock.txt
 TOP_GRT_INPUTS = $(addprefix $(ROOT)/flow/,rof_top/route.tcl lib/diodes.tcl lib/ports.tcl lib/names.tcl)
@@ -128,21 +128,24 @@ $(PARTITION_RESULTS)/3_place.odb: $(PARTITION_RESULTS)/2_floorplan.odb
 # Views of the routed partition for the top
 # Each timing view is written in a session of its own, since with several corners loaded the fast
 # view takes the slow corner's clock-to-output. The constraints are a copy without the driving
-# cell on the clock ports, which write_timing_model would count into every arc.
+# cell, which write_timing_model would count into every arc: the parent level counts its own
+# driver into the view's pin capacitance.
 PARTITION_ABSTRACT = $(PARTITION_FINAL)/rof_partition.lef
 PARTITION_VIEW_SDC = $(PARTITION_FINAL)/rof_partition_views.sdc
 partition-abstract: $(PARTITION_ABSTRACT)
 
-$(PARTITION_ABSTRACT): $(PARTITION_FINAL)/6_final.odb $(ROOT)/flow/lib/views.tcl
+$(PARTITION_ABSTRACT): $(PARTITION_FINAL)/6_final.odb $(ROOT)/flow/lib/views.tcl \
+  $(ROOT)/constraints/rof_partition/rof_partition.sdc
 	$(call view-sdc,$(ROOT)/constraints/rof_partition/rof_partition.sdc,$(PARTITION_VIEW_SDC))
 	$(call write-views,$(PARTITION_FINAL),$(PARTITION_VIEW_SDC),fast,$(PARTITION_FAST_LIBS),$(PARTITION_FINAL))
 	$(call write-views,$(PARTITION_FINAL),$(PARTITION_VIEW_SDC),typ,$(PARTITION_TYP_LIBS),$(PARTITION_FINAL))
 	$(call write-views,$(PARTITION_FINAL),$(PARTITION_VIEW_SDC),slow,$(PARTITION_SLOW_LIBS),$(PARTITION_FINAL))
 
-# view-sdc SDC COPY: the constraints with no driving cell on the clock ports
+# view-sdc SDC COPY: the constraints with no driving cell
 define view-sdc
-	sed 's/^set_driving_cell \(.*\) \[all_inputs\]$$/set_driving_cell \1 [all_inputs -no_clocks]/' $(1) > $(2)
-	grep -q 'all_inputs -no_clocks' $(2)
+	grep -q '^set_driving_cell ' $(1)
+	sed '/^set_driving_cell /d' $(1) > $(2)
+	! grep -q 'set_driving_cell' $(2)
 endef
 
 # write-views RESULTS SDC CORNER LIBS FOLDER: LEF and Liberty of a final database at one corner

@@ -40,8 +40,11 @@ back (below).
      - parasitics at max RC, nominal and min RC
      - OpenRCX with the kit's extraction rules, capacitance scaled by 1.12 and 0.88
    * - ``LEVEL_slow.lib``, ``_typ``, ``_fast``
-     - timing views at 1.08 V 125 C, 1.2 V 25 C, 1.32 V -40 C
+     - timing views at 1.08 V 125 C, 1.2 V 25 C, 1.32 V -40 C, for max analysis
      - ``write_timing_model``, one corner a session, on the netlist and that corner's SPEF
+   * - ``LEVEL_slow_early.lib``, ``_typ_early``, ``_fast_early``
+     - the same views with each output arc lowered to the shortest path, for min analysis
+     - ``scripts/handoff_early.tcl``, in the session that wrote the view
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - the constraints of each mode as read on the layout, needing no other file
      - ``write_sdc`` after reading ``constraints/LEVEL``, whose comments give each exception's reason
@@ -52,11 +55,32 @@ names that equal an instance name are renamed in the netlist and the SPEF alike,
 SPEF reader would take such a net's nodes as pins of the instance. The route_04 databases have none.
 
 The Liberty views are written from ``constraints/LEVEL/LEVEL.sdc``, which sets no case analysis,
-with three changes. There is no driving cell on the clock ports and no load on the outputs, because
-``write_timing_model`` would count the first into every arc and add the second to every load of the
-output tables. There are no derates, because an arc holds one value. The views are therefore nominal
-at their corner, and you must apply the specification's 5% on-chip variation to them yourself. The
+with three changes. There is no driving cell on any input and no load on the outputs, because
+``write_timing_model`` would count the first into every arc that starts at an input (your tool
+counts your driver into the view's pin capacitance) and add the second to every load of the output
+tables. Each input other than a clock is given instead the slew that the constraints' driving cell
+(``sg13g2_buf_4``) gives it at that corner, measured in a session of its own, since the view holds
+an input's setup and hold for one slew only. Every input of the top has a ``sg13g2_buf_4`` beside
+its pin, so a pin's capacitance is that buffer's input and a short wire. There are no derates, because an arc holds one value. The views are therefore nominal at
+their corner, and you must apply the specification's 5% on-chip variation to them yourself. The
 cost of that variation, measured on the block, is in the check's table below.
+
+A Liberty arc holds one delay table, which ``write_timing_model`` fills from the longest path. An
+output whose paths differ in length would then give hold too optimistic: ``hreadyout`` has paths
+from hclk of 1.80 ns (through the hclk reset synchronizer) and 2.38 ns (from
+``u_ahb_slave/in_reset``) at the slow corner (release build). Each view therefore has an early view
+beside it, in which every output arc's delay tables are lowered by the difference between that
+arc's longest and shortest path, measured at the view's corner for the rising and the falling output.
+Input constraint arcs and clock tree arcs hold their early and late figures already and are copied
+as they are. Read the view for max analysis and the early view for min analysis at each corner:
+
+.. code-block:: tcl
+
+   read_liberty -max rof_top_slow.lib
+   read_liberty -min rof_top_slow_early.lib
+
+An arc that only ``set_max_delay`` bounds (``test_mode`` to ``hreadyout``) has no shortest path, and
+its early table is the late one; ``make handoff`` names such arcs in its log.
 
 The port budgets in the SDC files refer to register clock pins of the netlist (``-reference_pin``),
 the register nearest the mean clock arrival. They are exact when you time the block flat with its
@@ -121,8 +145,9 @@ Read-back check
 * the GDS, read in KLayout: a top cell other than the LEF's macro, an outline other than the LEF's
   size, a placed cell without shapes (an unmerged SRAM or partition), a pin without its label inside
   its LEF shape on its layer, a drawn metal that the LEF neither obstructs nor pins;
-* the Liberty, read in OpenSTA: a missing pin or direction, a nominal voltage or temperature other
-  than the cells', and a port whose worst setup or hold slack through the view differs from the
+* the Liberty, read in OpenSTA with the view for max analysis and its early view for min analysis:
+  a missing pin or direction, a nominal voltage or temperature other
+  than the cells', and a port whose worst setup or hold slack through the views differs from the
   block's own (flat netlist with the hand-off SPEF, both nominal, same clocks and budgets counted
   from the clock pin) by more than 30 ps, below the 50 ps hold uncertainty. The top's block side
   holds all four partitions as netlists. Ports that the constraints bound by ``set_max_delay`` from
@@ -132,8 +157,9 @@ Read-back check
   the netlist and SPEF against the 8.51 ns bound of the SDC.
 
 ``make handoff-check-selftest`` copies the partition's views with ``frag_valid`` moved to TopMetal1
-in the LEF, the label of ``frag_last`` taken out of the GDS and the arcs of ``frag_valid`` 0.2 ns late
-in the slow Liberty, and passes only when the check names all three.
+in the LEF, the label of ``frag_last`` taken out of the GDS, the arcs of ``frag_valid`` 0.2 ns late
+in the slow Liberty and those of ``part_ready`` 0.2 ns late in the slow early view, and passes only
+when the check names all four. ``make signoff`` runs it after the check.
 
 .. list-table:: Hand-off run on the route_04 databases
    :header-rows: 1

@@ -21,6 +21,10 @@ HANDOFF_LIBS_rof_partition_fast = $(PARTITION_FAST_LIBS)
 HANDOFF_LIBS_rof_top_slow = $(filter-out %/rof_partition_slow.lib,$(TOP_SLOW_LIBS)) $(HANDOFF)/rof_partition/rof_partition_slow.lib
 HANDOFF_LIBS_rof_top_typ = $(filter-out %/rof_partition_typ.lib,$(TOP_TYP_LIBS)) $(HANDOFF)/rof_partition/rof_partition_typ.lib
 HANDOFF_LIBS_rof_top_fast = $(filter-out %/rof_partition_fast.lib,$(TOP_FAST_LIBS)) $(HANDOFF)/rof_partition/rof_partition_fast.lib
+# Views read for min analysis only: the partition's early views inside the top
+HANDOFF_EARLY_LIBS_rof_top_slow = $(HANDOFF)/rof_partition/rof_partition_slow_early.lib
+HANDOFF_EARLY_LIBS_rof_top_typ = $(HANDOFF)/rof_partition/rof_partition_typ_early.lib
+HANDOFF_EARLY_LIBS_rof_top_fast = $(HANDOFF)/rof_partition/rof_partition_fast_early.lib
 handoff-sdc-func = $(ROOT)/constraints/$(1)/$(1).sdc $(ROOT)/constraints/$(1)/func.sdc
 handoff-sdc-shift = $(ROOT)/constraints/$(1)/shift.sdc
 
@@ -34,22 +38,27 @@ endef
 # handoff-timing LEVEL CORNER WRITE SDC OUTPUT MODE
 define handoff-timing
 	ROF_LEVEL=$(1) ROF_CORNER=$(2) ROF_WRITE=$(3) ROF_SDC="$(4)" ROF_OUTPUT=$(5) ROF_MODE=$(6) \
-	  ROF_LEFS="$(HANDOFF_LEFS_$(1))" ROF_LIBS="$(HANDOFF_LIBS_$(1)_$(2))" ROF_NETLIST=$(HANDOFF)/$(1)/$(1).v \
+	  ROF_LEFS="$(HANDOFF_LEFS_$(1))" ROF_LIBS="$(HANDOFF_LIBS_$(1)_$(2))" \
+	  ROF_EARLY_LIBS="$(HANDOFF_EARLY_LIBS_$(1)_$(2))" ROF_NETLIST=$(HANDOFF)/$(1)/$(1).v \
 	  ROF_SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef ROF_ABSTRACT=$(HANDOFF)/$(1)/$(1).lef \
 	  $(HANDOFF_RUN) $(ROOT)/scripts/handoff_timing.tcl
 endef
 
 # handoff-views LEVEL: Liberty at each corner, each in a session of its own, then each mode's constraints
 # The views are written without the derates, which a Liberty arc cannot carry, without a driving
-# cell on the clock ports, which write_timing_model would count into every arc, and without the
-# output load, which it would add to every load of the output tables.
+# cell, which write_timing_model would count into every arc (the integrator's tool counts its own
+# driver into the pin capacitance of the view), and without the output load, which it would add
+# to every load of the output tables. Each input is given instead the slew that the driving cell
+# gives it at that corner, read in a session of its own with the constraints as they stand.
+# Beside each view stands its early view for min analysis (scripts/handoff_early.tcl).
 define handoff-views
-	sed -e 's/^set_driving_cell \(.*\) \[all_inputs\]$$/set_driving_cell \1 [all_inputs -no_clocks]/' \
-	  -e '/^set_timing_derate /d' -e '/^set_load /d' $(ROOT)/constraints/$(1)/$(1).sdc > $(HANDOFF)/work/$(1)_views.sdc
-	grep -q 'all_inputs -no_clocks' $(HANDOFF)/work/$(1)_views.sdc
-	$(call handoff-timing,$(1),fast,liberty,$(HANDOFF)/work/$(1)_views.sdc,$(HANDOFF)/$(1)/$(1)_fast.lib,views)
-	$(call handoff-timing,$(1),typ,liberty,$(HANDOFF)/work/$(1)_views.sdc,$(HANDOFF)/$(1)/$(1)_typ.lib,views)
-	$(call handoff-timing,$(1),slow,liberty,$(HANDOFF)/work/$(1)_views.sdc,$(HANDOFF)/$(1)/$(1)_slow.lib,views)
+	sed -e '/^set_driving_cell /d' -e '/^set_timing_derate /d' -e '/^set_load /d' \
+	  $(ROOT)/constraints/$(1)/$(1).sdc > $(HANDOFF)/work/$(1)_views.sdc
+	! grep -q 'set_driving_cell\|set_timing_derate\|set_load' $(HANDOFF)/work/$(1)_views.sdc
+	$(foreach corner,fast typ slow, \
+	  $(call handoff-timing,$(1),$(corner),slews,$(ROOT)/constraints/$(1)/$(1).sdc,$(HANDOFF)/work/$(1)_$(corner)_slews.sdc,slews)
+	  $(call handoff-timing,$(1),$(corner),liberty,$(HANDOFF)/work/$(1)_views.sdc $(HANDOFF)/work/$(1)_$(corner)_slews.sdc,$(HANDOFF)/$(1)/$(1)_$(corner).lib,views)
+	)
 	$(call handoff-timing,$(1),slow,sdc,$(call handoff-sdc-func,$(1)),$(HANDOFF)/$(1)/$(1)_func.sdc,func)
 	$(call handoff-timing,$(1),slow,sdc,$(call handoff-sdc-shift,$(1)),$(HANDOFF)/$(1)/$(1)_shift.sdc,shift)
 endef
@@ -70,7 +79,7 @@ HANDOFF_NETLISTS_rof_top = $(HANDOFF)/rof_partition/rof_partition.v $(HANDOFF)/r
 STDCELL_LIB = $(PLATFORM_LIB)/sg13g2_stdcell_$(STA_CORNER_$(1)).lib
 
 .PHONY: handoff-check handoff-check-selftest
-LAYOUT_CHECKS += handoff-check
+LAYOUT_CHECKS += handoff-check handoff-check-selftest
 
 # check-step NAME COMMAND: run one step into its log, show it and record its result
 check-step = { $(2) > $(HANDOFF_CHECK)/$(1).log 2>&1; result=$$?; cat $(HANDOFF_CHECK)/$(1).log; \
@@ -96,7 +105,7 @@ check-arcs = ROF_LEVEL=$(1) ROF_CORNER=$(2) ROF_SIDE=flat ROF_WORK=$(HANDOFF_CHE
   ROF_SDC=$(HANDOFF)/$(1)/$(1)_func.sdc $(HANDOFF_STA) $(ROOT)/scripts/handoff_arcs.tcl \
   && ROF_LEVEL=$(1) ROF_CORNER=$(2) ROF_SIDE=model ROF_WORK=$(HANDOFF_CHECK) \
   ROF_NETLIST=$(HANDOFF)/$(1)/$(1).v ROF_VIEW=$(HANDOFF)/$(1)/$(1)_$(2).lib ROF_CELL_LIB=$(call STDCELL_LIB,$(2)) \
-  ROF_LIBS="$(call STDCELL_LIB,$(2)) $(HANDOFF)/$(1)/$(1)_$(2).lib" ROF_SDC=$(HANDOFF)/$(1)/$(1)_func.sdc \
+  ROF_EARLY_VIEW=$(HANDOFF)/$(1)/$(1)_$(2)_early.lib ROF_LIBS="$(call STDCELL_LIB,$(2))" ROF_SDC=$(HANDOFF)/$(1)/$(1)_func.sdc \
   ROF_TOLERANCE_NS=$(HANDOFF_TOLERANCE_NS) $(HANDOFF_STA) $(ROOT)/scripts/handoff_arcs.tcl
 
 handoff-check:
@@ -115,8 +124,9 @@ handoff-check:
 	echo "handoff-check: PASS"
 
 # The check must reject a copy of the partition's views with frag_valid moved to TopMetal1 in
-# the abstract, the label of frag_last taken out of the GDS and the arc of frag_valid 0.2 ns late
-# in the slow Liberty, and must name each of the three.
+# the abstract, the label of frag_last taken out of the GDS, the arc of frag_valid 0.2 ns late
+# in the slow Liberty and the arc of part_ready 0.2 ns late in its early view, and must name each
+# of the four.
 HANDOFF_SELFTEST = $(HANDOFF_CHECK)_selftest
 handoff-check-selftest:
 	rm -rf $(HANDOFF_SELFTEST)
@@ -124,14 +134,14 @@ handoff-check-selftest:
 	cp -r $(HANDOFF)/rof_partition $(HANDOFF_SELFTEST)/views/
 	$(PYTHON_EXE) $(ROOT)/scripts/handoff_bad_views.py --folder $(HANDOFF_SELFTEST)/views/rof_partition \
 	  --level rof_partition --lef-pin frag_valid --lef-layer TopMetal1 --gds-pin frag_last \
-	  --liberty-pin frag_valid --corner slow --delay 0.2
+	  --liberty-pin frag_valid --corner slow --delay 0.2 --early-pin part_ready
 	@if $(MAKE) --no-print-directory handoff-check HANDOFF=$(HANDOFF_SELFTEST)/views \
 	  HANDOFF_CHECK=$(HANDOFF_SELFTEST)/check HANDOFF_LEVELS=rof_partition HANDOFF_CORNERS=slow \
 	  > $(HANDOFF_SELFTEST)/check.log 2>&1; then \
 	  cat $(HANDOFF_SELFTEST)/check.log; echo "handoff-check-selftest: the bad views were not rejected"; exit 1; fi
 	@for item in 'lef: FAIL, pin frag_valid lies on TopMetal1' 'gds: FAIL, pin frag_last ' \
-	  'slow model: FAIL, output frag_valid setup slack'; do \
+	  'slow model: FAIL, output frag_valid setup slack' 'slow model: FAIL, output part_ready hold slack'; do \
 	  grep -F "$$item" $(HANDOFF_SELFTEST)/check.log || \
 	  { cat $(HANDOFF_SELFTEST)/check.log; echo "handoff-check-selftest: nothing named '$$item'"; exit 1; }; \
 	done
-	@echo "handoff-check-selftest: the three bad views were rejected"
+	@echo "handoff-check-selftest: the four bad views were rejected"

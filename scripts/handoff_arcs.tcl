@@ -63,9 +63,15 @@ foreach port $ports {
 puts "$label: [llength $ports] ports, [dict size $bits] bits in [file tail $::env(ROF_NETLIST)]"
 
 # Read the libraries of the corner
+# The model side reads the view for max analysis and its early view for min analysis, as the
+# integrator does.
 quietly "reading Liberty" {
   foreach lib [split $::env(ROF_LIBS)] {
     read_liberty $lib
+  }
+  if {$side eq "model"} {
+    read_liberty -max $::env(ROF_VIEW)
+    read_liberty -min $::env(ROF_EARLY_VIEW)
   }
 }
 

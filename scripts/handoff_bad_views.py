@@ -90,11 +90,13 @@ def main():
     parser.add_argument("--liberty-pin", required=True)
     parser.add_argument("--corner", required=True)
     parser.add_argument("--delay", type=float, required=True)
+    parser.add_argument("--early-pin", required=True, help="an output whose early arcs are made late")
     arguments = parser.parse_args()
     base = os.path.join(arguments.folder, arguments.level)
     move_pin(f"{base}.lef", arguments.lef_pin, arguments.lef_layer)
     remove_label(f"{base}.gds", arguments.level, arguments.gds_pin)
     delay_arc(f"{base}_{arguments.corner}.lib", arguments.liberty_pin, arguments.delay)
+    delay_arc(f"{base}_{arguments.corner}_early.lib", arguments.early_pin, arguments.delay)
 
 
 if __name__ == "__main__":

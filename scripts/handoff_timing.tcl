@@ -13,6 +13,9 @@ foreach lef [split $::env(ROF_LEFS)] {
 foreach lib [split $::env(ROF_LIBS)] {
   read_liberty $lib
 }
+foreach lib [split $::env(ROF_EARLY_LIBS)] {
+  read_liberty -min $lib
+}
 read_verilog $::env(ROF_NETLIST)
 link_design $level
 read_spef $::env(ROF_SPEF)
@@ -28,6 +31,37 @@ puts "Hand-off: $level at the $corner corner, [llength [get_cells *]] cells, con
 # Report the mean clock arrival that the port budgets count from
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   puts [format "Hand-off: %s mean arrival at the registers %.3f ns" $clock [mean_clock_arrival $clock]]
+}
+
+# Write the slew that the constraints' driving cell gives at each input
+# The timing view holds each input's setup and hold for one slew, and is written without the
+# driving cell, which write_timing_model would count into every arc. It is written at these
+# slews instead (set_input_transition), so that its arcs hold for the driver that the port
+# budgets assume. At scan_in[1] of the top, whose first buffer drives 251 fF, an ideal edge
+# made the view 25 ps optimistic at the slow corner.
+if {$::env(ROF_WRITE) eq "slews"} {
+  set clock_ports [concat {*}[lmap clock [all_clocks] {lmap source [get_property $clock sources] {get_full_name $source}}]]
+  set channel [open $output w]
+  puts $channel "# Input slews of $level at the $corner corner from the driving cell of [file tail [lindex [split $::env(ROF_SDC)] 0]]"
+  puts $channel "# Written by scripts/handoff_timing.tcl for the timing views"
+  set count 0
+  foreach port [lsort [lmap port [all_inputs] {get_full_name $port}]] {
+    if {$port in $clock_ports} {
+      continue
+    }
+    foreach transition {rise fall} {
+      set slew [get_property [get_ports $port] slew_max_$transition]
+      if {![string is double -strict $slew]} {
+        puts "Hand-off: FAIL, no $transition slew at input $port"
+        exit 1
+      }
+      puts $channel [format "set_input_transition -%s %.5f \[get_ports {%s}\]" $transition $slew $port]
+    }
+    incr count
+  }
+  close $channel
+  puts "Hand-off: input slews of $count inputs in [file tail $output]"
+  exit 0
 }
 
 # Write the timing view with the footprint of the abstract as its area
@@ -53,6 +87,28 @@ if {$::env(ROF_WRITE) eq "liberty"} {
   puts -nonewline $channel $text
   close $channel
   puts "Hand-off: Liberty [file tail $output], area $area um2 ($width x $height um)"
+
+  # Write the early view beside it, for min analysis
+  source [file join [file dirname [info script]] handoff_early.tcl]
+  set early [file rootname $output]_early.lib
+  set applied [rof_write_early_view $output $early ${level}_${corner}_early]
+  set largest {0.0 -}
+  set unbounded {}
+  foreach arc $applied {
+    lassign $arc pin related type rise fall
+    foreach shift [list $rise $fall] {
+      if {$shift eq "-"} {
+        lappend unbounded "$related to $pin"
+      } elseif {$shift > [lindex $largest 0]} {
+        set largest [list $shift "$related to $pin"]
+      }
+    }
+  }
+  puts [format "Hand-off: early Liberty %s, %d output arcs, largest shift %.3f ns (%s)" \
+    [file tail $early] [llength $applied] {*}$largest]
+  foreach arc [lsort -unique $unbounded] {
+    puts "Hand-off: early Liberty keeps the late table of $arc, which has no shortest path (bounded by set_max_delay alone)"
+  }
   exit 0
 }
 

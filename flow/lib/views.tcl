@@ -6,6 +6,15 @@ foreach lib [split $::env(ROF_LIBS)] {
 }
 read_db $::env(ROF_STAGE_ODB)
 set ::clock_tree_built 1
+
+# The constraints must set no driving cell, which write_timing_model would count into every arc
+# that starts at an input, while the parent level counts its own driver into the pin capacitance.
+set channel [open $::env(ROF_SDC) r]
+set constraints [read $channel]
+close $channel
+if {[regexp -line {^\s*set_driving_cell } $constraints]} {
+  utl::error FLW 973 "Views: [file tail $::env(ROF_SDC)] sets a driving cell"
+}
 read_sdc $::env(ROF_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(ROF_SPEF)

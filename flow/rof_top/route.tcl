@@ -13,12 +13,49 @@ source $::env(ROF_ROOT)/flow/lib/names.tcl
 # nets do; the slow corner is timed at 1.4 times, as in the partition.
 rof_corner_wire_rc {slow 1.4 fast 0.88}
 
+# Keep the buffers that this stage puts beside pins: the repair after global routing removes none
+set ::env(SKIP_BUFFER_REMOVAL) 1
+
+# Buffer every input port beside its pin
+# The top's timing view holds one capacitance for each input and its setup and hold for one
+# slew. With the first buffer of daq_ready 550 um from its pin (the wire 92 fF) the view was off
+# the block's own timing by 0.12 ns, and by 0.04 ns at hwdata[29]. A buffer beside each pin leaves
+# the view the buffer's input alone. It is not dont_touch, since hold repair stops (RSZ-3009)
+# where a port's only load is dont_touch; repair after global routing removes no buffer (above).
+proc rof_buffer_beside_port {port name} {
+  set net [$port getNet]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -buffer_name $name -net_name $name
+  set loads [lmap pin [[$port getNet] getITerms] {$pin getInst}]
+  if {[llength $loads] != 1 || ![string match *$name* [[lindex $loads 0] getName]]} {
+    utl::error FLW 972 "Port buffers: no single buffer beside port [$port getName]"
+  }
+  set buffer [lindex $loads 0]
+  set box [$port getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  foreach supply {VDD VSS} {
+    [$buffer findITerm $supply] connect [[ord::get_db_block] findNet $supply]
+  }
+}
+set clock_ports [lmap clock [all_clocks] {lmap source [get_property $clock sources] {get_full_name $source}}]
+set count 0
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+      || [$port getName] in [concat {*}$clock_ports] || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  rof_buffer_beside_port $port input_pin_buffer_$count
+  incr count
+}
+puts "Port buffers: $count beside input ports"
+
 # Buffer the scan ports that stitching joined straight to flops
 rof_buffer_bare_ports sg13g2_buf_2
 
-# Put a buffer beside a pin of a macro, dont_touch, so that the top's wire hangs on the buffer
+# Put a buffer beside a pin of a macro, dont_touch unless keep is 0, so that the top's wire hangs on it
 # An output pin's buffer takes every load of its net, an input pin's drives that pin alone.
-proc rof_buffer_beside_pin {pin name} {
+proc rof_buffer_beside_pin {pin name {keep 1}} {
   set inst [$pin getInst]
   set net [$pin getNet]
   if {[$pin isOutputSignal]} {
@@ -42,17 +79,37 @@ proc rof_buffer_beside_pin {pin name} {
   foreach supply {VDD VSS} {
     [$buffer findITerm $supply] connect [[ord::get_db_block] findNet $supply]
   }
-  $buffer setDoNotTouch 1
+  if {$keep} {
+    $buffer setDoNotTouch 1
+  }
 }
 
-# Buffer every partition output and every FIFO SRAM input beside its pin
+# Whether a tie cell drives the net
+proc rof_tied {net} {
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Buffer every partition pin and every FIFO SRAM input beside its pin
 # The partition drives its outputs for the 10 fF load of its port budgets. In the first release
 # build a 200 um wire from u_part3's frag_data[33] took the slew at the sample flop to 2.695 ns
 # against 2.507 at the slow corner, and in the second the FIFO SRAM's B_MEN reached 0.607 ns
 # against its own 0.595 from a sg13g2_buf_2 that repair had judged well inside. A buffer beside
 # each pin takes the top's wire instead, and is kept from repair, which would take it out again.
+# The partition's timing view holds its inputs' setup and hold for one slew, the slew of an
+# ideal driver, and was off the partition's own timing by 0.2 ns at scan_in[5] of u_part3, where
+# a sg13g2_buf_2 drove 237 fF of top wire to the pin (0.76 ns of slew). A buffer beside each
+# partition input (but the clocks) keeps that slew to the buffer's own. These buffers are left
+# free: a net that feeds all four partitions needs buffers before its loads, and repair_design
+# stops (RSZ-3006) where a load is dont_touch. Buffer removal is left out of the repair after
+# global routing instead, so that repair may size them but not take them out.
 set block [ord::get_db_block]
 set count 0
+set inputs 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   foreach pin [$inst getITerms] {
@@ -60,25 +117,23 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
       continue
     }
+    set name [[$pin getMTerm] getName]
     if {$master eq "rof_partition" && [$pin isOutputSignal]} {
       rof_buffer_beside_pin $pin pin_buffer_$count
       incr count
+    } elseif {$master eq "rof_partition" && [$pin isInputSignal] && $name ni {bc_clk core_clk}
+              && ![rof_tied $net]} {
+      rof_buffer_beside_pin $pin pin_buffer_$count 0
+      incr count
+      incr inputs
     } elseif {$master eq "RM_IHPSG13_2P_256x32_c2_bm_bist" && [$pin isInputSignal]
-              && ![string match *CLK [[$pin getMTerm] getName]]} {
-      set tied 0
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
-          set tied 1
-        }
-      }
-      if {!$tied} {
-        rof_buffer_beside_pin $pin pin_buffer_$count
-        incr count
-      }
+              && ![string match *CLK $name] && ![rof_tied $net]} {
+      rof_buffer_beside_pin $pin pin_buffer_$count
+      incr count
     }
   }
 }
-puts "Pin buffers: $count beside partition outputs and FIFO SRAM inputs"
+puts "Pin buffers: $count beside partition pins and FIFO SRAM inputs, $inputs of them at partition inputs"
 
 # Protect the gates that the partitions' wires reach
 # The partition's abstract carries no antenna figures, so the router sees neither the driver
