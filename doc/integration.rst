@@ -8,10 +8,9 @@ join its clocks, resets, tower buses, trigger lines, DAQ link, AHB-Lite port and
 formats and registers are given in the interface page, and the clocking, resets and floorplan in the
 specification.
 
-Every figure below names the run that made it. "route_04" is the last signed-off build (the top's
-sign-off run 4 and the partition's run 6, run record route_04). "Hand-off run" means
-``make handoff``, ``make handoff-check``, ``make reset-gating-report`` and the stop and restart runs
-on the route_04 databases. The tables are meant to be refreshed after the release build.
+Every figure below names the run that made it. "Release build" is the ``make signoff`` of
+runs/release_1_0.rst on the sources of commit c1309e2, which builds both levels, their hand-off views
+and every own check; "route_04" is an earlier signed-off build (run record route_04).
 
 Views
 -----
@@ -52,7 +51,7 @@ back (below).
 The kit ships one extraction model, so the max and min RC corners scale its capacitance by 12% up
 and down with the resistance as extracted, the same spread as sign-off's corner parasitics. Net
 names that equal an instance name are renamed in the netlist and the SPEF alike, because OpenSTA's
-SPEF reader would take such a net's nodes as pins of the instance. The route_04 databases have none.
+SPEF reader would take such a net's nodes as pins of the instance. The release build's databases have none.
 
 The Liberty views are written from ``constraints/LEVEL/LEVEL.sdc``, which sets no case analysis,
 with three changes. There is no driving cell on any input and no load on the outputs, because
@@ -87,7 +86,7 @@ the register nearest the mean clock arrival. They are exact when you time the bl
 netlist and SPEF. With the Liberty view, take a budget against the clock pin as the budget plus the
 mean arrival of its clock.
 
-.. list-table:: Mean clock arrival at the registers (ns), nominal, ideal edge at the pin (hand-off run)
+.. list-table:: Mean clock arrival at the registers (ns), nominal, ideal edge at the pin (release build, make handoff)
    :header-rows: 1
 
    * - Level
@@ -98,37 +97,37 @@ mean arrival of its clock.
      - hclk
    * - ``rof_top``
      - slow
-     - 3.002
-     - 2.656
-     - 1.012
-     - 0.604
+     - 3.032
+     - 2.664
+     - 1.006
+     - 0.674
    * - ``rof_top``
      - typ
-     - 1.935
-     - 1.697
-     - 0.653
-     - 0.390
+     - 1.956
+     - 1.704
+     - 0.648
+     - 0.436
    * - ``rof_top``
      - fast
-     - 1.366
-     - 1.188
-     - 0.457
-     - 0.274
+     - 1.383
+     - 1.193
+     - 0.453
+     - 0.309
    * - ``rof_partition``
      - slow
-     - 1.836
+     - 1.839
      - 1.427
      -
      -
    * - ``rof_partition``
      - typ
-     - 1.234
+     - 1.237
      - 0.931
      -
      -
    * - ``rof_partition``
      - fast
-     - 0.888
+     - 0.891
      - 0.658
      -
      -
@@ -271,8 +270,8 @@ Power
 -----
 
 The top's supply pins are its TopMetal2 straps: 10 um wide, 80 um apart, running east to west across
-the whole block, VDD and VSS alternating with 10 um between them, 76 pin shapes for each net (top
-sign-off run 4). Join them at the east and west edges, where every strap ends. Inside, TopMetal2
+the whole block, VDD and VSS alternating with 10 um between them, 76 pin shapes for each net (the
+release build's top release run). Join them at the east and west edges, where every strap ends. Inside, TopMetal2
 meets the TopMetal1 straps (4 um wide, 50.4 um pitch) of the top and the TopMetal1 supply pins of the
 partitions. There is no other supply pin and no separate SRAM supply (``VDDARRAY`` is joined to VDD
 inside).
@@ -280,24 +279,24 @@ inside).
 The specification allows 3% of static drop per rail and shares it as 1.5% inside a partition and
 1.5% in the top, because the drops of the two levels add.
 
-.. list-table:: Static IR drop, route_04 sign-off (ideal supplies at the level's pins)
+.. list-table:: Static IR drop, release build's release runs (ideal supplies at the level's pins)
    :header-rows: 1
 
-   * - Level, run
+   * - Level
      - VDD
      - VSS
      - Limit
-   * - ``rof_partition``, partition run 6
-     - 0.0385% (0.462 mV)
-     - 0.0493% (0.592 mV)
+   * - ``rof_partition``
+     - 0.038% (0.461 mV)
+     - 0.049% (0.588 mV)
      - 1.5%
-   * - ``rof_top``, top run 4
-     - 0.0454% (0.545 mV)
-     - 0.0475% (0.570 mV)
+   * - ``rof_top``
+     - 0.045% (0.536 mV)
+     - 0.059% (0.713 mV)
      - 1.5%
 
-Together that is under 0.1% per rail against the 3%. Power on the sustained workload is 233 mW for the
-whole block (top run 4) and 47.3 mW for one partition (partition run 6).
+Together that is under 0.11% per rail against the 3%. Power on the sustained workload is 232.0 mW for
+the whole block and 46.85 mW for one partition on its own 1 MHz workload (release build).
 
 Clocks
 ------
@@ -377,7 +376,7 @@ corners. It fails on a negative slack and on a domain or gate that finds no path
 (``make reset-gating-report-selftest``) must see it fail on a 4 ns core_clk and on a gate whose enable
 pin is open.
 
-.. list-table:: Worst recovery and removal slack (ns), route_04 databases, make reset-gating-report
+.. list-table:: Worst recovery and removal slack (ns), release build, make reset-gating-report
    :header-rows: 1
 
    * - Reset tree
@@ -386,38 +385,38 @@ pin is open.
      - Removal, fast
    * - top core (``u_clock_reset/u_core_reset_sync``)
      - 688
-     - 3.929
-     - 0.285
+     - 3.809
+     - 0.405
    * - top bc
      - 122
-     - 18.376
-     - 0.470
+     - 18.953
+     - 0.334
    * - top link
      - 18
-     - 10.361
-     - 0.324
+     - 10.338
+     - 0.316
    * - top hclk
      - 51
-     - 15.828
-     - 0.546
+     - 16.640
+     - 0.457
    * - each partition's core (``u_partN/u_core_reset_sync``)
      - 233
-     - 4.242
-     - 0.320
+     - 4.238
+     - 0.321
    * - each partition's bc
      - 11
      - 22.229
      - 0.316
    * - into each partition's core synchronizer, worst of four
      - 2
-     - 4.155
-     - 0.466
+     - 3.809
+     - 0.579
    * - into each partition's bc synchronizer, worst of four
      - 4
-     - 5.168
-     - 1.362
+     - 4.880
+     - 1.204
 
-.. list-table:: Partition clock gate enables (ns), route_04 databases, make reset-gating-report
+.. list-table:: Partition clock gate enables (ns), release build, make reset-gating-report
    :header-rows: 1
 
    * - Gates
@@ -426,15 +425,15 @@ pin is open.
      - Clock at the enable flop, slow / fast
      - Clock at the gate, slow / fast
    * - four bc_clk gates
-     - 20.585
-     - 1.388
-     - 3.336 / 1.532
-     - 0.191 / 0.080
+     - 20.541
+     - 1.399
+     - 3.375 / 1.554
+     - 0.196 / 0.084
    * - four core_clk gates
-     - 4.659
-     - 1.230
-     - 2.857 / 1.277
-     - 0.186 / 0.081
+     - 4.790
+     - 1.238
+     - 2.837 / 1.272
+     - 0.177 / 0.077
 
 Synthesis merged each core gate's enable flop with the identical ``bc_gate_request[p]`` flop, which
 the report names as the enable flop of the core gates.

@@ -159,4 +159,20 @@ foreach clock {bc_clk core_clk link_clk hclk} {
 # partition trunks stay as laid out.
 detailed_placement
 global_connect
+
+# Route the trunks at double width and spacing
+# Every trunk has the same buffers at the same spacing, but at the default rule the router gave
+# their wires up to 0.29 fF/um against 0.24 fF/um (neighbours and layers), so that in the release
+# build's extraction the bc_clk trunk to u_part1 took 1.414 ns against 1.314 to u_part0, over its
+# 1.4 ns share. A double-width, double-spacing rule lowers the wires' resistance and coupling.
+create_ndr -name rof_trunk -width *2 -spacing *2
+set count 0
+foreach inst [$block getInsts] {
+  if {[string match clktrunk_* [$inst getName]] || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    set net [[$inst findITerm [expr {[string match clktrunk_* [$inst getName]] ? "X" : "GCLK"}]] getNet]
+    assign_ndr -ndr rof_trunk -net [$net getName]
+    incr count
+  }
+}
+puts "Clock trunk: $count trunk nets routed at double width and spacing"
 cts::set_clock_nets $tap_nets
