@@ -97,22 +97,22 @@ mean arrival of its clock.
      - hclk
    * - ``rof_top``
      - slow
-     - 3.032
-     - 2.664
-     - 1.006
+     - 2.942
+     - 2.573
+     - 1.008
      - 0.674
    * - ``rof_top``
      - typ
-     - 1.956
-     - 1.704
-     - 0.648
+     - 1.898
+     - 1.650
+     - 0.649
      - 0.436
    * - ``rof_top``
      - fast
-     - 1.383
-     - 1.193
-     - 0.453
-     - 0.309
+     - 1.342
+     - 1.158
+     - 0.455
+     - 0.308
    * - ``rof_partition``
      - slow
      - 1.839
@@ -152,7 +152,7 @@ Read-back check
   holds all four partitions as netlists. Ports that the constraints bound by ``set_max_delay`` from
   the port (the four resets, ``scan_en``, ``test_mode``) are listed and not judged, because their
   arcs count the clock latency that the bound ignores. Through the top's view they read up to
-  3.06 ns more slack than on the block at slow (``bc_rst_n``, hand-off run), so time these pins with
+  3.05 ns more slack than on the block at slow (``bc_rst_n``, release build), so time these pins with
   the netlist and SPEF against the 8.51 ns bound of the SDC.
 
 ``make handoff-check-selftest`` copies the partition's views with ``frag_valid`` moved to TopMetal1
@@ -160,7 +160,7 @@ in the LEF, the label of ``frag_last`` taken out of the GDS, the arcs of ``frag_
 in the slow Liberty and those of ``part_ready`` 0.2 ns late in the slow early view, and passes only
 when the check names all four. ``make signoff`` runs it after the check.
 
-.. list-table:: Hand-off run on the route_04 databases
+.. list-table:: make handoff-check on the release build
    :header-rows: 1
 
    * - Level
@@ -174,7 +174,7 @@ when the check names all four. ``make signoff`` runs it after the check.
      - slow
      - +0.029 (``frag_last`` setup)
      - pass
-     - 0.150 / 0.177
+     - 0.150 / 0.176
    * - ``rof_partition``
      - pass
      - typ
@@ -190,47 +190,32 @@ when the check names all four. ``make signoff`` runs it after the check.
    * - ``rof_top``
      - pass
      - slow
-     - +0.229 (``hreadyout`` hold)
-     - FAIL, 6 ports
-     - 0.218 / 0.211
+     - -0.027 (``scan_out[1]`` hold)
+     - pass
+     - 0.225 / 0.213
    * - ``rof_top``
      - pass
      - typ
-     - +0.147 (``hreadyout`` hold)
-     - FAIL, 3 ports
-     - 0.141 / 0.133
+     - -0.020 (``scan_out[1]`` hold)
+     - pass
+     - 0.145 / 0.134
    * - ``rof_top``
      - pass
      - fast
-     - +0.089 (``hreadyout`` hold)
-     - FAIL, 3 ports
-     - 0.098 / 0.090
+     - +0.015 (``scan_out[1]`` setup)
+     - pass
+     - 0.101 / 0.091
 
-The top's view fails at these ports, so treat them as follows. A positive error is optimistic.
+A positive error is optimistic. The top's views passed only after three changes (first in release build 5):
+the early views, for ``hreadyout``, whose one delay table was 0.441 ns optimistic for hold at slow; a
+buffer beside every input port, since ``daq_ready`` and ``hwdata[29]`` reached their first buffer
+over long wires (0.12 and 0.04 ns); and a buffer beside every partition input, since a
+``sg13g2_buf_2`` drove 237 fF of top wire into the scan inputs of the partitions, far from the one
+input slew that the partition's view holds (0.2 ns). Writing the views without the driving cell, at
+the slew that it gives, took the last 25 ps from the scan inputs.
 
-.. list-table:: Ports where the top's view is off (slow corner, hand-off run)
-   :header-rows: 1
-
-   * - Port
-     - Setup, hold error (ns)
-     - Cause
-   * - ``hreadyout``
-     - -0.050, +0.229
-     - one table serves the early and the late clock-to-output, and this output's paths differ
-       (1.61 ns from ``u_ahb_slave/in_reset``, 1.89 ns from the hclk reset synchronizer)
-   * - ``daq_ready``
-     - -0.108, +0.123
-     - a long input net, lumped into a pin capacitance of 97.5 fF
-   * - ``ttc_bc0``
-     - -0.090, +0.102
-     - a long input net, pin capacitance 80.2 fF
-   * - ``haddr[7]``, ``haddr[8]``, ``hwdata[27]``
-     - up to -0.031, +0.034
-     - within 4 ps of the tolerance
-
-Time these ports flat, or add the hold error above as margin on them. The view's
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the top are not usable for balancing
-(2.337 ns over 1.233 ns for core_clk at slow): take the insertion from the clock table below.
+The view's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the top are not usable for
+balancing: take the insertion from the clock table below.
 
 Pins
 ----
@@ -238,7 +223,7 @@ Pins
 Signal pins are 0.4 um wide on Metal3 (east and west edges) and Metal4 (north and south edges),
 flush with the outline. Positions are in um along the edge from the south-west corner.
 
-.. list-table:: rof_top pins (hand-off run LEF)
+.. list-table:: rof_top pins (release build LEF, the same as route_04's)
    :header-rows: 1
 
    * - Edge, layer
@@ -306,7 +291,7 @@ you deliver it to the pin and balance your own registers against the insertion b
 specification limits the insertion to 5.1 ns for bc_clk and core_clk into the partitions and 3.0 ns
 for link_clk and hclk.
 
-.. list-table:: Insertion from the pin, flat, slow corner with the 5% late derate (route_04, make clock-tree-flat)
+.. list-table:: Insertion from the pin, flat, slow corner with the 5% late derate (release build, make clock-tree-flat)
    :header-rows: 1
 
    * - Clock
@@ -318,25 +303,28 @@ for link_clk and hclk.
      - 24.950
      - north, 2084.2
      - partitions; top balanced to them
-     - 2.822 to 3.384
+     - 2.780 to 3.287
    * - ``core_clk``
      - 8.510
      - north, 2076.0
      - partitions; top balanced to them
-     - 2.734 to 3.179
+     - 2.396 to 3.062
    * - ``link_clk``
      - 12.500
      - east, 1795.9
      - output FIFO read side
-     - 0.911 to 1.180
+     - 1.000 to 1.169
    * - ``hclk``
      - 20.000
      - north, 831.8
      - AHB slave
-     - 0.688 to 0.701
+     - 0.756 to 0.772
 
 bc_clk and core_clk pass the eight partition clock gates next to the root, so a partition's two
-clocks stop when software stops it. In ``shift`` all four clocks run at 40 ns and ``test_mode``
+clocks stop when software stops it. From each gate a trunk of six ``sg13g2_buf_16`` at equal
+spacing, routed at double width and spacing, runs to its partition's clock pin: 1.230 to 1.285 ns
+against the architecture's 1.4 ns share. Skew is 0.473 ns (bc_clk) and 0.398 ns (core_clk) within a
+partition and 0.507 and 0.666 ns across the block (release build, make clock-tree-flat). In ``shift`` all four clocks run at 40 ns and ``test_mode``
 holds every gate open.
 
 Resets
@@ -385,20 +373,20 @@ pin is open.
      - Removal, fast
    * - top core (``u_clock_reset/u_core_reset_sync``)
      - 688
-     - 3.809
-     - 0.405
+     - 3.698
+     - 0.402
    * - top bc
      - 122
-     - 18.953
-     - 0.334
+     - 19.141
+     - 0.329
    * - top link
      - 18
-     - 10.338
-     - 0.316
+     - 10.166
+     - 0.353
    * - top hclk
      - 51
-     - 16.640
-     - 0.457
+     - 16.436
+     - 0.500
    * - each partition's core (``u_partN/u_core_reset_sync``)
      - 233
      - 4.238
@@ -409,12 +397,12 @@ pin is open.
      - 0.316
    * - into each partition's core synchronizer, worst of four
      - 2
-     - 3.809
-     - 0.579
+     - 3.698
+     - 0.641
    * - into each partition's bc synchronizer, worst of four
      - 4
-     - 4.880
-     - 1.204
+     - 4.980
+     - 1.147
 
 .. list-table:: Partition clock gate enables (ns), release build, make reset-gating-report
    :header-rows: 1
@@ -425,15 +413,15 @@ pin is open.
      - Clock at the enable flop, slow / fast
      - Clock at the gate, slow / fast
    * - four bc_clk gates
-     - 20.541
-     - 1.399
-     - 3.375 / 1.554
+     - 20.620
+     - 1.367
+     - 3.287 / 1.516
      - 0.196 / 0.084
    * - four core_clk gates
-     - 4.790
-     - 1.238
-     - 2.837 / 1.272
-     - 0.177 / 0.077
+     - 4.879
+     - 1.190
+     - 2.737 / 1.235
+     - 0.174 / 0.077
 
 Synthesis merged each core gate's enable flop with the identical ``bc_gate_request[p]`` flop, which
 the report names as the enable flop of the core gates.
@@ -523,7 +511,7 @@ no AHB transfer hangs. Run it on RTL with ``bash scripts/run_bench.sh stop_resta
 ``+test=stop_restart +seed=2``), and on the final netlists of both levels together with
 ``make netlist-stop-restart``.
 
-.. list-table:: stop_restart, seed 2 (RTL in top sign-off run 4; netlists in the hand-off run)
+.. list-table:: stop_restart, seed 2 (RTL in the release build's top release run; netlists in its make netlist-stop-restart)
    :header-rows: 1
 
    * - Figure
@@ -569,30 +557,34 @@ What the test does not cover:
 * After a core or bc reset the lost count is held only to the accept-count gap as an upper bound.
   The cause flag is checked exactly.
 * No drain time-out happens, so the ``STOPPED`` path is left to the ``r7_stop_offsets`` run.
-* ``make netlist-stop-restart`` runs one seed. In the hand-off run seeds 1 to 10 passed on RTL
-  (33,483 to 36,369 core cycles) and seeds 1 to 4 on the netlists, each with the same figures as
-  on RTL.
+* ``make netlist-stop-restart`` runs one seed. On the route_04 databases seeds 1 to 10 passed on
+  RTL (33,483 to 36,369 core cycles) and seeds 1 to 4 on the netlists, each with the same figures as
+  on RTL; the release build ran seed 2 only.
 
 Known weaknesses
 ----------------
 
 * The Liberty views are nominal. Apply the 5% on-chip variation to them. At the top's inputs the
-  variation costs up to 0.218 ns of slack at slow (hand-off run), which a ``-cell_delay`` derate on
-  the view does not reproduce, since it leaves the setup and hold arcs as they are.
-* The top's view errs at ``hreadyout``, ``daq_ready`` and ``ttc_bc0`` (table above), and
-  ``make handoff-check`` fails on the top for it.
+  variation costs up to 0.225 ns of slack at slow (release build, ``make handoff-check``), which a
+  ``-cell_delay`` derate on the view does not reproduce, since it leaves the setup and hold arcs as
+  they are.
+* Each input's setup and hold hold for one slew, the one that ``sg13g2_buf_4`` gives at the pin. A
+  much slower edge at a pin makes the view optimistic for setup by about a third of the extra slew
+  at the first buffer (seen at the partition's scan inputs before they were buffered).
 * The top was built and signed off on partition views written by ``make partition-abstract``. Those
   keep the 10 fF output load, which puts the partition's clock-to-output about 45 ps late at slow
-  (the hand-off check with the load kept read up to -0.052 ns at the partition's outputs), and
-  they carry no on-chip variation, worth up to 0.150 ns at the partition's inputs at slow. The top's
-  sign-off slack at the partition boundary is optimistic by those amounts. Flat timing of both levels
-  on sign-off's netlists and corner parasitics passes (route_04, ``make flat-timing``: setup +0.411 ns
-  at slow, hold +0.107 ns at fast).
+  (the hand-off check with the load kept read up to -0.052 ns at the partition's outputs, route_04),
+  are written at an ideal input slew, and carry no on-chip variation, worth up to 0.150 ns at the
+  partition's inputs at slow. The top's sign-off slack at the partition boundary is off by those
+  amounts. Flat timing of both levels on sign-off's netlists and corner parasitics passes (release
+  build, ``make flat-timing``: setup +0.417 ns at slow, hold +0.092 ns at fast).
 * Sign-off's DRC of the top takes the partitions and SRAMs as black boxes that passed in their own
   runs, and no run checks density.
 * The partition's abstract has no antenna figures, so the top puts a diode beside each partition
-  input. The stricter copy of the kit's antenna deck finds one net inside the partition at a
-  cumulative ratio of 200.7 against 200 (route_04); the deck's notes let up to 220 stand.
+  input. The stricter copy of the kit's antenna deck found one net inside the partition at a
+  cumulative ratio of 200.7 against 200 on route_04, and none on the release build, whose ECO stage
+  gives a diode to every net within 10% of its limits (``make antenna-strict``).
 * The SRAMs' fast Liberty is characterized at -55 C and the cells' at -40 C, so the fast views mix
   the two as the kit ships them.
-* The top's clock trunks meet their 1.4 ns share with 10 ps to spare (route_04).
+* The top's clock trunks meet their 1.4 ns share with 115 ps to spare (release build). At the
+  default routing rule the same trunks spread from 1.314 to 1.414 ns (release build 5).

@@ -14,16 +14,16 @@ rof_partition,synth_cells,20848
 rof_partition,timed_endpoints,17066
 rof_partition,wire_length_um,1.91017e+06
 rof_top,bench_event_rate_khz,1680
-rof_top,cell_area_um2,466734
+rof_top,cell_area_um2,482567
 rof_top,core_area_um2,8.51218e+06
 rof_top,die_area_um2,8.6528e+06
 rof_top,excepted_endpoints,976
 rof_top,exceptions,32
-rof_top,hold_slack_ns,0.080775
+rof_top,hold_slack_ns,0.069756
 rof_top,max_delays_ns,8.51
 rof_top,period_ns,8.51
-rof_top,power_mw,232.203
-rof_top,setup_slack_ns,0.452938
+rof_top,power_mw,231.902
+rof_top,setup_slack_ns,0.617684
 rof_top,synth_cells,17560
 rof_top,timed_endpoints,16723
-rof_top,wire_length_um,1.90394e+06
+rof_top,wire_length_um,1.81443e+06

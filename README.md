@@ -10,48 +10,51 @@ asynchronous to each other: bc_clk 40.08 MHz, core_clk 117.5 MHz, link_clk 80 MH
 
 ![Routed top level, the partitions drawn as their abstracts](runs/rof_top_route.png)
 
-**Both levels pass the release bars: `signoff run --release` gives SIGNOFF PASS for `rof_partition`
-and for `rof_top`** in the release build, one `make signoff` in a clean clone at commit f5579a5
-(runs/release_1_0.rst), with `signoff/pending` and `tb/pending` empty. Release 1.0 is not declared
-yet: the top's full run (the kit's extra DRC rules) and the project's own checks of that build are
-recorded in runs/release_1_0.rst as they end, and the hand-off check of the top's Liberty views is
-a known miss (below). The RTL is frozen at commit 57d6df7 (see "RTL freeze").
+**Release 1.0 is the sources of commit 7782f22.** `make signoff` on those sources, in a clean clone
+brought forward with `git pull` so that the partition's unchanged stages were reused (the release
+build, runs/release_1_0.rst), gives SIGNOFF PASS under `--release` for
+`rof_partition` (30 checks) and `rof_top` (31 checks), and in full for the partition (29 checks),
+with `signoff/pending` and `tb/pending` empty, and every own check of the project passes on its
+layouts, the hand-off views' read-back included. The top's full run, which adds the kit's extra
+DRC rules, had not ended when this was written (below). The RTL is frozen at commit 57d6df7 (see
+"RTL freeze").
 
 ## Targets and results
 
 Figures are at the slow corner (1.08 V, 125 C) with the 5% derates and the specification's
 uncertainty, from the signoff command's extraction unless the row says otherwise. "Release build"
-is the `make signoff` of runs/release_1_0.rst, on the sources of commit f5579a5; earlier figures
-name their run.
+is the `make signoff` of runs/release_1_0.rst, on the sources of commit 7782f22 (its sixth top
+build); earlier figures name their run.
 
 | Target (the specification's unless said) | Limit | Result | Run |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS in full and under `--release` | both PASS (29 and 30 checks) | release build |
-| Sign-off, top | SIGNOFF PASS in full and under `--release` | release PASS (31 checks); the full run was stopped at the session's six-hour mark with 26 checks passed, before its DRC with the kit's extra rules, mutants, levels, goals and record had ended | release build |
+| Sign-off, top | SIGNOFF PASS in full and under `--release` | release PASS (31 checks); the full run, on the same layout built in the working clone, had 26 checks passed and its extra DRC rules still running when this was written | release build |
 | Setup, partition, every mode and corner | WNS >= 0 | +0.417 ns (func, slow); +3.020 typ; +3.387 fast; shift +5.776 slow | release build |
 | Hold, partition | WNS >= 0 | +0.071 ns (fast), +0.119 typ, +0.193 slow | release build |
-| Setup, top (partitions by their Liberty views) | WNS >= 0 | +0.453 ns (func, slow); +2.585 typ; +3.095 fast; shift +5.160 slow | release build |
-| Hold, top | WNS >= 0 | +0.081 ns (fast), +0.173 typ, +0.273 slow | release build |
+| Setup, top (partitions by their Liberty views) | WNS >= 0 | +0.618 ns (func, slow); +2.944 typ; +3.292 fast; shift +4.629 slow | release build |
+| Hold, top | WNS >= 0 | +0.070 ns (fast), +0.152 typ, +0.284 slow | release build |
 | Mutants caught, partition by its own bench (the bench that counts at a release) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | release build |
 | Mutants caught, top | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | release build |
 | Coverage of lines and branches, partition | 90% | 100% and 98.7% | release build |
-| Static IR drop | 3% per rail, shared as 1.5% in a partition and 1.5% in the top (`ir_drop_pct` in each level's locked limits) | partition 0.049%, top 0.050% and 0.046% on its two rails | release build |
+| Static IR drop | 3% per rail, shared as 1.5% in a partition and 1.5% in the top (`ir_drop_pct` in each level's locked limits) | partition 0.038% and 0.049%, top 0.045% and 0.059% (VDD and VSS) | release build |
 | Die outline, fixed at RTL freeze (locked goal) | 8,652,800 um2 top, 1,719,741 um2 partition | 4160 x 2080 um, 984.96 x 1746 um | release build |
-| Power on the workload | recorded | partition 46.85 mW (its own 1 MHz workload), top 232.2 mW | release build |
+| Power on the workload | recorded | partition 46.85 mW (its own 1 MHz workload), top 231.9 mW | release build |
 | Stricter antenna deck of the sign-off command's notes, both GDS | no marker | partition 0, top 0 (partitions merged) | release build, `make antenna-strict` |
 | Flat timing across both levels | WNS >= 0 | setup +0.417 ns (func, slow), hold +0.092 ns (fast), both modes | release build, `make flat-timing` |
-| Insertion into the partitions, bc_clk and core_clk | 5.1 ns | at most 3.376 ns (bc_clk), 3.140 ns (core_clk), flat with the 5% late derate | release build, `make clock-tree-flat` |
-| Top trunk, the architecture's share | 1.4 ns | 1.273 to 1.379 ns | release build, `make clock-tree-flat` |
+| Insertion into the partitions, bc_clk and core_clk | 5.1 ns | at most 3.281 ns (bc_clk), 3.062 ns (core_clk), flat with the 5% late derate | release build, `make clock-tree-flat` |
+| Top trunk, the architecture's share | 1.4 ns | 1.230 to 1.285 ns (routed at double width and spacing; 1.314 to 1.414 ns at the default rule in build 5) | release build, `make clock-tree-flat` |
 | Skew within a partition, every sink | 0.6 ns | 0.473 ns (bc_clk), 0.398 ns (core_clk) | release build, `make clock-tree-flat` |
-| Skew across the block | 0.8 ns | 0.542 ns (bc_clk), 0.652 ns (core_clk) | release build, `make clock-tree-flat` |
+| Skew across the block | 0.8 ns | 0.507 ns (bc_clk), 0.666 ns (core_clk) | release build, `make clock-tree-flat` |
 | Clock-pin slew at typical | 150 ps, sign-off's own bar (`clock_slew_ps` in `signoff help limits`); the specification sets no clock slew limit | partition 119 ps; sign-off's clocks check passes at both levels | release build |
 | Event rate, full occupancy, window 5 | at least 1000 kHz | 1680 kHz (top bench, run workload) | release build |
 | Zero loss at 1 MHz, latency 480 | 0 lost | 0 lost (top bench, run random_1mhz) | release build |
-| Stop and restart on the final netlists of both levels | within 40,000 core cycles | pass, 35,163 cycles | route_04, `make netlist-stop-restart` |
+| Stop and restart on the final netlists of both levels | within 40,000 core cycles | pass, 35,163 cycles, 0 bad records | release build, `make netlist-stop-restart` |
 | Scan chains of the top, by flop count | longest within 10% of a clock's flops over its chains | core_clk 3053 to 3635 flops against a mean of 3402 (6.8% over); bc_clk 2232, link_clk 388 and hclk 98 in one chain each | release build, flow log and `make check-floorplan-top` |
-| Starting utilization of the die | 56% | 56.1% on 4160 x 2080 um (8.65 mm2) | route_04, `make check-layout` |
-| Channels between partitions | at most 40 um | 39.84 um | route_04, `make check-layout` |
-| TM2.bR in straps and rings | 5.0 um between wide TopMetal2 | 10.0 um | route_04, `make check-tm2` |
+| Starting utilization of the die | 56% | 56.1% on 4160 x 2080 um (8.65 mm2) | release build, `make check-layout` |
+| Channels between partitions | at most 40 um | 39.84 um | release build, `make check-layout` |
+| TM2.bR in straps and rings | 5.0 um between wide TopMetal2 | 10.0 um | release build, `make check-tm2` |
+| Hand-off views read back: LEF, GDS, and each Liberty's port slacks against the block's own timing | 30 ps | both levels pass at slow, typ and fast: largest difference 29 ps (partition, `frag_last` setup, slow), 27 ps (top, `scan_out[1]` hold, slow) | release build, `make handoff-check` |
 
 ## What is closed and what is open
 
@@ -65,16 +68,26 @@ stricter antenna deck finds nothing at either level. The top's scan chains are b
 
 Open, or weaknesses found and listed:
 
-- The hand-off check (`make handoff-check`) fails on the top's Liberty views at up to six ports in the
-  route_04 hand-off run: `hreadyout`'s one clock-to-output table stands for paths of 1.61 and 1.89 ns,
-  so hold through the view is 0.229 ns optimistic at the slow corner, and `daq_ready` and `ttc_bc0`
-  reach their input buffers over 550 and 700 um of wire, which the view folds into a pin
-  capacitance (0.12 and 0.10 ns). The partition's views pass. doc/integration.rst gives the figures.
+- The top's full run (the kit's extra DRC rules, about two hours) has not ended in any build of
+  `make signoff`; on the release layout it was run in the working clone and had not ended when
+  this was written (runs/release_1_0.rst).
+- A fresh clone reruns the partition's ECO stage even with a build folder whose stages match, since
+  make/eco.mk follows its scripts' dates, not their content as the flow's stages do. The release
+  build was therefore brought forward with `git pull`, which touches only changed files.
+- The hand-off views are nominal (no derates), hold one setup and hold figure per input (at the slew
+  that the constraints' `sg13g2_buf_4` gives), and carry one delay table per output arc, which is
+  why each has an early view for min analysis. The flow's own views of the partition, which the
+  top's flow and sign-off's top timing read, are written at an ideal input slew; flat timing, which
+  passes, is the arbiter at the top.
+- `u_ahb_slave/in_reset` drives 201 fF from a `sg13g2_sdfrbp_1` with 1.27 ns of slew at the slow
+  corner (within its limit), which makes `hreadyout`'s paths from hclk 1.80 to 2.38 ns long.
 - Sign-off's DRC takes the partitions as black boxes that passed in their own runs, and checks no
   density (its note). The antenna check cannot see the partitions' inputs, which have no
   ANTENNAGATEAREA in their abstract, so the top puts a diode beside each of them.
-- The pin buffers of the top (452, beside each partition output and FIFO SRAM input) are dont_touch,
-  so repair cannot size them.
+- The top's pin buffers beside each partition output and FIFO SRAM input (452) are dont_touch, so
+  repair cannot size them. Those beside the partition inputs (744) and the input ports (552) are not,
+  since repair stops on a net whose loads are dont_touch (RSZ-3006, RSZ-3009); repair after global
+  routing removes no buffer instead.
 - The top's flow repair still chases the flow-only path `test_mode` to `hreadyout`, which sign-off's
   modes hold by case analysis.
 
@@ -103,8 +116,8 @@ are in runs/release_1_0.rst.
 |---|---|
 | `make partition-final`, `make top-final` | each level's final database and GDS, in stages that restart when their inputs' content changes |
 | `make partition-eco` | the scripted ECO on the partition's routed database, as the flow variant `eco` that its sign-off reads: it times both corners with its own extraction, fixes the slew, capacitance, setup and hold misses that it finds and every net within 10% of its antenna limits, and fails on any miss left |
-| `make handoff` | GDS, LEF, Liberty, netlist and SPEF at three corners, and an SDC for each mode, of both levels, in `build/handoff` |
-| `make handoff-check` | reads every hand-off view back and compares the Liberty's port arcs with the block's own timing (30 ps) |
+| `make handoff` | GDS, LEF, Liberty with an early view for min analysis, netlist and SPEF at three corners, and an SDC for each mode, of both levels, in `build/handoff` |
+| `make handoff-check` | reads every hand-off view back and compares the port slacks through the Liberty views (late for max, early for min) with the block's own timing (30 ps); `make handoff-check-selftest` feeds it four bad views |
 | `make reset-gating-report` | recovery and removal of every reset domain, and the partition clock gates' enables, flat at slow and fast |
 | `make antenna-strict` | the stricter antenna deck of the sign-off command's notes, on both levels' GDS |
 | `make check-floorplan-top` | the top's floorplan, pins and scan chains, with the chains' balance by flop count |
