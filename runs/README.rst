@@ -33,4 +33,4 @@ routed figures from route_02 on are the signoff command's, with its corner extra
    release build, rof_partition, f1f97ff, "GDS (variant eco), SIGNOFF PASS in full and under --release", +0.417, 0, +0.071 (fast), 0, 0, "539,369", release_1_0.rst
    release build 4, rof_top, f5579a5, "GDS, SIGNOFF PASS under --release; full run stopped at session end", +0.453, 0, +0.081 (fast), 0, 0, "466,734", release_1_0.rst
    release build 5, rof_top, c1309e2, "GDS, SIGNOFF PASS under --release; make clock-tree-flat FAIL (bc_clk trunk 1.414 ns against 1.4)", +0.454, 0, +0.065 (fast), 0, 0, "482,910", release_1_0.rst
-   release build 6, rof_top, 7782f22, "GDS, SIGNOFF PASS under --release, every own check passes (release 1.0); full run not ended", +0.618, 0, +0.070 (fast), 0, 0, "482,567", release_1_0.rst
+   release build 6, rof_top, 7782f22, "GDS, SIGNOFF PASS under --release, every own check passes (release 1.0); full run PASS on the identical trial layout", +0.618, 0, +0.070 (fast), 0, 0, "482,567", release_1_0.rst

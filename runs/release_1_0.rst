@@ -123,7 +123,7 @@ began, and in build 6 it was stopped at its start, since it could not end within
 run instead on the same layout built in the working clone at the same sources (``make top-final``,
 then ``signoff run signoff/rof_top.toml -j 5``): that build's ``6_final.def`` and ``6_final.v`` are
 byte for byte the release build's, and its GDS differs only in the dates of its library and
-structure records (checked record by record). That run was still in the kit's extra DRC rules when this record was written, with its other 26 checks passed (lock to mutants); its verdict is not part of this record.
+structure records (checked record by record). It gave SIGNOFF PASS, 31 checks, in 141 minutes (its DRC with the kit's extra rules took 8484 s, 0 markers); the record check compared it with the release build's record.
 
 Verdicts (build 6)
 ------------------
@@ -153,7 +153,7 @@ Verdicts (build 6)
      - 31
    * - rof_top
      - full, with the kit's extra DRC rules
-     - run on the trial build of the same layout (above): not finished when this record was written, 26 checks passed, drc, levels, goals and record still running
+     - SIGNOFF PASS, 31 checks, run on the trial build of the same layout (above)
      -
 
 The partition's stages were reused (0 s); the top was built from its clock tree stage, since the

@@ -15,8 +15,8 @@ brought forward with `git pull` so that the partition's unchanged stages were re
 build, runs/release_1_0.rst), gives SIGNOFF PASS under `--release` for
 `rof_partition` (30 checks) and `rof_top` (31 checks), and in full for the partition (29 checks),
 with `signoff/pending` and `tb/pending` empty, and every own check of the project passes on its
-layouts, the hand-off views' read-back included. The top's full run, which adds the kit's extra
-DRC rules, had not ended when this was written (below). The RTL is frozen at commit 57d6df7 (see
+layouts, the hand-off views' read-back included. The top's full run, with the kit's extra DRC
+rules, gives SIGNOFF PASS (31 checks) on the same layout built in the working clone. The RTL is frozen at commit 57d6df7 (see
 "RTL freeze").
 
 ## Targets and results
@@ -29,7 +29,7 @@ build); earlier figures name their run.
 | Target (the specification's unless said) | Limit | Result | Run |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS in full and under `--release` | both PASS (29 and 30 checks) | release build |
-| Sign-off, top | SIGNOFF PASS in full and under `--release` | release PASS (31 checks); the full run, on the same layout built in the working clone, had 26 checks passed and its extra DRC rules still running when this was written | release build |
+| Sign-off, top | SIGNOFF PASS in full and under `--release` | release PASS (31 checks); full PASS (31 checks, the kit's extra DRC rules included), run on the same layout built in the working clone, since `make signoff`'s own full run could not end within the session | release build |
 | Setup, partition, every mode and corner | WNS >= 0 | +0.417 ns (func, slow); +3.020 typ; +3.387 fast; shift +5.776 slow | release build |
 | Hold, partition | WNS >= 0 | +0.071 ns (fast), +0.119 typ, +0.193 slow | release build |
 | Setup, top (partitions by their Liberty views) | WNS >= 0 | +0.618 ns (func, slow); +2.944 typ; +3.292 fast; shift +4.629 slow | release build |
@@ -68,9 +68,9 @@ stricter antenna deck finds nothing at either level. The top's scan chains are b
 
 Open, or weaknesses found and listed:
 
-- The top's full run (the kit's extra DRC rules, about two hours) has not ended in any build of
-  `make signoff`; on the release layout it was run in the working clone and had not ended when
-  this was written (runs/release_1_0.rst).
+- The top's full run (the kit's extra DRC rules, about two and a half hours) has not ended inside
+  any `make signoff`; on the release layout it passed when run in the working clone on a build whose
+  `6_final.def` is the release build's (runs/release_1_0.rst).
 - A fresh clone reruns the partition's ECO stage even with a build folder whose stages match, since
   make/eco.mk follows its scripts' dates, not their content as the flow's stages do. The release
   build was therefore brought forward with `git pull`, which touches only changed files.
