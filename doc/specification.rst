@@ -611,6 +611,82 @@ pins and back so that all eight have the same buffers and wire. The gate row its
 the FIFO SRAMs east of the centre, where trunk buffers were moved up to 133 um off their places. The top's own registers and the FIFO SRAMs are
 delayed at the tap of their tree to the mean latency of the partitions' registers.
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a small functional change after
+hand-off needs new metal and vias only. The flow places them in islands just before global
+routing (``flow/lib/spares.tcl``), once the clock tree, the port and pin buffers and the channel
+mouth buffers stand, and ``make check-spares`` checks the final layouts against the rules below.
+
+Every placed logic cell must lie within 200 um (Manhattan, cell centre to island centre) of an
+island. The routing stage gathers the logic cells in 10 um bins and chooses islands among the
+cells until every bin lies within 185 um of one. That leaves 15 um for legalization and for the
+buffers that repair adds after global routing, which stand beside existing logic. In the partition
+the islands stand in the north region, down the logic column, in the SRAM channels and in the
+capture region. In the top they stand in the strip above the partitions beside the event builder,
+the output FIFO and the AHB slave, at the tops of the channels between the partitions and in the
+strip below them, which holds the partitions' pin buffers.
+
+Each island holds the cells below, named ``spare_<island>_<role>`` with islands numbered ``i00``
+upwards from the south-west, so that a change file names a spare by its island and role.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Cell
+     - Use
+   * - ``inv_0``, ``inv_1``
+     - ``sg13g2_inv_1``, ``sg13g2_inv_2``
+     - inversion, a second drive strength
+   * - ``nand2_0``, ``nand2_1``
+     - ``sg13g2_nand2_1``
+     - gating, with ``inv`` an AND
+   * - ``nor2_0``, ``nor2_1``
+     - ``sg13g2_nor2_1``
+     - gating, with ``inv`` an OR
+   * - ``a21oi_0``, ``o21ai_0``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - a term added to a condition
+   * - ``mux2_0``
+     - ``sg13g2_mux2_1``
+     - a select
+   * - ``xor2_0``
+     - ``sg13g2_xor2_1``
+     - a parity or a polarity
+   * - ``dfrbp_0``
+     - ``sg13g2_dfrbp_1``
+     - a register with asynchronous reset
+   * - ``tielo_0`` to ``tielo_2``
+     - ``sg13g2_tielo``
+     - the island's inputs
+
+Every input of a spare, the flop's ``D``, ``CLK`` and ``RESET_B`` included, is held low by one of the
+island's three tie cells, each driving at most eight pins (Liberty's fanout limit). The flop therefore
+stays in reset with ``Q`` low. Outputs are left open. The spares and their tie nets are dont_touch
+and locked in place once detailed placement has legalized them, so that no repair removes, resizes
+or moves them. They are placed after the clock tree is built, because the tree builder stops on a
+dont_touch flop (ODB-0370). Their supply pins are connected when they are created, because
+``global_connect`` skips dont_touch cells. They are on no scan chain, so the scan
+checks, the shift simulation and the chain balance are the same as without them. An island is
+167 um2, and the spares must come to between 1 and 2% of each level's standard-cell area.
+
+Sequential changes. A spare flop that takes part in a change is taken off its tie net at ``CLK``
+and joined to a leaf net of its domain's clock tree within the island's reach, one that drives
+fewer than eight sinks, and at ``RESET_B`` to the same domain's synchronized reset net. It then
+arrives with that leaf's other sinks, and the extra pin and up to 200 um of wire slow that leaf,
+which shows up as skew against the leaf's neighbours. The ECO's sign-off run measures it, and a
+change that would break the 0.6 ns skew target of the partition needs a leaf nearer the island.
+Recovery and removal on the new reset pin are timed by the same run.
+
+Metal-only changes. ``make partition-spare-eco`` and ``make top-spare-eco`` read the released
+routed database and a change file of nets to cut and spare pins to connect, make the change with
+the spares alone, route the touched nets again and write the flow variant ``spare_eco``. A change
+that asks for a spare which no island within reach offers stops the stage. The variant is signed
+off with the command's own ``frozen`` check against the released database (base layers, pins and
+outline kept) and its equivalence check against the synthesis of the changed RTL.
+
 RTL freeze
 ----------
 

@@ -400,18 +400,43 @@ proc port_splits {ports groups} {
   return $result
 }
 
+# Whether a flop is a spare, named spare_* with its clock pin on a tie cell
+proc is_spare_flop {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} {
+        return 1
+      }
+    }
+  }
+  fail "spare flop [$inst getName] has its clock pin on no sg13g2_tielo"
+  return 0
+}
+
+# Count plain and scan flops
+# Spare flops stay out of the chains, so they are counted apart and not as plain flops.
 proc check_chains {expected segments weights} {
   global block
   set plain 0
+  set spares 0
   set scan {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^sg13g2_df} $master]} {
-      incr plain
+      if {[is_spare_flop $inst]} {
+        incr spares
+      } else {
+        incr plain
+      }
     } elseif {[regexp {^sg13g2_sdf} $master]} {
       dict set scan [$inst getName] 0
     }
   }
+  puts "note: $spares spare flops left out of the chains, their clock pins tied low"
   expect {$plain == 0} "every flop is a scan flop ($plain plain flops)"
 
   set open 0

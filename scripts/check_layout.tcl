@@ -104,6 +104,21 @@ proc print_classes {areas counts} {
   }
 }
 
+# Report the spare cells, which count as logic in every figure
+proc print_spares {block} {
+  global scale
+  set count 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      set master [$inst getMaster]
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / ($scale * $scale)}]
+      incr count
+    }
+  }
+  puts [format "  spare cells (spare_*): %d, %.0f um2, counted as logic" $count $area]
+}
+
 proc sum_classes {areas names} {
   set total 0.0
   foreach name $names {
@@ -122,6 +137,7 @@ set netlist {logic sram}
 puts "Utilization of rof_partition"
 lassign [level_areas $partition] partition_areas partition_counts
 print_classes $partition_areas $partition_counts
+print_spares $partition
 expect {[dict get $partition_counts sram] == 4} "four SRAMs in the partition ([dict get $partition_counts sram] found)"
 set partition_core [$partition getCoreArea]
 set partition_core_area [expr {[um [$partition_core dx]] * [um [$partition_core dy]]}]
@@ -142,6 +158,7 @@ expect {[near $partition_utilization 63.0 2.0]} [format "partition netlist utili
 puts "Utilization of rof_top"
 lassign [level_areas $top] top_areas top_counts
 print_classes $top_areas $top_counts
+print_spares $top
 expect {[dict get $top_counts sram] == 2} "two SRAMs in the top ([dict get $top_counts sram] found)"
 expect {[dict get $top_counts partition] == 4} "four partitions in the top ([dict get $top_counts partition] found)"
 set top_core [$top getCoreArea]

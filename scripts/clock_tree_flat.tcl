@@ -31,11 +31,28 @@ proc group_of {name} {
   return top
 }
 
+# Name the cell that drives the net of a pin
+proc driver_cell {pin} {
+  set driver ""
+  set pins [$pin connected_pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {[$other is_leaf] && [$other is_driver]} {
+      set driver [get_property [$other instance] ref_name]
+    }
+  }
+  $pins finish
+  return $driver
+}
+
 # Collect the sinks of each clock
 # A sink is the clock pin of a flop or an SRAM. A clock gate passes the clock on and is no sink.
+# A spare flop (spare_*) has its clock pin tied low, so it is counted apart and never as a sink.
+# A spare that gets a clock, or whose clock pin is not on a tie cell, fails.
 set sinks {}
 set gates {}
 set unclocked {}
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
   set inst [$pin instance]
   set gate 0
@@ -45,6 +62,18 @@ foreach pin [all_registers -clock_pins] {
     }
   }
   set clocks [get_property $pin clocks]
+  if {[string match spare_* [get_name $inst]]} {
+    set driver [driver_cell $pin]
+    if {[llength $clocks]} {
+      fail "spare flop [get_full_name $inst] gets the clock [get_name [lindex $clocks 0]]"
+    } elseif {$driver ne "sg13g2_tielo"} {
+      fail "spare flop [get_full_name $inst] has its clock pin driven by\
+        [expr {$driver eq "" ? "nothing" : $driver}], not by sg13g2_tielo"
+    } else {
+      incr spare_flops
+    }
+    continue
+  }
   if {![llength $clocks]} {
     lappend unclocked [get_full_name $pin]
   }
@@ -56,6 +85,7 @@ foreach pin [all_registers -clock_pins] {
     }
   }
 }
+puts "$label: $spare_flops spare flops left out of the sinks, their clock pins tied low"
 if {[llength $unclocked]} {
   fail "[llength $unclocked] register clock pins get no clock, first [lrange $unclocked 0 4]"
 }

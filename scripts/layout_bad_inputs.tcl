@@ -36,12 +36,18 @@ switch $mode {
     shift $inst 0.0 10.0
 
     # Remove every second logic cell
+    # Spare cells are dont_touch, which the database will not destroy, so they stay.
     set removed 0
+    set spares 0
     set victims {}
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
       if {[$master isBlock] || [$master getType] ne "CORE"} continue
       if {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} continue
+      if {[string match spare_* [$inst getName]]} {
+        incr spares
+        continue
+      }
       if {[incr removed] % 2} {
         lappend victims $inst
       }
@@ -50,6 +56,6 @@ switch $mode {
       odb::dbInst_destroy $inst
     }
     write_db $::env(ROF_BAD_DIR)/thinned.odb
-    puts "Bad input: [llength $victims] logic cells removed in thinned.odb"
+    puts "Bad input: [llength $victims] logic cells removed in thinned.odb, $spares spare cells kept"
   }
 }

@@ -31,9 +31,23 @@ sta::redirect_file_end
 set handle [open $report]
 set text [read $handle]
 close $handle
-foreach line [split $text "\n"] {
+# Accept unclocked register pins only where every one is a spare flop's tied clock
+set warning ""
+set listed {}
+foreach line [concat [split $text "\n"] [list "Warning: end"]] {
   if {[string match "Warning*" $line]} {
-    rof_fail "check_setup: $line"
+    if {$warning ne ""} {
+      set others [lsearch -all -inline -not -glob $listed spare_*_dfrbp_*/CLK]
+      if {[string match "*unclocked register/latch pins*" $warning] && [llength $listed] && ![llength $others]} {
+        puts "Check: [llength $listed] unclocked register pins, all spare flops with their clock tied low"
+      } else {
+        rof_fail "check_setup: $warning [lrange $others 0 4]"
+      }
+    }
+    set warning $line
+    set listed {}
+  } elseif {[string match "  *" $line] && [string trim $line] ne ""} {
+    lappend listed [string trim $line]
   }
 }
 

@@ -5,7 +5,8 @@
 proc rof_sink_arrivals {clock {excluded {}}} {
   set arrivals {}
   foreach pin [all_registers -clock_pins] {
-    if {[lsearch -exact [get_name [get_property $pin clocks]] $clock] < 0} {
+    set clocks [get_property $pin clocks]
+    if {![llength $clocks] || [lsearch -exact [get_name $clocks] $clock] < 0} {
       continue
     }
     if {[get_property [get_cells -of_objects $pin] ref_name] in $excluded} {

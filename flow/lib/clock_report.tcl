@@ -30,6 +30,51 @@ foreach clock [all_clocks] {
   lappend clocks [get_name $clock]
 }
 set failures 0
+
+# Name the cell that drives the net of a pin
+proc rof_driver_cell {pin} {
+  set driver ""
+  set pins [$pin connected_pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {[$other is_leaf] && [$other is_driver]} {
+      set driver [get_property [$other instance] ref_name]
+    }
+  }
+  $pins finish
+  return $driver
+}
+
+# Count the register clock pins that get no clock
+# A spare flop (spare_*) has its clock pin tied low, so it is counted apart and never as a sink.
+# Any other clock pin without a clock fails, as does a spare that gets a clock or is not tied.
+set spare_flops 0
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  set inst [$pin instance]
+  set pin_clocks [get_property $pin clocks]
+  if {[string match spare_* [get_name $inst]]} {
+    set driver [rof_driver_cell $pin]
+    if {[llength $pin_clocks]} {
+      puts "Clock tree: FAIL, spare flop [get_full_name $inst] gets the clock [get_name [lindex $pin_clocks 0]]"
+      incr failures
+    } elseif {$driver ne "sg13g2_tielo"} {
+      puts "Clock tree: FAIL, spare flop [get_full_name $inst] has its clock pin driven by\
+        [expr {$driver eq "" ? "nothing" : $driver}], not by sg13g2_tielo"
+      incr failures
+    } else {
+      incr spare_flops
+    }
+  } elseif {![llength $pin_clocks]} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+puts "Clock tree: $spare_flops spare flops left out of the sinks, their clock pins tied low"
+if {[llength $unclocked]} {
+  puts "Clock tree: FAIL, [llength $unclocked] register clock pins get no clock, first [lrange $unclocked 0 4]"
+  incr failures
+}
+
 set arrival {}
 puts [format "%-10s %6s %6s %8s %8s %8s %8s  %s" clock sinks srams "min" "max" "mean" "skew" "earliest, latest sink"]
 foreach clock [lsort $clocks] {

@@ -3,6 +3,7 @@
 # Apply the routing setup again, since the flow reads it only at the floorplan
 source $::env(FASTROUTE_TCL)
 source $::env(ROF_ROOT)/flow/lib/ports.tcl
+source $::env(ROF_ROOT)/flow/lib/spares.tcl
 
 # Leave Metal3 more of its tracks at the channel mouths
 # With sg13g2_buf_4 at the mouths and the repair of route 4, the east end of the upper channel
@@ -116,7 +117,13 @@ foreach lower [lrange $srams 0 end-1] upper [lrange $srams 1 end] {
     [expr {($bottom + $halo) / double($scale)}] [expr {($top - $halo) / double($scale)}]]
 }
 
-# Legalize the diodes and mouth buffers and join their supplies
+# Place the spare-cell islands
+# Every logic cell stands within 185 um of an island here, which leaves 15 um of the 200 um
+# reach for legalization and for the cells that repair adds.
+rof_spare_insert 185
+
+# Legalize the diodes, mouth buffers and spares and join their supplies
 detailed_placement
 check_placement -verbose
+rof_spare_lock
 global_connect

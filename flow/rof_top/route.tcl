@@ -5,6 +5,7 @@ source $::env(FASTROUTE_TCL)
 source $::env(ROF_ROOT)/flow/lib/diodes.tcl
 source $::env(ROF_ROOT)/flow/lib/ports.tcl
 source $::env(ROF_ROOT)/flow/lib/names.tcl
+source $::env(ROF_ROOT)/flow/lib/spares.tcl
 
 # Time the repair after global routing with the capacitance that extraction finds
 # Sign-off extracts the slow corner with 1.12 times the nominal capacitance and the fast one with
@@ -143,8 +144,14 @@ puts "Pin buffers: $count beside partition pins and FIFO SRAM inputs, $inputs of
 rof_block_load_diodes
 rof_port_diodes
 
-# Legalize the diodes and join their supplies
+# Place the spare-cell islands
+# Every logic cell stands within 185 um of an island here, which leaves 15 um of the 200 um
+# reach for legalization and for the cells that repair adds.
+rof_spare_insert 185
+
+# Legalize the diodes and spares and join their supplies
 detailed_placement
+rof_spare_lock
 check_placement -verbose
 global_connect
 rof_rename_clashing_nets
