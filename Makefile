@@ -64,13 +64,13 @@ TOP_RTL = $(sort $(wildcard $(ROOT)/rtl/common/*.sv) $(wildcard $(ROOT)/rtl/top/
 PARTITION_INPUTS = $(PARTITION_RTL) $(FLOW_LIB) $(wildcard $(ROOT)/constraints/rof_partition/*.sdc) \
   $(addprefix $(ROOT)/flow/rof_partition/,config.mk floorplan.tcl pins.tcl keepout.tcl pdn.tcl place.tcl setup.tcl)
 PARTITION_CTS_INPUTS = $(addprefix $(ROOT)/flow/,rof_partition/clock_trunk.tcl rof_partition/clock.tcl lib/clock_balance.tcl)
-PARTITION_GRT_INPUTS = $(addprefix $(ROOT)/flow/,rof_partition/route.tcl lib/macros.tcl lib/ports.tcl)
+PARTITION_GRT_INPUTS = $(addprefix $(ROOT)/flow/,rof_partition/route.tcl lib/macros.tcl lib/ports.tcl lib/spares.tcl)
 TOP_INPUTS = $(TOP_RTL) $(FLOW_LIB) $(wildcard $(ROOT)/constraints/rof_top/*.sdc) \
   $(addprefix $(ROOT)/flow/rof_top/,config.mk floorplan.tcl pins.tcl keepout.tcl pdn.tcl place.tcl scan_balance.tcl setup.tcl) \
   $(PARTITION_FINAL)/rof_partition.lef $(addprefix $(PARTITION_FINAL)/rof_partition_,slow.lib typ.lib fast.lib)
 TOP_CTS_INPUTS = $(addprefix $(ROOT)/flow/,rof_top/clock_trunk.tcl rof_top/clock.tcl lib/clock_balance.tcl lib/clock_tree.tcl lib/names.tcl) \
   $(PARTITION_FINAL)/6_final.odb.clock.txt
-TOP_GRT_INPUTS = $(addprefix $(ROOT)/flow/,rof_top/route.tcl lib/diodes.tcl lib/ports.tcl lib/names.tcl)
+TOP_GRT_INPUTS = $(addprefix $(ROOT)/flow/,rof_top/route.tcl lib/diodes.tcl lib/ports.tcl lib/names.tcl lib/spares.tcl)
 
 # content-stamp: move the stamp's date only when its inputs' names or content change
 define content-stamp
@@ -134,8 +134,10 @@ PARTITION_ABSTRACT = $(PARTITION_FINAL)/rof_partition.lef
 PARTITION_VIEW_SDC = $(PARTITION_FINAL)/rof_partition_views.sdc
 partition-abstract: $(PARTITION_ABSTRACT)
 
-$(PARTITION_ABSTRACT): $(PARTITION_FINAL)/6_final.odb $(ROOT)/flow/lib/views.tcl \
-  $(ROOT)/constraints/rof_partition/rof_partition.sdc
+$(STAMPS)/partition-views.sha: $(ROOT)/flow/lib/views.tcl $(ROOT)/constraints/rof_partition/rof_partition.sdc FORCE
+	$(content-stamp)
+
+$(PARTITION_ABSTRACT): $(PARTITION_FINAL)/6_final.odb $(STAMPS)/partition-views.sha
 	$(call view-sdc,$(ROOT)/constraints/rof_partition/rof_partition.sdc,$(PARTITION_VIEW_SDC))
 	$(call write-views,$(PARTITION_FINAL),$(PARTITION_VIEW_SDC),fast,$(PARTITION_FAST_LIBS),$(PARTITION_FINAL))
 	$(call write-views,$(PARTITION_FINAL),$(PARTITION_VIEW_SDC),typ,$(PARTITION_TYP_LIBS),$(PARTITION_FINAL))
@@ -479,8 +481,12 @@ list-flat-checks:
 .PHONY: partition-eco
 partition-eco: $(PARTITION_ECO)/6_final.odb
 
-$(PARTITION_ECO)/6_final.odb: $(PARTITION_RESULTS)/6_final.odb $(ROOT)/make/eco.mk \
-    $(addprefix $(ROOT)/flow/,rof_partition/eco_final.tcl lib/eco_limits.tcl lib/eco_timing.tcl lib/antenna_margin.tcl)
+PARTITION_ECO_INPUTS = $(ROOT)/make/eco.mk \
+  $(addprefix $(ROOT)/flow/,rof_partition/eco_final.tcl lib/eco_limits.tcl lib/eco_timing.tcl lib/antenna_margin.tcl)
+$(STAMPS)/partition-eco.sha: $(PARTITION_ECO_INPUTS) FORCE
+	$(content-stamp)
+
+$(PARTITION_ECO)/6_final.odb: $(PARTITION_RESULTS)/6_final.odb $(STAMPS)/partition-eco.sha
 	rm -rf $(PARTITION_ECO)
 	mkdir -p $(PARTITION_ECO)
 	$(MAKE) --no-print-directory partition-eco-stage ECO_ODB=$(PARTITION_RESULTS)/6_final.odb ECO_OUT=$(PARTITION_ECO)

@@ -8,9 +8,10 @@ NETLIST_SIM = python3 $(ROOT)/scripts/netlist_sim.py --partition $(PARTITION_NET
 .PHONY: netlist-stop-restart netlist-stop-restart-selftest netlist-workload
 LAYOUT_CHECKS += netlist-stop-restart
 
-# The top with its four partitions, every clock and partition stopped ten times
+# The top with its four partitions, every clock and partition stopped ten times, at ten seeds
+STOPSIM_SEEDS = 1 2 3 4 5 6 7 8 9 10
 netlist-stop-restart:
-	$(NETLIST_SIM) --out $(STOPSIM)/netlist stop_restart:2
+	$(NETLIST_SIM) --out $(STOPSIM)/netlist $(addprefix stop_restart:,$(STOPSIM_SEEDS))
 
 # The sustained workload on the same netlists
 netlist-workload:
