@@ -666,8 +666,8 @@ Every input of a spare, the flop's ``D``, ``CLK`` and ``RESET_B`` included, is h
 island's three tie cells, each driving at most eight pins (Liberty's fanout limit). The flop therefore
 stays in reset with ``Q`` low. Outputs are left open. The spares and their tie nets are dont_touch
 and locked in place once detailed placement has legalized them, so that no repair removes, resizes
-or moves them. They are placed after the clock tree is built, because the tree builder stops on a
-dont_touch flop (ODB-0370). Their supply pins are connected when they are created, because
+or moves them. They are placed once the clock tree is built, so that the tree builder, which stops on a
+dont_touch flop (ODB-0370 in the sign-off command's notes), never meets them. Their supply pins are connected when they are created, because
 ``global_connect`` skips dont_touch cells. They are on no scan chain, so the scan
 checks, the shift simulation and the chain balance are the same as without them. An island is
 167 um2, and the spares must come to between 1 and 2% of each level's standard-cell area.
