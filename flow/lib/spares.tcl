@@ -34,10 +34,10 @@ proc rof_spare_is_logic {inst} {
   return [expr {$type ni {CORE_WELLTAP CORE_ANTENNACELL CORE_SPACER} && ![string match ENDCAP* $type]}]
 }
 
-# Choose island points by a greedy cover of the placed logic cells
+# Choose island points by a greedy cover of the placed logic cells and the open rows
 # The cells are gathered in 10 um bins, whose centres must each lie within reach of an island.
 # Candidates are the mean places of the cells in each 20 um bin, so that an island stands where
-# rows and logic are. The result is a list of {x y} in database units, sorted by y and then x.
+# rows and logic are, and the open rows' bins that hold no cell. The result is a list of {x y} in database units, sorted by y and then x.
 proc rof_spare_island_points {block radius_um} {
   set dbu [$block getDefUnits]
   set radius [expr {int($radius_um * $dbu)}]
@@ -62,6 +62,25 @@ proc rof_spare_island_points {block radius_um} {
   if {![dict size $occupied]} {
     utl::error FLW 970 "Spares: the block has no placed logic cell to reach"
   }
+
+  # Add the rows of open areas
+  # Repair after global routing buffers long wires where no logic stood before, so every row at
+  # least 200 um long counts too. Narrow rows, such as those in the channels between the top's
+  # partitions, count only where logic stands.
+  set wide [expr {200 * $dbu}]
+  set open {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] - [$box xMin] < $wide} continue
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set x [expr {[$box xMin] + $fine / 2}]} {$x < [$box xMax]} {incr x $fine} {
+      dict set occupied "[expr {$x / $fine}] [expr {$y / $fine}]" 1
+      set key "[expr {$x / $coarse}] [expr {$y / $coarse}]"
+      if {![dict exists $sums $key] && ![dict exists $open $key]} {
+        dict set open $key [list $x $y]
+      }
+    }
+  }
   set points {}
   foreach key [lsort -dictionary [dict keys $occupied]] {
     lassign $key i j
@@ -71,6 +90,9 @@ proc rof_spare_island_points {block radius_um} {
   foreach key [lsort -dictionary [dict keys $sums]] {
     lassign [dict get $sums $key] sx sy n
     lappend candidates [list [expr {$sx / $n}] [expr {$sy / $n}]]
+  }
+  dict for {key point} $open {
+    lappend candidates $point
   }
   set candidates [lsort -command rof_spare_point_order $candidates]
 
