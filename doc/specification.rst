@@ -620,9 +620,11 @@ routing (``flow/lib/spares.tcl``), once the clock tree, the port and pin buffers
 mouth buffers stand, and ``make check-spares`` checks the final layouts against the rules below.
 
 Every placed logic cell must lie within 200 um (Manhattan, cell centre to island centre) of an
-island. The routing stage gathers the logic cells in 10 um bins and chooses islands among the
-cells until every bin lies within 185 um of one. That leaves 15 um for legalization and for the
-buffers that repair adds after global routing, which stand beside existing logic. In the partition
+island. The routing stage gathers the logic cells in 10 um bins, adds the bins of every row at
+least 200 um long, and chooses islands until every bin lies within 185 um of one. That leaves
+15 um for legalization. The open rows count because repair after global routing buffers long
+wires where no logic stood before, while the narrow rows in the top's channels count only where
+logic stands. In the partition
 the islands stand in the north region, down the logic column, in the SRAM channels and in the
 capture region. In the top they stand in the strip above the partitions beside the event builder,
 the output FIFO and the AHB slave, at the tops of the channels between the partitions and in the
