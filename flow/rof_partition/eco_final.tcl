@@ -83,7 +83,8 @@ for {set pass 1} {$pass <= 3 && [llength $limit_misses] > 0} {incr pass} {
     dict lappend drivers $driver "$kind at $pin ($corner)"
   }
   dict for {driver found} $drivers {
-    set inst [expr {[string match port:* $driver] || $driver eq "" ? "NULL" : [$block findInst $driver]}]
+    # The database escapes the brackets of a bus-like instance name that the timer gives bare
+    set inst [expr {[string match port:* $driver] || $driver eq "" ? "NULL" : [$block findInst [string map {[ \\[ ] \\]} $driver]]}]
     if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
       puts "ECO: pass $pass, [expr {$driver eq {} ? {no driver} : $driver}] cannot be resized, [lindex $found 0]"
       continue
