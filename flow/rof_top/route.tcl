@@ -83,6 +83,14 @@ proc rof_buffer_beside_pin {pin name {keep 1}} {
   if {$keep} {
     $buffer setDoNotTouch 1
   }
+
+  # Keep repair off the stub between a partition output and its buffer
+  # Hold repair of release 1.1's first top build tried to put a buffer on the stub from
+  # u_part0/cfg_rdata[8], whose one load is the dont_touch buffer, and stopped (RSZ-3009). With the
+  # stub dont_touch, repair delays the path behind the buffer instead.
+  if {$keep && [$pin isOutputSignal]} {
+    [$pin getNet] setDoNotTouch 1
+  }
 }
 
 # Whether a tie cell drives the net
