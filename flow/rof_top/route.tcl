@@ -83,14 +83,6 @@ proc rof_buffer_beside_pin {pin name {keep 1}} {
   if {$keep} {
     $buffer setDoNotTouch 1
   }
-
-  # Keep repair off the stub between a partition output and its buffer
-  # Hold repair of release 1.1's first top build tried to put a buffer on the stub from
-  # u_part0/cfg_rdata[8], whose one load is the dont_touch buffer, and stopped (RSZ-3009). With the
-  # stub dont_touch, repair delays the path behind the buffer instead.
-  if {$keep && [$pin isOutputSignal]} {
-    [$pin getNet] setDoNotTouch 1
-  }
 }
 
 # Whether a tie cell drives the net
@@ -156,6 +148,24 @@ rof_port_diodes
 # Every logic cell stands within 185 um of an island here, which leaves 15 um of the 200 um
 # reach for legalization and for the cells that repair adds.
 rof_spare_insert 185
+
+# Keep repair off the stub between each partition output and its buffer
+# Hold repair of release 1.1's first top build tried to put a buffer on the stub from
+# u_part0/cfg_rdata[8], whose one load is the dont_touch buffer, and stopped (RSZ-3009). With the
+# stub dont_touch, repair delays the path behind the buffer instead. The diodes above are joined
+# first, since a dont_touch net takes no new pin (ODB-0373).
+set stubs 0
+foreach partition [[ord::get_db_block] getInsts] {
+  if {![[$partition getMaster] isBlock] || [[$partition getMaster] getName] ne "rof_partition"} continue
+  foreach pin [$partition getITerms] {
+    set net [$pin getNet]
+    if {[$pin isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      $net setDoNotTouch 1
+      incr stubs
+    }
+  }
+}
+puts "Pin buffers: $stubs partition output stubs made dont_touch"
 
 # Legalize the diodes and spares and join their supplies
 detailed_placement
