@@ -51,6 +51,9 @@ top-spare-eco:
 SPARE_ECO_SELFTEST = $(BUILD)/selftest/spare_eco
 SPARE_ECO_MISSING = $(ROOT)/tests/bad_inputs/spare_eco_missing.change
 SPARE_ECO_MISSING_SAYS = Spare ECO: FAIL, line 3 (connect i999 inv_0 A spare_eco_missing): no island i999
+# The partition's core_reset_n drives eight loads on release 1.1's build
+SPARE_ECO_FANOUT = $(ROOT)/tests/bad_inputs/spare_eco_fanout.change
+SPARE_ECO_FANOUT_SAYS = Spare ECO: FAIL, core_reset_n ends with 9 loads, over the fanout limit of 8
 SPARE_ECO_UNPARSED_SAYS = Spare ECO: FAIL, line 2 (connect i00 inv_0 A) cannot be parsed
 spare-eco-selftest:
 	rm -rf $(SPARE_ECO_SELFTEST)
@@ -72,4 +75,10 @@ spare-eco-selftest:
 	    grep -F "$$says" $$log; \
 	  done; \
 	done
-	@echo "spare-eco-selftest: both levels refused both bad changes before routing"
+	echo "spare-eco-selftest: partition, the fanout change"
+	if $(MAKE) --no-print-directory partition-spare-eco-session SPARE_ECO_CHANGE=$(SPARE_ECO_FANOUT) \
+	  SPARE_ECO_OUT=$(SPARE_ECO_SELFTEST)/partition_fanout > $(SPARE_ECO_SELFTEST)/partition_fanout.log 2>&1; then \
+	  cat $(SPARE_ECO_SELFTEST)/partition_fanout.log; echo "spare-eco-selftest: the partition stage accepted a ninth load"; exit 1; fi
+	grep -F "$(SPARE_ECO_FANOUT_SAYS)" $(SPARE_ECO_SELFTEST)/partition_fanout.log || \
+	  { cat $(SPARE_ECO_SELFTEST)/partition_fanout.log; echo "spare-eco-selftest: the partition stage failed without \"$(SPARE_ECO_FANOUT_SAYS)\""; exit 1; }
+	@echo "spare-eco-selftest: both levels refused both bad changes before routing, and the partition a ninth load"
