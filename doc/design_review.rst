@@ -254,6 +254,92 @@ is named by its ``+test`` argument, and a layout run by the flow script that mak
        and full occupancy.
      - passed in runs random_1mhz and r3_bursts (case R20)
 
+Spare cells
+-----------
+
+The plan for spare cells and metal-only changes (the specification's section on spare cells) was
+reviewed in the same way before release 1.1, on trial placements of the islands on release 1.0's
+routing databases (42 islands in the partition, 52 in the top). The findings below are S1 to S8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 7 28 22 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+     - Status
+   * - S1
+     - A core_clk flop is needed in the partition's SRAM channel 0 (island i09). A clock leaf with
+       fewer than eight sinks lies 12 um away, but the nearest core reset net is 762 um away, beyond
+       the stage's 200 um reach. A register without reset has no tie-high in the island.
+     - high
+     - A register without reset takes its ``RESET_B`` from an existing ``sg13g2_tiehi`` net. The
+       specification counts the islands that offer both a free leaf and a free reset net (16 of 42
+       for core_clk in the partition). An island with a tie-high and a reset reach of its own needs
+       new base layers and is left to a later release.
+     - the counts in the specification, from the trial placement
+     - open for reset registers in the channels
+   * - S2
+     - A spare input put on a net that already drives eight loads (1,446 of 28,832 nets in the
+       partition) makes nine, over Liberty's fanout limit, and the islands hold no buffer.
+     - medium
+     - The stage refuses a change that leaves a net with more than eight loads. Such a net is tapped
+       behind a spare inverter pair.
+     - ``make spare-eco-selftest`` asks for a ninth load on the partition's ``core_reset_n``
+     - refused on the partition of release 1.1's fourth build
+   * - S3
+     - A 150 um Metal2 leg to a spare flop's ``D`` (gate area 0.109 um2) reaches an antenna ratio
+       of 275 against 200, and a diode would change the base layers.
+     - medium
+     - The stage reroutes with the router's antenna repair by layer jumpers only, which changes
+       metal alone, and fails on any violation left. A diode in each island is left to a later
+       release.
+     - the trial change of runs/release_1_1.rst
+     - open: the trial's wires needed no repair, so no jumper has been seen inserted
+   * - S4
+     - After a sequential change the clock report, clock-tree-flat and the floorplan's scan check
+       fail the used spare flop, and the specification claimed that sign-off measures its skew.
+     - medium
+     - The specification now says that those checks must be told the used spares. No change yet
+       uses a flop, so they have not been extended.
+     - none
+     - open
+   * - S5
+     - A partition change leaves the top reading the old partition views, and the top's variant has
+       no sign-off configuration.
+     - medium
+     - A partition change is signed off at the partition. Its views, and the top's sign-off on them,
+       are to be written with the first real change.
+     - none
+     - open
+   * - S6
+     - Islands are chosen 185 um from bin centres, a cell can be 7 um from its bin's centre and an
+       island's centre moved up to 11 um in legalization, so the margin to 200 um is about 5 um,
+       not 15. ``connect near`` measures to each spare, and seven top cells have no NOR2 within
+       200 um.
+     - low
+     - The specification states the margin as small. ``make check-spares`` measures every logic
+       cell's distance on the final layout and fails over 200 um.
+     - ``make check-spares``
+     - 193.2 um in the partition, 186.5 um in the top (release 1.1's fourth build)
+   * - S7
+     - ``connect near`` picks a spare for each reference cell, so an AND written against two cells
+       gets two NAND2, each with an input still tied.
+     - low
+     - The integration notes tell you to name every pin of one spare against one reference cell or
+       by its island. Equivalence fails a half-tied spare.
+     - none
+     - documented
+   * - S8
+     - The top's spares come to 1.82% against the 2% ceiling, and 58 islands would exceed it.
+     - low
+     - The island count follows from the reach. ``make check-spares`` fails outside 1 to 2%.
+     - ``make check-spares``
+     - open: the top of release 1.1's fourth build has 61 islands, 2.09%
+
 The bench results are those of ``scripts/run_bench.sh`` and ``signoff run --only bench`` on the RTL
 at the commit that adds this status. The layout findings R11, R12 and R14 name the runs in
 ``runs/`` that settle them.

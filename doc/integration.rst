@@ -9,7 +9,7 @@ formats and registers are given in the interface page, and the clocking, resets 
 specification.
 
 Every figure below names the run that made it. "Release build" is the ``make signoff`` of
-runs/release_1_0.rst on the sources of commit c1309e2, which builds both levels, their hand-off views
+runs/release_1_0.rst on the sources of commit 7782f22 (release 1.0), which builds both levels, their hand-off views
 and every own check; "route_04" is an earlier signed-off build (run record route_04).
 
 Views
@@ -557,9 +557,84 @@ What the test does not cover:
 * After a core or bc reset the lost count is held only to the accept-count gap as an upper bound.
   The cause flag is checked exactly.
 * No drain time-out happens, so the ``STOPPED`` path is left to the ``r7_stop_offsets`` run.
-* ``make netlist-stop-restart`` runs one seed. On the route_04 databases seeds 1 to 10 passed on
-  RTL (33,483 to 36,369 core cycles) and seeds 1 to 4 on the netlists, each with the same figures as
-  on RTL; the release build ran seed 2 only.
+* ``make netlist-stop-restart`` now runs seeds 1 to 10, but has not yet run on a release 1.1
+  build. On the route_04 databases seeds 1 to 10 passed on RTL (33,483 to 36,369 core cycles) and
+  seeds 1 to 4 on the netlists, each with the same figures as on RTL; release 1.0's build ran seed
+  2 only.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry islands of spare cells in their base layers (the specification's section on
+spare cells gives the plan). Every placed logic cell lies within 200 um of an island. Each island
+holds two inverters, two NAND2, two NOR2, an AOI21, an OAI21, a MUX2, an XOR2 and a flop with
+asynchronous reset, named ``spare_<island>_<role>`` (for example ``spare_i17_nand2_0``), with every
+input tied low through the island's own ``sg13g2_tielo`` cells and every output open. ``make
+check-spares`` prints each island's centre, and runs/release_1_1_spares.txt lists them for the
+fourth build of release 1.1.
+
+.. list-table:: Spares in the fourth build of release 1.1 (``scripts/check_spares.tcl`` on the final layouts)
+   :header-rows: 1
+
+   * - Level
+     - Islands
+     - Cells
+     - Area
+     - Farthest logic cell
+   * - ``rof_partition``
+     - 42
+     - 588
+     - 7,010.8 um2 (1.31%)
+     - 193.2 um
+   * - ``rof_top``
+     - 61
+     - 854
+     - 10,182.4 um2 (2.09%, over the 2% of the plan)
+     - 186.5 um
+
+To make a change with them, write a change file of plain lines and run the stage on the released
+routed database of the level. A line starting with ``#`` is a comment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Effect
+   * - ``cut NET CELL/PIN``
+     - takes the pin off the net, leaving it open for a later ``connect``
+   * - ``connect CELL/PIN NET``
+     - puts an open pin on a net
+   * - ``connect ISLAND ROLE PIN NET``
+     - the same for a spare named by its island and role (``connect i17 inv_0 A n_new``), whose input
+       leaves its tie net
+   * - ``net NAME``
+     - creates a new net
+   * - ``connect near CELL ROLE PIN NET``
+     - the same for the nearest free spare of the role within 200 um of the cell
+
+Name every pin of one spare against the same reference cell, or by its island, because ``near``
+picks a spare for each reference cell. A NAND2 whose two inputs were named near two different
+cells would come as two NAND2, each with an input still tied, which only the equivalence check
+catches.
+
+``make partition-spare-eco SPARE_ECO_CHANGE=FILE`` (or ``make top-spare-eco``) reads the released
+database, makes the change, routes the touched nets again and writes the flow variant
+``spare_eco`` with its database, netlist, parasitics and GDS. It adds, removes, moves and resizes
+no cell, fill and tie cells included, and it stops with the request named when a spare is missing,
+already used or out of reach, when a net would end with more than eight loads, or when a line
+cannot be read. Antennas on the new wires are repaired by layer jumpers only, and the stage fails
+on any violation left, since a diode would change the base layers. A sequential change joins the spare
+flop's ``CLK`` to a leaf of its domain's clock tree that drives fewer than eight sinks, and its
+``RESET_B`` to a reset net of the domain with fewer than eight loads or, for a register without
+reset, to an existing ``sg13g2_tiehi`` net. The specification's section on spare cells says which
+islands offer both, and which checks must be told about a used spare flop.
+
+Sign off the variant with its own configuration (``signoff/rof_partition_spare_eco.toml`` for the
+partition), which holds the same locked limits, a ``[frozen]`` table that keeps the base layers,
+pins and outline of the released database, and ``files.synth`` set to the synthesis of the changed
+RTL, so that the command's equivalence check proves the change. A change that alters the function
+comes with its RTL patch in ``eco/``, applied to a copy of the sources and synthesized there. The
+trial change of runs/release_1_1.rst puts a pair of inverters into one net of the partition.
 
 Known weaknesses
 ----------------

@@ -621,8 +621,9 @@ mouth buffers stand, and ``make check-spares`` checks the final layouts against 
 
 Every placed logic cell must lie within 200 um (Manhattan, cell centre to island centre) of an
 island. The routing stage gathers the logic cells in 10 um bins, adds the bins of every row at
-least 200 um long, and chooses islands until every bin lies within 185 um of one. That leaves
-15 um for legalization. The open rows count because repair after global routing buffers long
+least 200 um long, and chooses islands until every bin lies within 185 um of one. A cell can stand
+7 um from its bin's centre and legalization moves an island's centre by up to about 11 um, so the
+margin is small, and ``make check-spares`` measures the result on the final layout. The open rows count because repair after global routing buffers long
 wires where no logic stood before, while the narrow rows in the top's channels count only where
 logic stands. In the partition
 the islands stand in the north region, down the logic column, in the SRAM channels and in the
@@ -675,12 +676,17 @@ checks, the shift simulation and the chain balance are the same as without them.
 167 um2, and the spares must come to between 1 and 2% of each level's standard-cell area.
 
 Sequential changes. A spare flop that takes part in a change is taken off its tie net at ``CLK``
-and joined to a leaf net of its domain's clock tree within the island's reach, one that drives
-fewer than eight sinks, and at ``RESET_B`` to the same domain's synchronized reset net. It then
-arrives with that leaf's other sinks, and the extra pin and up to 200 um of wire slow that leaf,
-which shows up as skew against the leaf's neighbours. The ECO's sign-off run measures it, and a
-change that would break the 0.6 ns skew target of the partition needs a leaf nearer the island.
-Recovery and removal on the new reset pin are timed by the same run.
+and joined to a leaf net of its domain's clock tree within the island's reach that drives fewer
+than eight sinks. Its ``RESET_B`` goes to a reset net of the same domain with fewer than eight
+loads, or, for a register without reset (such as one that drives an SRAM), to an existing
+``sg13g2_tiehi`` net, as the flow ties every flop without reset. On a trial placement of the islands
+on release 1.0's routing database, 16 of the partition's 42 islands had both a free core_clk leaf
+and a free core reset net within 200 um and 6 had both for bc_clk; in the top 23 of 52 for core_clk,
+11 for bc_clk, 3 for link_clk and 4 for hclk. The islands in the SRAM channels have a clock leaf but
+no reset net within reach, so a reset register there needs its reset taken from farther away. The
+used flop then arrives with the leaf's other sinks, and the extra pin and wire slow that leaf a
+little. ``make partition-clock-report`` and ``make clock-tree-flat`` measure skew, but they fail a
+spare flop that gets a clock, so a sequential change must first name its used spares to them.
 
 Metal-only changes. ``make partition-spare-eco`` and ``make top-spare-eco`` read the released
 routed database and a change file of nets to cut and spare pins to connect, make the change with

@@ -1,29 +1,29 @@
 name,figure,value
 rof_partition,bench_event_rate_khz,1000
-rof_partition,cell_area_um2,539369
+rof_partition,cell_area_um2,546165
 rof_partition,core_area_um2,1.66301e+06
 rof_partition,die_area_um2,1.71974e+06
 rof_partition,excepted_endpoints,84
 rof_partition,exceptions,12
-rof_partition,hold_slack_ns,0.070838
+rof_partition,hold_slack_ns,0.063698
 rof_partition,max_delays_ns,8.51
 rof_partition,period_ns,8.51
-rof_partition,power_mw,46.854
-rof_partition,setup_slack_ns,0.4172
+rof_partition,power_mw,46.8459
+rof_partition,setup_slack_ns,0.394383
 rof_partition,synth_cells,20848
 rof_partition,timed_endpoints,17066
-rof_partition,wire_length_um,1.91017e+06
+rof_partition,wire_length_um,1.92452e+06
 rof_top,bench_event_rate_khz,1680
-rof_top,cell_area_um2,482567
+rof_top,cell_area_um2,502233
 rof_top,core_area_um2,8.51218e+06
 rof_top,die_area_um2,8.6528e+06
 rof_top,excepted_endpoints,976
 rof_top,exceptions,32
-rof_top,hold_slack_ns,0.069756
+rof_top,hold_slack_ns,0.069213
 rof_top,max_delays_ns,8.51
 rof_top,period_ns,8.51
-rof_top,power_mw,231.902
-rof_top,setup_slack_ns,0.617684
+rof_top,power_mw,234.507
+rof_top,setup_slack_ns,0.057114
 rof_top,synth_cells,17560
 rof_top,timed_endpoints,16723
-rof_top,wire_length_um,1.81443e+06
+rof_top,wire_length_um,1.89036e+06

@@ -8,23 +8,30 @@ four 512x32 two-port SRAMs each) stand in a row under the top (`rof_top`: trigge
 output FIFO on two 256x32 SRAMs, AHB-Lite slave, clock and reset control). Four clocks are
 asynchronous to each other: bc_clk 40.08 MHz, core_clk 117.5 MHz, link_clk 80 MHz and hclk 50 MHz.
 
-![Routed top level, the partitions drawn as their abstracts](runs/rof_top_route.png)
+![Routed top level of release 1.1's fourth build: the top's cells in blue, clock nets in black, the partitions drawn as their abstracts](runs/rof_top_route.png)
 
-**Release 1.0 is the sources of commit 7782f22.** `make signoff` on those sources, in a clean clone
-brought forward with `git pull` so that the partition's unchanged stages were reused (the release
-build, runs/release_1_0.rst), gives SIGNOFF PASS under `--release` for
-`rof_partition` (30 checks) and `rof_top` (31 checks), and in full for the partition (29 checks),
-with `signoff/pending` and `tb/pending` empty, and every own check of the project passes on its
-layouts, the hand-off views' read-back included. The top's full run, with the kit's extra DRC
-rules, gives SIGNOFF PASS (31 checks) on the same layout built in the working clone. The RTL is frozen at commit 57d6df7 (see
-"RTL freeze").
+**Release 1.1 is not declared yet.** Its sources add spare-cell islands to both levels (42 in the
+partition, 61 in the top), a metal-only ECO stage that uses them, and content stamps for the
+partition's ECO stage and views. Its release build must be `make signoff` in a fresh clone with an
+empty build folder, ended with every step passed in one go. The first such run (commit 583a3a1)
+stopped at the partition's ECO stage, on a name lookup fixed in ab38719. The same clone, brought to
+each fix with `git pull`, then met a hold-repair stop at the top, fixed in 7f17e45 and 89a3f47, and
+its fourth build shows the top's spares at 2.09% of its standard-cell area, over the plan's 2%, so
+`make check-spares` fails there. runs/release_1_1.rst records each run, and the table below gives
+its figures where they are in.
+
+**Release 1.0 is the sources of commit 7782f22**, signed off at both levels (runs/release_1_0.rst).
+To rebuild it, check out that commit in a fresh clone, link `build/` to an empty folder and run
+`SIGNOFF_CORES=6 make signoff`. Its records stay in runs/. The RTL is frozen at commit 57d6df7 (see
+"RTL freeze"), and both releases are built from it.
 
 ## Targets and results
 
 Figures are at the slow corner (1.08 V, 125 C) with the 5% derates and the specification's
 uncertainty, from the signoff command's extraction unless the row says otherwise. "Release build"
 is the `make signoff` of runs/release_1_0.rst, on the sources of commit 7782f22 (its sixth top
-build); earlier figures name their run.
+build), which has no spare cells. "1.1 build 4" is the fourth `make signoff` of
+runs/release_1_1.rst (commit 89a3f47), with spares; its rows are the ones that it had reached.
 
 | Target (the specification's unless said) | Limit | Result | Run |
 |---|---|---|---|
@@ -34,6 +41,8 @@ build); earlier figures name their run.
 | Hold, partition | WNS >= 0 | +0.071 ns (fast), +0.119 typ, +0.193 slow | release build |
 | Setup, top (partitions by their Liberty views) | WNS >= 0 | +0.618 ns (func, slow); +2.944 typ; +3.292 fast; shift +4.629 slow | release build |
 | Hold, top | WNS >= 0 | +0.070 ns (fast), +0.152 typ, +0.284 slow | release build |
+| Setup and hold with the spares, partition | WNS >= 0 | setup +0.394 ns (func, slow), +2.930 typ, +3.336 fast; hold +0.064 ns (fast); SIGNOFF PASS in full | 1.1 build 4 |
+| Setup and hold with the spares, top | WNS >= 0 | setup +0.057 ns (func, slow; `part_ready_sample[3]` to `credit[1]`), +2.773 typ, +3.174 fast; hold +0.069 ns (fast) | 1.1 build 4, its recording run of the top |
 | Mutants caught, partition by its own bench (the bench that counts at a release) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | release build |
 | Mutants caught, top | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | release build |
 | Coverage of lines and branches, partition | 90% | 100% and 98.7% | release build |
@@ -54,6 +63,15 @@ build); earlier figures name their run.
 | Starting utilization of the die | 56% | 56.1% on 4160 x 2080 um (8.65 mm2) | release build, `make check-layout` |
 | Channels between partitions | at most 40 um | 39.84 um | release build, `make check-layout` |
 | TM2.bR in straps and rings | 5.0 um between wide TopMetal2 | 10.0 um | release build, `make check-tm2` |
+| Insertion of link_clk and hclk | 3.0 ns | at most 1.169 ns (link_clk), 0.772 ns (hclk), flat with the 5% late derate | release build, `make clock-tree-flat` |
+| Recovery and removal of every reset flop, in one cycle | slack >= 0 | worst recovery +3.698 ns (core_clk, slow), worst removal +0.316 ns (fast), every reset domain of both levels | release build, `make reset-gating-report` |
+| Enables of the partition clock gates | slack >= 0 | setup +4.879 ns, hold +1.190 ns (core_clk gates, worst of slow and fast) | release build, `make reset-gating-report` |
+| Cells of the whole block | about 87,000 (the plan's) | 92,130 standard cells over all levels (`all_levels_cells` of the top's run) | release build |
+| SRAM macros | 18 | 18: four `RM_IHPSG13_2P_512x32_c2_bm_bist` in each partition, two `RM_IHPSG13_2P_256x32_c2_bm_bist` in the top (sign-off's macros check) | release build |
+| Spare cells: every logic cell within reach of an island | 200 um | partition 193.2 um, top 186.5 um, on the final layouts | 1.1 build 4, `scripts/check_spares.tcl` |
+| Spare cells: share of the standard-cell area | about 1 to 2% (`make check-spares` holds it to 1.0 to 2.0%) | partition 1.31% (42 islands, 7,010.8 um2); top 2.09% (61 islands, 10,182.4 um2), FAIL | 1.1 build 4, `scripts/check_spares.tcl` |
+| Core utilization with and without the spares | reported | partition 69.07% and 68.65%; top 88.98% and 88.86% with the partitions as macros | 1.1 build 4, `scripts/check_spares.tcl` |
+| Metal-only change with spares, signed off against the release | frozen base layers, pins and outline; equivalence; slack | PASS: 0 cells added, removed, resized or moved, 83 nets rerouted; equivalence and slack (+0.394 ns setup, +0.064 ns hold) pass | 1.1 build 4's partition, runs/release_1_1.rst |
 | Hand-off views read back: LEF, GDS, and each Liberty's port slacks against the block's own timing | 30 ps | both levels pass at slow, typ and fast: largest difference 29 ps (partition, `frag_last` setup, slow), 27 ps (top, `scan_out[1]` hold, slow) | release build, `make handoff-check` |
 
 ## What is closed and what is open
@@ -68,12 +86,19 @@ stricter antenna deck finds nothing at either level. The top's scan chains are b
 
 Open, or weaknesses found and listed:
 
-- The top's full run (the kit's extra DRC rules, about two and a half hours) has not ended inside
-  any `make signoff`; on the release layout it passed when run in the working clone on a build whose
+- Release 1.1 is not declared: no `make signoff` of its sources has ended with every step passed in
+  one go. The top's spares come to 2.09% of its standard-cell area on its fourth build, over the
+  plan's 2% (`make check-spares` fails). The fix is a smaller island or a tighter cover, and then a
+  fresh clone's run.
+- No `make signoff` has yet ended the top's full run (the kit's extra DRC rules, about two hours)
+  inside itself. For release 1.0 it passed when run in the working clone on a build whose
   `6_final.def` is the release build's (runs/release_1_0.rst).
-- A fresh clone reruns the partition's ECO stage even with a build folder whose stages match, since
-  make/eco.mk follows its scripts' dates, not their content as the flow's stages do. The release
-  build was therefore brought forward with `git pull`, which touches only changed files.
+- Spares raised the partition's detailed routing from 50 to 98 minutes, most of it in stubborn-tile
+  passes over the last 90 violations (release 1.1, first run).
+- The spare-cell review (doc/design_review.rst, S1 to S8) leaves open: reset registers in the
+  partition's SRAM channels have no reset net within reach, a used spare flop is not yet accepted
+  by the clock and scan checks, a partition change is not carried into the top's views, and the
+  jumper-only antenna repair of the ECO stage has not been seen to insert a jumper.
 - The hand-off views are nominal (no derates), hold one setup and hold figure per input (at the slew
   that the constraints' `sg13g2_buf_4` gives), and carry one delay table per output arc, which is
   why each has an early view for min analysis. The flow's own views of the partition, which the
@@ -127,6 +152,8 @@ are in runs/release_1_0.rst.
 | `make flat-timing` | setup and hold across the hierarchy in OpenSTA, both modes, slow and fast |
 | `make clock-tree-flat` | insertion, skew and clock slew over every sink of the block |
 | `make check-layout`, `make check-tm2` | utilization, channel widths and the TM2.bR spacing rule |
+| `make check-spares` | the spare-cell islands of both final layouts: roles, ties, supplies, dont_touch and placement, every logic cell within 200 um of an island, and the spares' share of the standard-cell area (1 to 2%) |
+| `make partition-spare-eco`, `make top-spare-eco` | a metal-only change with the spare cells, from a change file (`SPARE_ECO_CHANGE=FILE`) on the released routed database, as the flow variant `spare_eco`; `signoff/rof_partition_spare_eco.toml` signs the partition's variant off with the frozen check (doc/integration.rst) |
 | `make partition-clock-report` | insertion and skew of the partition's own tree |
 | `make bench`, `make test`, `make pictures` | the bench on RTL, the model checks, the layout pictures |
 
