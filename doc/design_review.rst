@@ -338,7 +338,9 @@ routing databases (42 islands in the partition, 52 in the top). The findings bel
      - low
      - The island count follows from the reach. ``make check-spares`` fails outside 1 to 2%.
      - ``make check-spares``
-     - open: the top of release 1.1's fourth build has 61 islands, 2.09%
+     - open: the top of release 1.1's fourth build has 61 islands, 2.09%, and its clocks check
+       failed on two clock pins at 275.8 ps of slew, possibly from the spares' legalization after
+       the clock tree (not traced)
 
 The bench results are those of ``scripts/run_bench.sh`` and ``signoff run --only bench`` on the RTL
 at the commit that adds this status. The layout findings R11, R12 and R14 name the runs in

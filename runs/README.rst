@@ -35,6 +35,6 @@ routed figures from route_02 on are the signoff command's, with its corner extra
    release build 5, rof_top, c1309e2, "GDS, SIGNOFF PASS under --release; make clock-tree-flat FAIL (bc_clk trunk 1.414 ns against 1.4)", +0.454, 0, +0.065 (fast), 0, 0, "482,910", release_1_0.rst
    release build 6, rof_top, 7782f22, "GDS, SIGNOFF PASS under --release, every own check passes (release 1.0); full run PASS on the identical trial layout", +0.618, 0, +0.070 (fast), 0, 0, "482,567", release_1_0.rst
    release 1.1 run 1, rof_partition, 583a3a1, "base GDS; ECO stage FAIL (capacitance 0.3007 pF against 0.3 on a synchronizer flop it did not find)", +0.394 (ECO's own check), 0, +0.064 (fast), 0, not run, , release_1_1.rst
-   release 1.1 build 4, rof_partition, ab38719, "GDS (variant eco), SIGNOFF PASS in full (28 checks, lock not applicable)", +0.394, 0, +0.064 (fast), 0, 0, "546,165", release_1_1.rst
-   release 1.1 build 4, rof_top, 89a3f47, "GDS; make check-spares FAIL (spares 2.09% of the standard cells); sign-off runs not ended at the record", +0.057, 0, +0.069 (fast), 0, not run, "502,233", release_1_1.rst
+   release 1.1 build 4, rof_partition, ab38719, "GDS (variant eco), SIGNOFF PASS in full (28 checks) and under --release (29), lock not applicable", +0.394, 0, +0.064 (fast), 0, 0, "546,165", release_1_1.rst
+   release 1.1 build 4, rof_top, 89a3f47, "GDS; full run FAIL clocks (clock slew 275.8 ps at typ against 150); spares 2.09% of the standard cells (check-spares FAIL); release run not ended at the record", +0.057, 0, +0.069 (fast), 0, not run, "502,233", release_1_1.rst
    spare ECO trial, rof_partition, d736b85, "variant spare_eco; frozen, equiv and slack PASS", +0.394, 0, +0.064 (fast), 0, not run, , release_1_1.rst

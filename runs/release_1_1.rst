@@ -78,9 +78,19 @@ stopped at once).
 The fourth run, on commit 89a3f47, started at 19:09 UTC with the partition reused as it was.
 
 It reused the partition's stages, passed the partition's full run and built the top in 34
-minutes. ``scripts/check_spares.tcl``, run by hand on the top's final database, fails the area item
-(2.09%, below), so the run's ``check-spares`` step will fail when it comes. The run's state at
-19:58 UTC, when this record was written (``make signoff``'s step lines, and the sign-off runs still
+minutes. The partition's release run then gave SIGNOFF PASS (29 checks, lock not applicable). The
+top's full run failed its clocks check:
+
+.. code-block:: text
+
+   FAIL  clocks       26 of 28 items passed, 1092 s
+           fail slew/func/typ_1p20V_25C: 275.8 ps (at most 150), u_event_builder/frag_data_sample[96]$_DFF_P_/CLK; 2 of 3506 pins over
+
+Release 1.0's top passed the same check. The spares are placed after the clock tree, and their
+legalization may move a leaf buffer of the tree away from its sinks; that was not traced before this
+record was written. ``scripts/check_spares.tcl``, run by hand on the top's final database, fails
+the area item (2.09%, below), so the run's ``check-spares`` step will fail too. The run's state at
+20:06 UTC, when this record was written (``make signoff``'s step lines, and the sign-off runs still
 going with the checks they had ended):
 
 .. code-block:: text
@@ -90,12 +100,12 @@ going with the checks they had ended):
      partition-full | signoff: signoff-partition-full passed in 1719 s
    signoff: signoff-top-record passed in 500 s
    layout-checks | signoff: partition-clock passed in 25 s
-   signoff-top-release: running, 7 checks ended so far
-   signoff-partition-release: running, 9 checks ended so far
-   signoff-top-full: running, 12 checks ended so far
+   signoff-top-release: running, 14 checks ended so far
+   signoff-partition-release: SIGNOFF PASS rof_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   signoff-top-full: running, 23 checks ended so far, failed: clocks 
 
-The top's release and full runs, the partition's release run and most of the own checks had not
-ended then.
+The top's release and full runs and most of the own checks had not ended then, and the stop of the
+session ends them.
 
 Spare cells
 -----------
@@ -206,8 +216,10 @@ all 8 PASS), against release 1.0's release run.
      - 1,890,363 um
 
 The top's worst setup path at slow fell from +0.618 to +0.057 ns, from
-``u_clock_reset/part_ready_sample[3]`` to ``u_event_builder/credit[1]``. Its cause was not traced
-before this record was written. The top's IR drop and its other checks come from its release and
+``u_clock_reset/part_ready_sample[3]`` to ``u_event_builder/credit[1]``. Its largest stage is
+``u_event_builder/_08812_``, a ``sg13g2_nor2_1`` that drives 168 fF with 2.12 ns of slew (1.69 ns
+of delay), followed by a ``sg13g2_inv_1`` at 1.22 ns, both left at their size by repair. Why the
+net is this long in this build was not traced before this record was written. The top's IR drop and its other checks come from its release and
 full runs, which had not ended.
 
 Metal-only ECO trial

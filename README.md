@@ -16,8 +16,10 @@ partition's ECO stage and views. Its release build must be `make signoff` in a f
 empty build folder, ended with every step passed in one go. The first such run (commit 583a3a1)
 stopped at the partition's ECO stage, on a name lookup fixed in ab38719. The same clone, brought to
 each fix with `git pull`, then met a hold-repair stop at the top, fixed in 7f17e45 and 89a3f47, and
-its fourth build shows the top's spares at 2.09% of its standard-cell area, over the plan's 2%, so
-`make check-spares` fails there. runs/release_1_1.rst records each run, and the table below gives
+its fourth build signs the partition off in full and under `--release`, while the top fails two
+things: its spares come to 2.09% of its standard-cell area, over the plan's 2% (`make
+check-spares`), and its full run's clocks check finds two clock pins of the event builder at 275.8 ps
+of slew at typical against 150. runs/release_1_1.rst records each run, and the table below gives
 its figures where they are in.
 
 **Release 1.0 is the sources of commit 7782f22**, signed off at both levels (runs/release_1_0.rst).
@@ -35,7 +37,7 @@ runs/release_1_1.rst (commit 89a3f47), with spares; its rows are the ones that i
 
 | Target (the specification's unless said) | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS in full and under `--release` | both PASS (29 and 30 checks) | release build |
+| Sign-off, partition | SIGNOFF PASS in full and under `--release` | both PASS (29 and 30 checks); with the spares both PASS (28 and 29 checks, lock not applicable in a clone without the lock) | release build; 1.1 build 4 |
 | Sign-off, top | SIGNOFF PASS in full and under `--release` | release PASS (31 checks); full PASS (31 checks, the kit's extra DRC rules included), run on the same layout built in the working clone, since `make signoff`'s own full run could not end within the session | release build |
 | Setup, partition, every mode and corner | WNS >= 0 | +0.417 ns (func, slow); +3.020 typ; +3.387 fast; shift +5.776 slow | release build |
 | Hold, partition | WNS >= 0 | +0.071 ns (fast), +0.119 typ, +0.193 slow | release build |
@@ -87,9 +89,12 @@ stricter antenna deck finds nothing at either level. The top's scan chains are b
 Open, or weaknesses found and listed:
 
 - Release 1.1 is not declared: no `make signoff` of its sources has ended with every step passed in
-  one go. The top's spares come to 2.09% of its standard-cell area on its fourth build, over the
-  plan's 2% (`make check-spares` fails). The fix is a smaller island or a tighter cover, and then a
-  fresh clone's run.
+  one go. On its fourth build the top's spares come to 2.09% of its standard-cell area, over the
+  plan's 2% (`make check-spares` fails), and the top's clocks check fails on two clock pins of
+  `u_event_builder` at 275.8 ps of slew at typical (150 allowed), which release 1.0 met; the spares
+  are legalized after the clock tree, which may have moved a leaf buffer (not traced). The fixes are
+  a smaller island or a tighter cover and a tree left in place while the spares are legalized, and
+  then a fresh clone's run.
 - No `make signoff` has yet ended the top's full run (the kit's extra DRC rules, about two hours)
   inside itself. For release 1.0 it passed when run in the working clone on a build whose
   `6_final.def` is the release build's (runs/release_1_0.rst).
@@ -127,7 +132,7 @@ Python module (`$PYTHON_EXE`), Python 3 with pytest, and the IHP SG13G2 kit in `
 The test command is `make ci` (CI calls it through `.ci/run`). It checks the model, runs
 `signoff run --only lock,design,bench,mutants,coverage` at both levels, takes the partition through
 global placement with its checks, synthesizes the top, runs the project's own checks and their
-self-tests, and runs `signoff run --early` at both levels, in about 8 minutes.
+self-tests, and runs `signoff run --early` at both levels, in about 15 minutes (873 s at commit c16cdbb).
 
 `make signoff` rebuilds both levels from the sources to GDS and the hand-off views, and then runs
 `signoff run` on each level in full and under the release bars (`--release`), and the project's own
