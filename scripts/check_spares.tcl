@@ -82,7 +82,7 @@ proc cell_class {master} {
 }
 
 # Group the spare cells by island
-set roles [dict create {*}$::rof_spare_roles]
+set roles [dict create {*}[rof_spare_level_roles $design]]
 set islands {}
 set spares {}
 set is_spare [dict create]

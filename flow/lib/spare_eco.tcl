@@ -88,7 +88,7 @@ set reach [expr {round($reach_um * $dbu)}]
 puts "Spare ECO: [$block getName] from $::env(ROF_STAGE_ODB), change file $change_file"
 
 # Index the spares by island and role
-set roles [dict create {*}$::rof_spare_roles]
+set roles [dict create {*}[rof_spare_level_roles [$block getName]]]
 set islands [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^spare_(i[0-9]+)_(.+)$} [$inst getName] -> island role] && [dict exists $roles $role]} {

@@ -5,7 +5,7 @@
 # is a fixed set of cells named spare_<island>_<role>, with its inputs tied low through the
 # island's own tie cells and its outputs open.
 
-# Roles and masters of one island, in the order in which they are placed and tied
+# Roles and masters of one island of the partition, in the order in which they are placed and tied
 set ::rof_spare_roles {
   inv_0   sg13g2_inv_1
   inv_1   sg13g2_inv_2
@@ -19,6 +19,29 @@ set ::rof_spare_roles {
   xor2_0  sg13g2_xor2_1
   dfrbp_0 sg13g2_dfrbp_1
 }
+# The top's island leaves out the OAI21: the plan asks for an AOI21 or an OAI21, and the top's
+# islands came to 2.09% of its standard-cell area on release 1.1's fourth build, over the plan's 2%.
+set ::rof_spare_top_roles {
+  inv_0   sg13g2_inv_1
+  inv_1   sg13g2_inv_2
+  nand2_0 sg13g2_nand2_1
+  nand2_1 sg13g2_nand2_1
+  nor2_0  sg13g2_nor2_1
+  nor2_1  sg13g2_nor2_1
+  a21oi_0 sg13g2_a21oi_1
+  mux2_0  sg13g2_mux2_1
+  xor2_0  sg13g2_xor2_1
+  dfrbp_0 sg13g2_dfrbp_1
+}
+
+# Return the roles and masters of one island of a level, by the level's design name
+proc rof_spare_level_roles {design} {
+  if {$design eq "rof_top"} {
+    return $::rof_spare_top_roles
+  }
+  return $::rof_spare_roles
+}
+
 set ::rof_spare_tie sg13g2_tielo
 # Liberty's default_max_fanout is 8, so a tie cell drives at most 8 spare inputs
 set ::rof_spare_tie_fanout 8
@@ -255,7 +278,7 @@ proc rof_spare_supply {block type} {
 # dont_touch cells alone. The cells are placed side by side around the point, on the row that
 # holds it and the one above, and detailed placement legalizes them. Every spare, tie cell and
 # tie net is dont_touch.
-proc rof_spare_insert {radius_um} {
+proc rof_spare_insert {radius_um {roles ""}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -263,6 +286,9 @@ proc rof_spare_insert {radius_um} {
     if {[string match spare_* [$inst getName]]} {
       utl::error FLW 973 "Spares: the block already holds [$inst getName]"
     }
+  }
+  if {$roles eq ""} {
+    set roles $::rof_spare_roles
   }
   set power [rof_spare_supply $block POWER]
   set ground [rof_spare_supply $block GROUND]
@@ -283,7 +309,7 @@ proc rof_spare_insert {radius_um} {
     # Spare cells, then the input pins that they need tied
     set insts {}
     set pins {}
-    foreach {role master_name} $::rof_spare_roles {
+    foreach {role master_name} $roles {
       set master [$db findMaster $master_name]
       if {$master eq "NULL"} {
         utl::error FLW 975 "Spares: no master $master_name"

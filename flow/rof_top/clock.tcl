@@ -9,6 +9,85 @@ set ::clock_tree_built 1
 read_sdc $::env(ROF_SDC)
 estimate_parasitics -placement
 
+# Move register sinks that the tree builder hung far out on an inner net to a nearby leaf
+# On release 1.1's fourth build the builder clocked u_event_builder/frag_data_sample[96] and
+# [105] from the level-6 net clknet_6_10_0_clktap_core_clk_net_regs, whose buffer stood 1.1 mm
+# away; sign-off then read 275.8 ps of slew at their clock pins at typical, against 150. Each
+# register clock pin on an inner net (clknet_<level>_<index>_<n>_<tree>) farther than the limit
+# from the net's driver goes to the nearest leaf net of the same tree (clknet_leaf_<n>_<tree>)
+# that has room under the fanout limit and whose driver lies within reach of the pin. Such a
+# sink then gets a leaf's latency, as its neighbours do.
+proc rof_rehang_far_sinks {limit_um reach_um fanout} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set leaves {}
+  set inner {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    if {[regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> tree]} {
+      dict lappend leaves $tree $net
+    } elseif {[regexp {^clknet_[0-9]+_[0-9]+_[0-9]+_(.+)$} [$net getName] -> tree]} {
+      lappend inner [list $net $tree]
+    }
+  }
+  set moved 0
+  set left 0
+  foreach entry $inner {
+    lassign $entry net tree
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found dx dy
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || [[$iterm getMTerm] getName] ne "CLK" || [[[$iterm getInst] getMaster] isBlock]} continue
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]
+      if {$distance <= $limit_um} continue
+      set best ""
+      set best_distance 0
+      if {[dict exists $leaves $tree]} {
+        foreach leaf [dict get $leaves $tree] {
+          set loads 0
+          set leaf_driver ""
+          foreach pin [$leaf getITerms] {
+            if {[$pin isOutputSignal]} {
+              set leaf_driver $pin
+            } else {
+              incr loads
+            }
+          }
+          if {$leaf_driver eq "" || $loads >= $fanout} continue
+          lassign [$leaf_driver getAvgXY] found lx ly
+          set d [expr {(abs($x - $lx) + abs($y - $ly)) / double($dbu)}]
+          if {$d <= $reach_um && ($best eq "" || $d < $best_distance)} {
+            set best $leaf
+            set best_distance $d
+          }
+        }
+      }
+      set name "[[$iterm getInst] getName]/CLK"
+      if {$best eq ""} {
+        utl::warn FLW 943 [format "Clock sinks: %s stands %.0f um from the driver of %s, and no leaf has room within %.0f um" \
+          $name $distance [$net getName] $reach_um]
+        incr left
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $best
+      puts [format "Clock sinks: %s moved from %s (driver %.0f um away) to %s (driver %.0f um away)" \
+        $name [$net getName] $distance [$best getName] $best_distance]
+      incr moved
+    }
+  }
+  puts "Clock sinks: $moved register clock pins moved to leaves, $left left on inner nets"
+}
+rof_rehang_far_sinks 250 200 8
+estimate_parasitics -placement
+
 # Split clock nets over the fanout limit
 rof_split_clock_fanout 8 sg13g2_buf_16
 detailed_placement

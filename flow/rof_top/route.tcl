@@ -145,9 +145,13 @@ rof_block_load_diodes
 rof_port_diodes
 
 # Place the spare-cell islands
-# Every logic cell stands within 185 um of an island here, which leaves 15 um of the 200 um
-# reach for legalization and for the cells that repair adds.
-rof_spare_insert 185
+# Every logic cell stands within 190 um of an island here, which leaves 10 um of the 200 um
+# reach for legalization and for the cells that repair adds: at 185 um on release 1.1's fourth
+# build, the farthest logic cell of the final layout stood 186.5 um from its island. The island
+# is the top's own, without the OAI21 (flow/lib/spares.tcl), and the wider cover takes fewer
+# islands: at 185 um with the partition's island the spares came to 2.09% of the top's
+# standard-cell area, over the plan's 2%.
+rof_spare_insert 190 [rof_spare_level_roles rof_top]
 
 # Keep repair off the stub between each partition output and its buffer
 # Hold repair of release 1.1's first top build tried to put a buffer on the stub from
