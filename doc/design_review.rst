@@ -259,7 +259,8 @@ Spare cells
 
 The plan for spare cells and metal-only changes (the specification's section on spare cells) was
 reviewed in the same way before release 1.1, on trial placements of the islands on release 1.0's
-routing databases (42 islands in the partition, 52 in the top). The findings below are S1 to S8.
+routing databases (42 islands in the partition, 52 in the top). The findings below are S1 to S8; S9 comes from
+the fourth release build of 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +325,8 @@ routing databases (42 islands in the partition, 52 in the top). The findings bel
      - The specification states the margin as small. ``make check-spares`` measures every logic
        cell's distance on the final layout and fails over 200 um.
      - ``make check-spares``
-     - 193.2 um in the partition, 186.5 um in the top (release 1.1's fourth build)
+     - 193.2 um in the partition (cover 185 um), 192.3 um in the top (cover 190 um), release 1.1's
+       fifth build
    * - S7
      - ``connect near`` picks a spare for each reference cell, so an AND written against two cells
        gets two NAND2, each with an input still tied.
@@ -336,11 +338,25 @@ routing databases (42 islands in the partition, 52 in the top). The findings bel
    * - S8
      - The top's spares come to 1.82% against the 2% ceiling, and 58 islands would exceed it.
      - low
-     - The island count follows from the reach. ``make check-spares`` fails outside 1 to 2%.
+     - The island count follows from the reach. ``make check-spares`` fails outside 1 to 2%. The
+       fourth build's top needed 61 islands (2.09%). The top's island now leaves out the OAI21
+       (158 um2 against 167) and its cover is 190 um, which takes 55 islands.
      - ``make check-spares``
-     - open: the top of release 1.1's fourth build has 61 islands, 2.09%, and its clocks check
-       failed on two clock pins at 275.8 ps of slew, possibly from the spares' legalization after
-       the clock tree (not traced)
+     - closed on the fifth build: 55 islands, 8,681.9 um2, 1.79%, farthest logic cell 192.3 um
+   * - S9
+     - The fourth build's top failed sign-off's clocks check on two clock pins at 275.8 ps of slew
+       at typical (150 allowed), which the review's first guess put on the spares' legalization.
+     - medium
+     - Traced on that build's databases: the spares did not cause it. The top's placement had
+       moved u_event_builder/frag_data_sample[96] and [105] to about (2070, 1384) um, and the tree
+       builder hung them on the level-6 net clknet_6_10_0_clktap_core_clk_net_regs, whose buffer
+       stood 1.1 mm away (release 1.0's tree put one flop 341 um from a level-6 buffer). The top's
+       clock stage now moves every register clock pin on an inner net more than 250 um from its
+       driver to the nearest leaf of the same tree with room under the fanout limit
+       (``rof_rehang_far_sinks`` in flow/rof_top/clock.tcl): on the fifth build it moved those two
+       pins to leaves 88 and 110 um away.
+     - sign-off's clocks check
+     - closed on the fifth build: clocks passes (28 of 28 items)
 
 The bench results are those of ``scripts/run_bench.sh`` and ``signoff run --only bench`` on the RTL
 at the commit that adds this status. The layout findings R11, R12 and R14 name the runs in

@@ -557,23 +557,82 @@ What the test does not cover:
 * After a core or bc reset the lost count is held only to the accept-count gap as an upper bound.
   The cause flag is checked exactly.
 * No drain time-out happens, so the ``STOPPED`` path is left to the ``r7_stop_offsets`` run.
-* ``make netlist-stop-restart`` now runs seeds 1 to 10, but has not yet run on a release 1.1
-  build. On the route_04 databases seeds 1 to 10 passed on RTL (33,483 to 36,369 core cycles) and
-  seeds 1 to 4 on the netlists, each with the same figures as on RTL; release 1.0's build ran seed
-  2 only.
+* The figures above are seed 2's. ``make netlist-stop-restart`` runs seeds 1 to 10 on the final
+  netlists of both levels; the table below gives release 1.1's. On the route_04 databases seeds 1
+  to 10 passed on RTL within the same range of core cycles (33,483 to 36,369), and release 1.0's
+  build ran seed 2 alone.
+
+.. list-table:: stop_restart on the final netlists of release 1.1's fifth build, seeds 1 to 10 (``make netlist-stop-restart``, run in a copy at 0efb3e7 whose layouts are that build's byte for byte)
+   :header-rows: 1
+
+   * - Seed
+     - Core cycles for the 80 stops
+     - Accepts, records, words
+     - Lost, cut, empty mask
+     - Bad records
+   * - 1
+     - 33,653
+     - 1923, 1674, 14,587
+     - 53, 6, 1169
+     - 0
+   * - 2
+     - 35,163
+     - 1913, 1682, 15,874
+     - 48, 7, 1119
+     - 0
+   * - 3
+     - 33,483
+     - 1961, 1712, 14,242
+     - 53, 2, 1207
+     - 0
+   * - 4
+     - 35,109
+     - 1913, 1662, 15,648
+     - 55, 5, 1171
+     - 0
+   * - 5
+     - 34,159
+     - 1852, 1597, 15,161
+     - 65, 5, 1059
+     - 0
+   * - 6
+     - 35,733
+     - 1997, 1760, 15,605
+     - 44, 6, 1170
+     - 0
+   * - 7
+     - 36,369
+     - 1895, 1641, 16,457
+     - 59, 4, 1088
+     - 0
+   * - 8
+     - 35,253
+     - 2001, 1737, 15,705
+     - 71, 3, 1177
+     - 0
+   * - 9
+     - 35,916
+     - 2120, 1856, 15,173
+     - 61, 5, 1387
+     - 0
+   * - 10
+     - 34,924
+     - 1915, 1664, 15,266
+     - 57, 6, 1125
+     - 0
 
 Spare cells and metal-only changes
 ----------------------------------
 
 Both levels carry islands of spare cells in their base layers (the specification's section on
 spare cells gives the plan). Every placed logic cell lies within 200 um of an island. Each island
-holds two inverters, two NAND2, two NOR2, an AOI21, an OAI21, a MUX2, an XOR2 and a flop with
-asynchronous reset, named ``spare_<island>_<role>`` (for example ``spare_i17_nand2_0``), with every
+holds two inverters, two NAND2, two NOR2, an AOI21, an OAI21 (in the partition only), a MUX2, an
+XOR2 and a flop with asynchronous reset, named ``spare_<island>_<role>`` (for example ``spare_i17_nand2_0``), with every
 input tied low through the island's own ``sg13g2_tielo`` cells and every output open. ``make
 check-spares`` prints each island's centre, and runs/release_1_1_spares.txt lists them for the
-fourth build of release 1.1.
+fifth build of release 1.1.
 
-.. list-table:: Spares in the fourth build of release 1.1 (``scripts/check_spares.tcl`` on the final layouts)
+.. list-table:: Spares in the fifth build of release 1.1 (``scripts/check_spares.tcl`` on the final layouts)
    :header-rows: 1
 
    * - Level
@@ -587,10 +646,10 @@ fourth build of release 1.1.
      - 7,010.8 um2 (1.31%)
      - 193.2 um
    * - ``rof_top``
-     - 61
-     - 854
-     - 10,182.4 um2 (2.09%, over the 2% of the plan)
-     - 186.5 um
+     - 55
+     - 715
+     - 8,681.9 um2 (1.79%)
+     - 192.3 um
 
 To make a change with them, write a change file of plain lines and run the stage on the released
 routed database of the level. A line starting with ``#`` is a comment.

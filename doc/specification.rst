@@ -609,7 +609,11 @@ its partition's clock pin: down into the middle of the band between the partitio
 FIFO SRAMs, along it, and down to the pin, the two middle partitions' trunks running away from their
 pins and back so that all eight have the same buffers and wire. The gate row itself runs through
 the FIFO SRAMs east of the centre, where trunk buffers were moved up to 133 um off their places. The top's own registers and the FIFO SRAMs are
-delayed at the tap of their tree to the mean latency of the partitions' registers.
+delayed at the tap of their tree to the mean latency of the partitions' registers. Before that,
+every register clock pin that the tree builder left on an inner net of the top's trees more than
+250 um from the net's driver is moved to the nearest leaf of the same tree that drives fewer than
+eight pins and stands within 200 um (``rof_rehang_far_sinks`` in flow/rof_top/clock.tcl), since a
+sink hung 1.1 mm out failed sign-off's clock slew bar on release 1.1's fourth build.
 
 Spare cells
 -----------
@@ -621,9 +625,9 @@ mouth buffers stand, and ``make check-spares`` checks the final layouts against 
 
 Every placed logic cell must lie within 200 um (Manhattan, cell centre to island centre) of an
 island. The routing stage gathers the logic cells in 10 um bins, adds the bins of every row at
-least 200 um long, and chooses islands until every bin lies within 185 um of one. A cell can stand
-7 um from its bin's centre and legalization moves an island's centre by up to about 11 um, so the
-margin is small, and ``make check-spares`` measures the result on the final layout. The open rows count because repair after global routing buffers long
+least 200 um long, and chooses islands until every bin lies within 185 um of one in the partition
+and 190 um in the top. A cell can stand 7 um from its bin's centre and legalization moves an
+island's centre by up to about 11 um, so the margin is small, and ``make check-spares`` measures the result on the final layout. The open rows count because repair after global routing buffers long
 wires where no logic stood before, while the narrow rows in the top's channels count only where
 logic stands. In the partition
 the islands stand in the north region, down the logic column, in the SRAM channels and in the
@@ -632,7 +636,9 @@ the output FIFO and the AHB slave, at the tops of the channels between the parti
 strip below them, which holds the partitions' pin buffers.
 
 Each island holds the cells below, named ``spare_<island>_<role>`` with islands numbered ``i00``
-upwards from the south-west, so that a change file names a spare by its island and role.
+upwards from the south-west, so that a change file names a spare by its island and role. The top's
+islands leave out ``o21ai_0``: the plan asks for an AOI21 or an OAI21, and with both the top's
+spares came to 2.09% of its standard-cell area on release 1.1's fourth build.
 
 .. list-table::
    :header-rows: 1
@@ -649,7 +655,7 @@ upwards from the south-west, so that a change file names a spare by its island a
    * - ``nor2_0``, ``nor2_1``
      - ``sg13g2_nor2_1``
      - gating, with ``inv`` an OR
-   * - ``a21oi_0``, ``o21ai_0``
+   * - ``a21oi_0``, ``o21ai_0`` (partition only)
      - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
      - a term added to a condition
    * - ``mux2_0``
@@ -673,7 +679,8 @@ or moves them. They are placed once the clock tree is built, so that the tree bu
 dont_touch flop (ODB-0370 in the sign-off command's notes), never meets them. Their supply pins are connected when they are created, because
 ``global_connect`` skips dont_touch cells. They are on no scan chain, so the scan
 checks, the shift simulation and the chain balance are the same as without them. An island is
-167 um2, and the spares must come to between 1 and 2% of each level's standard-cell area.
+167 um2 in the partition and 158 um2 in the top (21 tied inputs there, still three tie cells), and
+the spares must come to between 1 and 2% of each level's standard-cell area.
 
 Sequential changes. A spare flop that takes part in a change is taken off its tie net at ``CLK``
 and joined to a leaf net of its domain's clock tree within the island's reach that drives fewer

@@ -282,8 +282,9 @@ unless said):
 * Top scan chains: core_clk 3053 to 3635 flops, bc_clk 2232, link_clk 388, hclk 98 (as in build 4;
   the stitching did not change).
 
-The layout pictures runs/rof_top_route.png and runs/rof_partition_route.png are of this layout
-(``make pictures``; the top's on the trial build, whose ``6_final.def`` is the release build's).
+The layout pictures runs/rof_top_route.png and runs/rof_partition_route.png were of this layout
+(``make pictures``; the top's on the trial build, whose ``6_final.def`` is the release build's) up
+to commit 7782f22; they now show release 1.1's layouts (runs/release_1_1.rst).
 
 The top's setup slack at the slow corner rose from +0.453 ns (build 4) to +0.618 ns, and hold at the
 fast corner fell from +0.081 to +0.070 ns. The top gained 1,296 buffers beside pins (552 input

@@ -107,12 +107,79 @@ going with the checks they had ended):
 The top's release and full runs and most of the own checks had not ended then, and the stop of the
 session ends them.
 
+What the fourth build's two top failures came from
+--------------------------------------------------
+
+The clock slew was traced on the fourth build's databases after this record's first version. The
+spares did not cause it. The top's global placement had put ``u_event_builder/frag_data_sample[96]``
+and ``[105]`` at about (2070, 1384) um (release 1.0's at (1839, 1796) um), and the tree builder hung
+both on the level-6 net ``clknet_6_10_0_clktap_core_clk_net_regs``, whose ``sg13g2_buf_16`` stood at
+(1309, 1788) um, 1.1 mm away; that is in ``4_1_cts.odb``, before any spare exists. Release 1.0's
+tree had done the same to one flop, 341 um from its level-6 buffer, which passed. Commit 0efb3e7
+adds ``rof_rehang_far_sinks`` to the top's clock stage (flow/rof_top/clock.tcl): each register clock
+pin on an inner net of a tree more than 250 um from the net's driver moves to the nearest leaf of
+the same tree whose driver is within 200 um and which drives fewer than eight pins. On the fifth
+build it moved those two pins to ``clknet_leaf_328`` and ``clknet_leaf_324``, whose buffers stand 88
+and 110 um away.
+
+For the spares' share, the same commit gives the top an island of its own without the OAI21 (the
+plan asks for an AOI21 or an OAI21), 158 um2 against 167, and a cover of 190 um in place of 185,
+which leaves 10 um of the 200 um reach. The partition's island and cover are unchanged, and its
+routing-preparation log on the fourth build's clock-tree database repeated that build's line for
+line, so the partition's layout stays the one already signed off.
+
+Before the release build, the top was rebuilt from its clock-tree stage in a copy of the
+repository at 0efb3e7 whose build folder held the fourth build's partition (its stage stamps set by
+hand to the new content, so that nothing else ran). That trial gave the figures below for the top;
+its full sign-off run passed every check that it reached (clocks 28 of 28, slack, electrical,
+constrained, and the rest up to mutants) except ``lvs``, which stopped on the partition macro
+because the copy held no sign-off run of the partition, and was stopped during ``drc`` to leave the
+cores to the release build. The own checks ``scan-shift``, ``reset-x``, ``handoff-check`` and its
+self-test, ``check-layout``, ``check-tm2``, ``check-floorplan-top``,
+``check-scan-balance-selftest``, ``check-spares`` and its self-test, ``netlist-stop-restart``
+(seeds 1 to 10), ``spare-eco-selftest`` and ``antenna-strict`` all passed on it. The release build's
+top ``6_final.def`` is byte for byte the trial's.
+
+Attempt 5: fresh clone of 0efb3e7, one go
+-----------------------------------------
+
+A fresh clone of 0efb3e7, with ``build/`` linked to an empty folder and no lock beside it, started
+``SIGNOFF_CORES=6 make signoff`` at 20:59 UTC. The partition's base and ECO gave the fourth build's
+databases again: ``6_final.def`` and ``6_final.v`` of the base, and the ECO variant's
+``6_final.def``, equal byte for byte to the fourth build's, and its full run's 14 recorded figures
+equal too. The step lines:
+
+.. code-block:: text
+
+   signoff: build-partition passed in 11838 s
+     partition-full | signoff: signoff-partition-full passed in 1523 s
+     partition-full | SIGNOFF PASS rof_partition: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   signoff: build-top passed in 2376 s
+   signoff: signoff-top-record passed in 413 s
+   signoff: signoff-top-release passed in 1885 s
+   SIGNOFF PASS rof_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   signoff: reset-gating-report passed in 150 s
+   layout-checks | signoff: partition-clock passed in 26 s
+   layout-checks | signoff: antenna-strict passed in 2214 s
+   signoff-partition-release: SIGNOFF PASS rof_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+At 01:45 UTC, when this part of the record was written, the top's full run had passed 26 checks
+and failed none, and the flat checks from ``flat-timing`` on and the layout checks from
+``scan-shift`` on were still running; ``make signoff`` had not ended.
+
+The partition took 197 minutes where the first attempt took 145 to the same point: the top trial,
+its checks and a CI run shared the machine for most of it (load 7 to 10 on 15 cores), and detailed
+routing again spent about an hour on its last violations. Those stand at one spot, a channel mouth
+of ``u_derandomizer`` at about (668 to 676, 918 to 922) um (shorts on Metal2 between
+``channel_mouth_*`` buffer nets, their neighbours and VSS, in the first attempt's reports), whose
+nearest island (i22) is 144 um away.
+
 Spare cells
 -----------
 
-``scripts/check_spares.tcl`` on the fourth build's final layouts (the partition's base database,
-whose ECO moves no spare). The island lines are in
-runs/release_1_1_spares.txt.
+``make check-spares`` (scripts/check_spares.tcl) on the fifth build's final layouts: the
+partition's ECO variant, whose spares are those of its base, and the top. The island lines are in
+runs/release_1_1_spares.txt. The fourth build's top is given beside it.
 
 .. list-table::
    :header-rows: 1
@@ -120,41 +187,45 @@ runs/release_1_1_spares.txt.
    * - Figure
      - Partition
      - Top
-   * - islands, spare cells (14 to an island, 3 of them tie cells)
-     - 42, 588
+     - Top, fourth build
+   * - islands, spare cells
+     - 42, 588 (14 to an island, 3 of them tie cells)
+     - 55, 715 (13 to an island, 3 of them tie cells)
      - 61, 854
    * - spare area, share of the standard cells
      - 7,010.8 um2, 1.31%
-     - 10,182.4 um2, 2.09% (FAIL, the plan allows 2%)
+     - 8,681.9 um2, 1.79%
+     - 10,182.4 um2, 2.09% (over the plan's 2%)
    * - standard cells without spares
-     - 535,605.4 um2
+     - 535,616.3 um2
+     - 486,154.0 um2
      - 486,596.7 um2
    * - farthest logic cell from an island
      - 193.2 um (a tie cell beside SRAM bank 2)
+     - 192.3 um (``u_event_builder/ledger_lost[4][9]``)
      - 186.5 um
    * - core utilization with and without spares
-     - 69.07%, 68.65%
-     - 88.98%, 88.86% (partitions counted as macros)
+     - 69.08%, 68.66%
+     - 88.95%, 88.85% (partitions counted as macros)
+     - 88.98%, 88.86%
 
-The top needed 61 islands where a trial cover of release 1.0's top routing database needed 52: 38
-in the strip above the partitions, 17 in the 19 um strip below them and 6 in the channels. Every
-row of 200 um or more counts, and both strips are 4140 um long, so they take most of the islands.
-The top's share is over the plan's 2%, and ``make check-spares`` will fail on it. It needs a smaller island (one of the AOI21
-and OAI21, as the plan allows, saves 9 um2) or a better cover, and a new build.
+The top's cover took 57, 55 and 58 islands in its three orders at 190 um, where the fourth build's
+took 61 at 185 um: the two strips of 4140 um, above and below the partitions, hold most of them,
+since every row of 200 um or more counts.
 
 Against release 1.0
 -------------------
 
-The partition's full sign-off run of the fourth build (``signoff run signoff/rof_partition.toml
---record -j 6``, 28 checks, the kit's extra DRC rules included) against release 1.0's. Slack is
-the worst over both modes unless said.
+The partition's full sign-off run of the fifth build (``signoff run signoff/rof_partition.toml
+--record -j 6``, 28 checks, the kit's extra DRC rules included) against release 1.0's. Its figures
+equal the fourth build's. Slack is the worst over both modes unless said.
 
 .. list-table::
    :header-rows: 1
 
    * - Partition
      - Release 1.0
-     - 1.1, build 4
+     - 1.1, build 5
    * - verdict
      - SIGNOFF PASS, 29 checks (lock compared)
      - SIGNOFF PASS, 28 checks (no lock beside the clone, so lock not applicable)
@@ -183,9 +254,9 @@ the worst over both modes unless said.
      - 1,910,170 um
      - 1,924,515 um
 
-The top's figures come from the fourth build's run of the checks that record them (``signoff run
+The top's figures come from the fifth build's run of the checks that record them (``signoff run
 signoff/rof_top.toml --record --only bench,size,placement,routing,power,slack,constrained,exceptions``,
-all 8 PASS), against release 1.0's release run.
+all 8 PASS), against release 1.0's release run, with the fourth build's beside them.
 
 .. list-table::
    :header-rows: 1
@@ -193,34 +264,46 @@ all 8 PASS), against release 1.0's release run.
    * - Top
      - Release 1.0
      - 1.1, build 4
+     - 1.1, build 5
    * - placed cells, cell area
      - 26,549, 482,567 um2
      - 28,057, 502,233 um2
+     - 27,892, 500,301 um2
    * - utilization (sign-off's)
      - 88.74%
      - 88.98%
+     - 88.95%
    * - setup, func, slow / typ / fast
      - +0.618 / +2.944 / +3.292 ns
      - +0.057 / +2.773 / +3.174 ns
+     - +0.804 / +2.641 / +3.073 ns
    * - setup, shift, slow / typ / fast
      - +4.629 / +6.269 / +7.196 ns
      - +5.228 / +6.601 / +7.352 ns
+     - +5.274 / +6.630 / +7.343 ns
    * - hold, slow / typ / fast
      - +0.284 / +0.152 / +0.070 ns
      - +0.244 / +0.140 / +0.069 ns
+     - +0.156 / +0.099 / +0.057 ns
    * - power on the workload
      - 231.9 mW
      - 234.5 mW
+     - 234.4 mW
    * - wire length
      - 1,814,425 um
      - 1,890,363 um
+     - 1,887,350 um
+   * - static IR drop, VDD and VSS
+     - 0.045%, 0.059%
+     - not reached
+     - 0.049%, 0.044% (the top's release run)
 
-The top's worst setup path at slow fell from +0.618 to +0.057 ns, from
-``u_clock_reset/part_ready_sample[3]`` to ``u_event_builder/credit[1]``. Its largest stage is
-``u_event_builder/_08812_``, a ``sg13g2_nor2_1`` that drives 168 fF with 2.12 ns of slew (1.69 ns
-of delay), followed by a ``sg13g2_inv_1`` at 1.22 ns, both left at their size by repair. Why the
-net is this long in this build was not traced before this record was written. The top's IR drop and its other checks come from its release and
-full runs, which had not ended.
+In the fourth build the top's worst setup path at slow, from ``u_clock_reset/part_ready_sample[3]``
+to ``u_event_builder/credit[1]``, had a ``sg13g2_nor2_1`` (``_08812_``) driving 168 fF with 2.12 ns
+of slew; it was not traced. In the fifth build the worst path at slow ends at
+``u_event_builder/command_seq[9]`` from the same start, at +0.804 ns. The worst hold at every corner
+is the scan path from ``u_event_builder/frag_data_sample[109]`` to ``frag_data_sample[120]``'s
+``SCD`` pin, at +0.057 ns fast, against release 1.0's +0.070.
 
 Metal-only ECO trial
 --------------------
@@ -282,23 +365,21 @@ stops with its own message before any routing (it runs in the layout checks of `
 Stop and restart, seeds 1 to 10
 -------------------------------
 
-``make netlist-stop-restart`` now runs seeds 1 to 10 on both levels' final netlists. It had not
-run on release 1.1's layouts when this record was written (it comes late in the layout checks of
-``make signoff``), so the integration notes keep route_04's figures for seeds 1 to 10 on RTL and
-release 1.0's seed 2 on the netlists.
+``make netlist-stop-restart`` runs seeds 1 to 10 on both levels' final netlists. In the top trial
+(a copy of the repository at 0efb3e7 whose final layouts are the fifth build's byte for byte) all
+ten passed in 1401 s, with 33,483 to 36,369 core cycles for the 80 stops, the same range as
+route_04's runs on RTL, and no bad record; the integration notes give each seed's figures. The
+fifth build's own run of the check comes late in its layout checks.
 
 What failed or went unchecked
 -----------------------------
 
-* Release 1.1 is not declared. No ``make signoff`` of its sources has ended in one go, and the
-  top's spares (2.09%) fail ``make check-spares``.
-* The fourth build's top full run, release runs and own checks had not ended when this record was
-  written; the status above says what had.
-* The spares doubled the partition's detailed routing time (50 to 98 minutes).
+* Release 1.1 is not declared at the time of this record: the fifth build's ``make signoff`` had not
+  ended (above).
+* The partition's detailed routing with the spares takes about twice release 1.0's time, most of it
+  on a handful of violations at one channel mouth of ``u_derandomizer`` (not traced).
 * ``make spare-eco-selftest``'s fanout case names ``core_reset_n``, which drives eight loads on
   this build. A build in which that net drives fewer would fail the self-test until the case names
   another net.
-* The trial change used two inverters, so no sequential spare change has been made, and the
-  stage's jumper-only antenna repair found nothing to repair.
-* The clock reports and ``make clock-tree-flat`` were not run on the ECO variant, whose router
-  moved the wires of 73 other nets, clock nets of the partition's taps among them.
+* The spare ECO trial ran on the fourth build's partition; the fifth build's partition is the same
+  layout byte for byte, and the trial was not repeated on it.

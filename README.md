@@ -8,19 +8,18 @@ four 512x32 two-port SRAMs each) stand in a row under the top (`rof_top`: trigge
 output FIFO on two 256x32 SRAMs, AHB-Lite slave, clock and reset control). Four clocks are
 asynchronous to each other: bc_clk 40.08 MHz, core_clk 117.5 MHz, link_clk 80 MHz and hclk 50 MHz.
 
-![Routed top level of release 1.1's fourth build: the top's cells in blue, clock nets in black, the partitions drawn as their abstracts](runs/rof_top_route.png)
+![Routed top level of release 1.1's fifth build: the top's cells in blue, clock nets in black, the partitions drawn as their abstracts](runs/rof_top_route.png)
 
 **Release 1.1 is not declared yet.** Its sources add spare-cell islands to both levels (42 in the
-partition, 61 in the top), a metal-only ECO stage that uses them, and content stamps for the
+partition, 55 in the top), a metal-only ECO stage that uses them, and content stamps for the
 partition's ECO stage and views. Its release build must be `make signoff` in a fresh clone with an
-empty build folder, ended with every step passed in one go. The first such run (commit 583a3a1)
-stopped at the partition's ECO stage, on a name lookup fixed in ab38719. The same clone, brought to
-each fix with `git pull`, then met a hold-repair stop at the top, fixed in 7f17e45 and 89a3f47, and
-its fourth build signs the partition off in full and under `--release`, while the top fails two
-things: its spares come to 2.09% of its standard-cell area, over the plan's 2% (`make
-check-spares`), and its full run's clocks check finds two clock pins of the event builder at 275.8 ps
-of slew at typical against 150. runs/release_1_1.rst records each run, and the table below gives
-its figures where they are in.
+empty build folder, ended with every step passed in one go. Four such runs stopped or failed
+(runs/release_1_1.rst); the fourth signed the partition off but its top failed the clocks check
+(two flops hung 1.1 mm from a tree buffer) and the spares' share (2.09%). Commit 0efb3e7 fixes both,
+and its fresh-clone run (the fifth build) had, at the time of this commit, passed the partition's sign-off in full and under `--release` (28
+and 29 checks) and the top's under `--release` (30 checks, lock not applicable without the lock
+beside the clone), with the top's full run, the flat checks and most of the layout checks still
+running. runs/release_1_1.rst records each run.
 
 **Release 1.0 is the sources of commit 7782f22**, signed off at both levels (runs/release_1_0.rst).
 To rebuild it, check out that commit in a fresh clone, link `build/` to an empty folder and run
@@ -32,19 +31,20 @@ To rebuild it, check out that commit in a fresh clone, link `build/` to an empty
 Figures are at the slow corner (1.08 V, 125 C) with the 5% derates and the specification's
 uncertainty, from the signoff command's extraction unless the row says otherwise. "Release build"
 is the `make signoff` of runs/release_1_0.rst, on the sources of commit 7782f22 (its sixth top
-build), which has no spare cells. "1.1 build 4" is the fourth `make signoff` of
-runs/release_1_1.rst (commit 89a3f47), with spares; its rows are the ones that it had reached.
+build), which has no spare cells. "1.1 build 5" is the fifth `make signoff` of
+runs/release_1_1.rst (commit 0efb3e7, fresh clone), with spares; its partition's layout is the
+fourth build's (89a3f47) byte for byte.
 
 | Target (the specification's unless said) | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS in full and under `--release` | both PASS (29 and 30 checks); with the spares both PASS (28 and 29 checks, lock not applicable in a clone without the lock) | release build; 1.1 build 4 |
+| Sign-off, partition | SIGNOFF PASS in full and under `--release` | both PASS (29 and 30 checks); with the spares both PASS (28 and 29 checks, lock not applicable in a clone without the lock) | release build; 1.1 builds 4 and 5 |
 | Sign-off, top | SIGNOFF PASS in full and under `--release` | release PASS (31 checks); full PASS (31 checks, the kit's extra DRC rules included), run on the same layout built in the working clone, since `make signoff`'s own full run could not end within the session | release build |
 | Setup, partition, every mode and corner | WNS >= 0 | +0.417 ns (func, slow); +3.020 typ; +3.387 fast; shift +5.776 slow | release build |
 | Hold, partition | WNS >= 0 | +0.071 ns (fast), +0.119 typ, +0.193 slow | release build |
 | Setup, top (partitions by their Liberty views) | WNS >= 0 | +0.618 ns (func, slow); +2.944 typ; +3.292 fast; shift +4.629 slow | release build |
 | Hold, top | WNS >= 0 | +0.070 ns (fast), +0.152 typ, +0.284 slow | release build |
-| Setup and hold with the spares, partition | WNS >= 0 | setup +0.394 ns (func, slow), +2.930 typ, +3.336 fast; hold +0.064 ns (fast); SIGNOFF PASS in full | 1.1 build 4 |
-| Setup and hold with the spares, top | WNS >= 0 | setup +0.057 ns (func, slow; `part_ready_sample[3]` to `credit[1]`), +2.773 typ, +3.174 fast; hold +0.069 ns (fast) | 1.1 build 4, its recording run of the top |
+| Setup and hold with the spares, partition | WNS >= 0 | setup +0.394 ns (func, slow), +2.930 typ, +3.336 fast; hold +0.064 ns (fast); SIGNOFF PASS in full | 1.1 build 5 |
+| Setup and hold with the spares, top | WNS >= 0 | setup +0.804 ns (func, slow; `part_ready_sample[3]` to `command_seq[9]`), +2.641 typ, +3.073 fast; hold +0.057 ns (fast) | 1.1 build 5, its recording run of the top |
 | Mutants caught, partition by its own bench (the bench that counts at a release) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | release build |
 | Mutants caught, top | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | release build |
 | Coverage of lines and branches, partition | 90% | 100% and 98.7% | release build |
@@ -70,10 +70,10 @@ runs/release_1_1.rst (commit 89a3f47), with spares; its rows are the ones that i
 | Enables of the partition clock gates | slack >= 0 | setup +4.879 ns, hold +1.190 ns (core_clk gates, worst of slow and fast) | release build, `make reset-gating-report` |
 | Cells of the whole block | about 87,000 (the plan's) | 92,130 standard cells over all levels (`all_levels_cells` of the top's run) | release build |
 | SRAM macros | 18 | 18: four `RM_IHPSG13_2P_512x32_c2_bm_bist` in each partition, two `RM_IHPSG13_2P_256x32_c2_bm_bist` in the top (sign-off's macros check) | release build |
-| Spare cells: every logic cell within reach of an island | 200 um | partition 193.2 um, top 186.5 um, on the final layouts | 1.1 build 4, `scripts/check_spares.tcl` |
-| Spare cells: share of the standard-cell area | about 1 to 2% (`make check-spares` holds it to 1.0 to 2.0%) | partition 1.31% (42 islands, 7,010.8 um2); top 2.09% (61 islands, 10,182.4 um2), FAIL | 1.1 build 4, `scripts/check_spares.tcl` |
-| Core utilization with and without the spares | reported | partition 69.07% and 68.65%; top 88.98% and 88.86% with the partitions as macros | 1.1 build 4, `scripts/check_spares.tcl` |
-| Metal-only change with spares, signed off against the release | frozen base layers, pins and outline; equivalence; slack | PASS: 0 cells added, removed, resized or moved, 83 nets rerouted; equivalence and slack (+0.394 ns setup, +0.064 ns hold) pass | 1.1 build 4's partition, runs/release_1_1.rst |
+| Spare cells: every logic cell within reach of an island | 200 um | partition 193.2 um, top 192.3 um, on the final layouts | 1.1 build 5, `make check-spares` |
+| Spare cells: share of the standard-cell area | about 1 to 2% (`make check-spares` holds it to 1.0 to 2.0%) | partition 1.31% (42 islands, 7,010.8 um2); top 1.79% (55 islands, 8,681.9 um2); the fourth build's top had 2.09% (61 islands) | 1.1 build 5, `make check-spares` |
+| Core utilization with and without the spares | reported | partition 69.08% and 68.66%; top 88.95% and 88.85% with the partitions as macros | 1.1 build 5, `make check-spares` |
+| Metal-only change with spares, signed off against the release | frozen base layers, pins and outline; equivalence; slack | PASS: 0 cells added, removed, resized or moved, 83 nets rerouted; equivalence and slack (+0.394 ns setup, +0.064 ns hold) pass | 1.1 build 4's partition (its ECO variant's `6_final.def` is build 5's byte for byte), runs/release_1_1.rst |
 | Hand-off views read back: LEF, GDS, and each Liberty's port slacks against the block's own timing | 30 ps | both levels pass at slow, typ and fast: largest difference 29 ps (partition, `frag_last` setup, slow), 27 ps (top, `scan_out[1]` hold, slow) | release build, `make handoff-check` |
 
 ## What is closed and what is open
@@ -88,22 +88,23 @@ stricter antenna deck finds nothing at either level. The top's scan chains are b
 
 Open, or weaknesses found and listed:
 
-- Release 1.1 is not declared: no `make signoff` of its sources has ended with every step passed in
-  one go. On its fourth build the top's spares come to 2.09% of its standard-cell area, over the
-  plan's 2% (`make check-spares` fails), and the top's clocks check fails on two clock pins of
-  `u_event_builder` at 275.8 ps of slew at typical (150 allowed), which release 1.0 met; the spares
-  are legalized after the clock tree, which may have moved a leaf buffer (not traced). The fixes are
-  a smaller island or a tighter cover and a tree left in place while the spares are legalized, and
-  then a fresh clone's run.
-- No `make signoff` has yet ended the top's full run (the kit's extra DRC rules, about two hours)
-  inside itself. For release 1.0 it passed when run in the working clone on a build whose
-  `6_final.def` is the release build's (runs/release_1_0.rst).
-- Spares raised the partition's detailed routing from 50 to 98 minutes, most of it in stubborn-tile
-  passes over the last 90 violations (release 1.1, first run).
-- The spare-cell review (doc/design_review.rst, S1 to S8) leaves open: reset registers in the
+- Release 1.1 is not declared: no `make signoff` of its sources has yet ended with every step
+  passed in one go. The fifth run (0efb3e7) had not ended at the time of this commit:
+  its top full run (the kit's extra DRC rules), flat checks and layout checks were still running.
+  The top's full run has therefore still not ended inside a `make signoff`; for release 1.0 it
+  passed when run in the working clone on a build whose `6_final.def` is the release build's
+  (runs/release_1_0.rst).
+- With the spares in, the partition's detailed routing took 98 minutes against release 1.0's 50,
+  about an hour of it on its last 14 to 90 violations, all at one channel mouth of
+  `u_derandomizer` near (672, 920) um, 144 um from the nearest island; why they persist there was
+  not traced.
+- The spare-cell review (doc/design_review.rst, S1 to S9) leaves open: reset registers in the
   partition's SRAM channels have no reset net within reach, a used spare flop is not yet accepted
   by the clock and scan checks, a partition change is not carried into the top's views, and the
   jumper-only antenna repair of the ECO stage has not been seen to insert a jumper.
+- The top's tree builder can hang a register far out on an inner net of the tree (two flops 1.1 mm
+  from their buffer on the fourth build of 1.1). The top's clock stage now moves such sinks to a
+  nearby leaf; the partition's clock stage has no such step, and its clocks check passes.
 - The hand-off views are nominal (no derates), hold one setup and hold figure per input (at the slew
   that the constraints' `sg13g2_buf_4` gives), and carry one delay table per output arc, which is
   why each has an early view for min analysis. The flow's own views of the partition, which the
