@@ -40,4 +40,4 @@ routed figures from route_02 on are the signoff command's, with its corner extra
    spare ECO trial, rof_partition, d736b85, "variant spare_eco; frozen, equiv and slack PASS", +0.394, 0, +0.064 (fast), 0, not run, , release_1_1.rst
    release 1.1 top trial, rof_top, 0efb3e7, "GDS from the clock-tree stage on build 4's partition; full run passed every check reached (clocks 28 of 28) but lvs (no partition run in the copy), stopped in drc; own layout checks all pass", +0.804, 0, +0.057 (fast), 0, not run, "500,301", release_1_1.rst
    release 1.1 build 5, rof_partition, 0efb3e7, "GDS (variant eco), fresh clone: SIGNOFF PASS in full (28 checks) and under --release (29), lock not applicable; layout equal to build 4's", +0.394, 0, +0.064 (fast), 0, 0, "546,165", release_1_1.rst
-   release 1.1 build 5, rof_top, 0efb3e7, "GDS, fresh clone: SIGNOFF PASS under --release (30 checks); full run and own checks running at this row", +0.804, 0, +0.057 (fast), 0, 0 (release run), "500,301", release_1_1.rst
+   release 1.1 build 5, rof_top, 0efb3e7, "GDS, fresh clone: SIGNOFF PASS under --release (30 checks), flat checks pass; full run (26 PASS so far) and layout checks ended by the session's stop", +0.804, 0, +0.057 (fast), 0, 0 (release run), "500,301", release_1_1.rst

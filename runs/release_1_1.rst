@@ -163,9 +163,22 @@ equal too. The step lines:
    layout-checks | signoff: antenna-strict passed in 2214 s
    signoff-partition-release: SIGNOFF PASS rof_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-At 01:45 UTC, when this part of the record was written, the top's full run had passed 26 checks
-and failed none, and the flat checks from ``flat-timing`` on and the layout checks from
-``scan-shift`` on were still running; ``make signoff`` had not ended.
+   signoff: flat-timing passed in 299 s
+   signoff: clock-tree-flat passed in 179 s
+
+``flat-timing`` across both levels gave setup +0.394 ns and hold +0.156 ns (func, slow), hold
++0.057 ns (fast), and ``clock-tree-flat`` found the worst clock-pin slew of core_clk at 0.132 ns
+(slow) and 0.082 ns (typical), at ``u_event_builder/frag_data_sample[235]``; 223 spare flops were
+left out of its sinks, their clock pins tied low.
+
+At 02:00 UTC, when this part of the record was written and the session's six hours were near, the
+top's full run had passed 26 checks and failed none (``drc`` with the kit's extra rules and
+``goals`` still to come), and the layout checks were in ``scan-shift``, with ``reset-x``,
+``handoff-check`` and its self-test, ``check-layout``, ``check-tm2``, ``check-floorplan-top``,
+``check-scan-balance-selftest``, ``spare-eco-selftest``, ``check-spares`` and its self-test and
+``netlist-stop-restart`` after it. The session's stop ends the run, so ``make signoff`` of 0efb3e7
+did not end, and release 1.1 is not declared. Every one of those layout checks passed in the top
+trial on the same layouts (above), but that does not stand in for the release build's own run.
 
 The partition took 197 minutes where the first attempt took 145 to the same point: the top trial,
 its checks and a CI run shared the machine for most of it (load 7 to 10 on 15 cores), and detailed
@@ -374,8 +387,8 @@ fifth build's own run of the check comes late in its layout checks.
 What failed or went unchecked
 -----------------------------
 
-* Release 1.1 is not declared at the time of this record: the fifth build's ``make signoff`` had not
-  ended (above).
+* Release 1.1 is not declared: the fifth build's ``make signoff`` was ended by the session's stop
+  before its top full run and its layout checks ended (above). Nothing in it had failed.
 * The partition's detailed routing with the spares takes about twice release 1.0's time, most of it
   on a handful of violations at one channel mouth of ``u_derandomizer`` (not traced).
 * ``make spare-eco-selftest``'s fanout case names ``core_reset_n``, which drives eight loads on

@@ -16,10 +16,11 @@ partition's ECO stage and views. Its release build must be `make signoff` in a f
 empty build folder, ended with every step passed in one go. Four such runs stopped or failed
 (runs/release_1_1.rst); the fourth signed the partition off but its top failed the clocks check
 (two flops hung 1.1 mm from a tree buffer) and the spares' share (2.09%). Commit 0efb3e7 fixes both,
-and its fresh-clone run (the fifth build) had, at the time of this commit, passed the partition's sign-off in full and under `--release` (28
-and 29 checks) and the top's under `--release` (30 checks, lock not applicable without the lock
-beside the clone), with the top's full run, the flat checks and most of the layout checks still
-running. runs/release_1_1.rst records each run.
+and its fresh-clone run (the fifth build) passed the partition's sign-off in full and under `--release` (28 and 29 checks), the top's under
+`--release` (30 checks; lock not applicable without the lock beside the clone) and the flat checks,
+but its top full run (26 checks passed, `drc` and `goals` to come) and most of the layout checks
+were still running when the session's stop ended it after six hours, so it did not end in one go.
+runs/release_1_1.rst records each run.
 
 **Release 1.0 is the sources of commit 7782f22**, signed off at both levels (runs/release_1_0.rst).
 To rebuild it, check out that commit in a fresh clone, link `build/` to an empty folder and run
@@ -89,8 +90,9 @@ stricter antenna deck finds nothing at either level. The top's scan chains are b
 Open, or weaknesses found and listed:
 
 - Release 1.1 is not declared: no `make signoff` of its sources has yet ended with every step
-  passed in one go. The fifth run (0efb3e7) had not ended at the time of this commit:
-  its top full run (the kit's extra DRC rules), flat checks and layout checks were still running.
+  passed in one go. The fifth run (0efb3e7) was ended by the session's stop, with its top
+  full run (the kit's extra DRC rules) and most layout checks still running; nothing had failed.
+  It needs about five hours on this machine, so it must start at the beginning of a session.
   The top's full run has therefore still not ended inside a `make signoff`; for release 1.0 it
   passed when run in the working clone on a build whose `6_final.def` is the release build's
   (runs/release_1_0.rst).
