@@ -173,10 +173,10 @@ left out of its sinks, their clock pins tied low.
 
 At 02:00 UTC, when this part of the record was written and the session's six hours were near, the
 top's full run had passed 26 checks and failed none (``drc`` with the kit's extra rules and
-``goals`` still to come), and the layout checks were in ``scan-shift``, with ``reset-x``,
-``handoff-check`` and its self-test, ``check-layout``, ``check-tm2``, ``check-floorplan-top``,
-``check-scan-balance-selftest``, ``spare-eco-selftest``, ``check-spares`` and its self-test and
-``netlist-stop-restart`` after it. The session's stop ends the run, so ``make signoff`` of 0efb3e7
+``goals`` still to come). By 02:08 the layout checks had passed ``scan-shift`` (1334 s),
+``reset-x`` (159 s), ``handoff-check`` (225 s) and its self-test, ``check-layout``, ``check-tm2`` and
+``check-floorplan-top`` (183 s), and were in ``check-scan-balance-selftest``, with
+``spare-eco-selftest``, ``check-spares`` and its self-test and ``netlist-stop-restart`` after it. The session's stop ends the run, so ``make signoff`` of 0efb3e7
 did not end, and release 1.1 is not declared. Every one of those layout checks passed in the top
 trial on the same layouts (above), but that does not stand in for the release build's own run.
 
