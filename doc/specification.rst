@@ -491,8 +491,9 @@ Writing 1 to ``STOP`` bit *p* stops partition *p*:
    ``PART_STATUS`` shows the partition draining during steps 2 and 3, and stopped once the gates are
    closed.
 
-A ``STOPPED`` header that the builder makes carries the sequence number that the partition was
-expected to send, and does not advance it.
+A ``STOPPED`` header carries the sequence number that the builder expects from the partition when it
+writes the header (0 once the stop has taken the partition's ``part_ready`` low), and does not advance
+it.
 
 Writing 0 to ``STOP`` bit *p* restarts it. The controller opens the gates with the resets asserted
 for 32 core cycles, which covers the crossing of the bc gate enable, releases them, and waits for ``part_ready``. The builder holds the partition's credits
