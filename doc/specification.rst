@@ -279,8 +279,9 @@ the pending flags, with ``LINK_RESET``, and the next record's lost count runs fr
 record, so their accepts are counted.
 
 After a bc reset the accept count restarts, so the first record's lost count is its accept count
-(plus 1 for its own ``UNWRITTEN`` or ``STOPPED`` fragment), and the first record of the new count
-carries ``BC_RESET`` as well as any records of the old count that finish after the reset. While the
+(plus 1 for its own ``UNWRITTEN`` or ``STOPPED`` fragment). The builder sets ``BC_RESET`` in every
+trailer that it writes while it sees the bc reset, in the first trailer that it writes after that,
+and in the first record of the new count. Later records of the old count do not carry it. While the
 partitions refill, events are issued with the refilling partitions left out of the mask. Such records
 are delivered and are not counted as lost. A core reset clears the pending ``BC_RESET`` and
 ``LINK_RESET`` flags with the rest of the core domain, and ``CORE_RESET`` stands for them. The bc
