@@ -385,7 +385,8 @@ the DAQ port (dropped at the accept FIFO, dropped by the age rule, or discarded 
 1 when this record itself carries a fragment with ``UNWRITTEN`` or ``STOPPED``. Where no flag is set,
 the lost count therefore equals the gap in accept count to the previous delivered record. After a core
 reset, the first record's lost count covers only the accepts seen since the release. After a bc reset
-it covers the accepts since the release.
+it covers the accepts since the release, plus what records discarded by a link reset since the
+previous delivered record add.
 
 The CRC-32 is the one of IEEE 802.3 (polynomial 0x04C11DB7, reflected, initial value and final XOR
 0xFFFFFFFF), the same as zlib's ``crc32``. It covers, in this order, the bytes of every fragment word

@@ -278,8 +278,9 @@ pointer passes its end. A link reset discards the records of the ledger. Their c
 the pending flags, with ``LINK_RESET``, and the next record's lost count runs from the last delivered
 record, so their accepts are counted.
 
-After a bc reset the accept count restarts, so the first record's lost count is its accept count
-(plus 1 for its own ``UNWRITTEN`` or ``STOPPED`` fragment). The builder sets ``BC_RESET`` in every
+After a bc reset the accept count restarts, so the first record's lost count is its accept count,
+plus what records discarded by a link reset since the previous delivered record add (plus 1 for its
+own ``UNWRITTEN`` or ``STOPPED`` fragment). The builder sets ``BC_RESET`` in every
 trailer that it writes while it sees the bc reset, in the first trailer that it writes after that,
 and in the first record of the new count. Later records of the old count do not carry it. While the
 partitions refill, events are issued with the refilling partitions left out of the mask. Such records
