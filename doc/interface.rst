@@ -181,7 +181,9 @@ partition does not know its own index, because it is hardened once and placed fo
      - out
      - 66
      - core_clk
-     - fragment words, ``frag_last`` on the last word
+     - fragment words, ``frag_last`` on the last word. The first word is launched on the edge after
+       the one that samples ``frag_grant`` at the partition's pins (or that stores the fragment's last
+       word, if later) and taken by the event builder on the next edge
    * - ``cfg_valid``, ``cfg_write``, ``cfg_addr[3:0]``, ``cfg_wdata[15:0]``
      - in
      - 22

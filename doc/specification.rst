@@ -66,8 +66,10 @@ Data flow in a partition
 
 ``rof_derandomizer`` (core_clk)
    A flip-flop FIFO of ``DERAND_DEPTH`` words of 64 bits with a last-word flag. It counts complete
-   fragments. A grant is remembered until a complete fragment is stored, and the fragment's first
-   word leaves on the second edge after the edge that samples the grant. Fragments are streamed with
+   fragments. A grant is remembered until a complete fragment is stored. The fragment's first word is
+   launched on the first edge after the edge at which the pin flip-flop samples ``frag_grant``, or
+   after the edge that stores the fragment's last word if that comes later, and the event builder
+   takes it on the next edge. Fragments are streamed with
    no gap inside them. A grant may arrive only after the last word of the previous fragment has left,
    and the event builder never sends one earlier, so there is at least one idle cycle between
    fragments.
