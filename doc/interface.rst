@@ -562,6 +562,10 @@ Where requests meet
    * - ``LATENCY`` or ``WINDOW`` written while accepts are queued
      - each accept takes the values in force when the event builder takes it from the accept FIFO; the
        header carries the window length
+   * - ``RUN`` written while accepts are queued
+     - the partition mask is set from ``RUN``, ``STOP`` and the refill when the event builder issues the
+       event, which can be later than its take of *L* and *W*, so one event can see a new ``RUN`` with
+       the old ``LATENCY``
    * - 0 written to a ``STOP`` bit while the partition is still draining
      - the stop is completed (drain or time-out, gates closed, resets asserted), then the restart
        follows
