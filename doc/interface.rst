@@ -404,7 +404,9 @@ cycle ERROR response and changes nothing. ``htrans`` IDLE and BUSY get a zero-wa
 of unused bits return 0.
 
 Registers marked *hclk* answer in one wait state. The others live in the core domain and are reached
-through a request and acknowledge bridge. Such a transfer takes about 6 to 12 ``hclk`` cycles. It ends
+through a request and acknowledge bridge. At the rated clocks, when no reset, stop or time-out meets
+it, such a transfer has at most 8 wait states for a core register and 9 for a partition register, of
+which up to 2 wait for the previous bridge transfer's handshake to finish. It ends
 with ERROR at once, without a request, while the core domain is in reset, and after a time-out of 64
 ``hclk`` cycles, counted from the address phase, if the core does not answer. A transfer that ended by time-out may or may not have
 been carried out. The bridge takes one request at a time. A timed-out request stays open until the core answers it or
