@@ -528,7 +528,8 @@ Partition registers (``cfg_addr`` = *i*):
 An access to partition *p* ends with ERROR while partition *p* is stopped (its clocks are gated) or its
 ``part_ready`` is low. It is allowed between ``part_ready`` and the setting of its ``RUN`` bit, so that
 you can load the thresholds before the partition takes part in events. The upper 16 bits of a partition
-register read as 0, and a write to ``PART_ID`` ends with ERROR.
+register read as 0, and a write to ``PART_ID`` ends with ERROR. At the partition's configuration port a
+read returns the value of every earlier write, also one cycle after it.
 
 Where requests meet
 -------------------
