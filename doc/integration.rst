@@ -152,8 +152,10 @@ Read-back check
   holds all four partitions as netlists. Ports that the constraints bound by ``set_max_delay`` from
   the port (the four resets, ``scan_en``, ``test_mode``) are listed and not judged, because their
   arcs count the clock latency that the bound ignores. Through the top's view they read up to
-  3.05 ns more slack than on the block at slow (``bc_rst_n``, release build), so time these pins with
-  the netlist and SPEF against the 8.51 ns bound of the SDC.
+  3.05 ns more slack than on the block at slow (``bc_rst_n``, release build), so time the four resets
+  with the netlist and SPEF against the 8.51 ns bound of the SDC. ``scan_en`` and ``test_mode`` are
+  untimed in both modes, because the mode files hold them constant by case analysis. The bound that
+  the SDC also gives them constrains nothing.
 
 ``make handoff-check-selftest`` copies the partition's views with ``frag_valid`` moved to TopMetal1
 in the LEF, the label of ``frag_last`` taken out of the GDS, the arcs of ``frag_valid`` 0.2 ns late
@@ -490,14 +492,18 @@ Every budget counts from the mean clock arrival at the block's registers (table 
      - link_clk
      - 6.25
      - 10.0 at 40 ns
-   * - four resets, ``scan_en``, ``test_mode``
+   * - four resets
      - none
      - ``set_max_delay`` 8.51 from the pin, no hold check
      - the same
+   * - ``scan_en``, ``test_mode``
+     - none
+     - untimed, held at 0 by case analysis
+     - untimed, held at 1 by case analysis
 
-``func`` holds ``scan_en`` and ``test_mode`` at 0, ``shift`` at 1. Every crossing between the clocks is
-bounded by ``set_max_delay -ignore_clock_latency`` of 8.51 ns with ``set_false_path -hold``. Never
-group the four clocks or make them false to each other in your SDC, or those bounds are lost.
+Every crossing between the clocks is bounded by ``set_max_delay -ignore_clock_latency`` of 8.51 ns
+with ``set_false_path -hold``. Never group the four clocks or make them false to each other in your
+SDC, or those bounds are lost.
 
 Stop and restart test
 ---------------------
