@@ -103,9 +103,12 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
 # Asynchronous resets and test controls
-# The resets are asserted asynchronously and released through rof_reset_sync, and scan_en and
-# test_mode change only between test phases. One core period bounds each of them, to flops of
-# every clock.
+# The resets are asserted asynchronously and released through rof_reset_sync. hresetn also sets
+# and clears the AHB slave's two flops for hreadyout's reset level, whose release is asynchronous
+# by design. One core period bounds each reset, to flops of every clock. scan_en and test_mode
+# change only between test phases, and both signed-off modes hold them constant by case analysis
+# (func.sdc, shift.sdc), so no path starts at them there: their bound acts only in the flow's own
+# timing before routing.
 set_max_delay 8.510 -ignore_clock_latency -from [get_ports {bc_rst_n core_rst_n link_rst_n hresetn scan_en test_mode}]
 # The bound above replaces the hold and removal checks from these pins.
 set_false_path -hold -from [get_ports {bc_rst_n core_rst_n link_rst_n hresetn scan_en test_mode}]

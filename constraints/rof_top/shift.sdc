@@ -98,6 +98,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
 # Asynchronous resets
 # The reset pins still reach the first stages of rof_reset_sync, bounded by one core period.
+# scan_en and test_mode are held by case analysis above, so their bound constrains nothing here.
 set_max_delay 8.510 -ignore_clock_latency -from [get_ports {bc_rst_n core_rst_n link_rst_n hresetn scan_en test_mode}]
 # The bound above replaces the hold and removal checks from these pins.
 set_false_path -hold -from [get_ports {bc_rst_n core_rst_n link_rst_n hresetn scan_en test_mode}]
