@@ -673,20 +673,23 @@ module rof_tb;
     rx_previous_valid = 1'b0;
   end
 
-  // The first edge in reset is not checked: a flop that starts at 1 with its reset already low at
-  // time zero sees no reset edge in simulation and is cleared only by that clock edge.
-  int link_reset_edges = 0;
+  // Skip the first edge of the power-on reset only: a flop that starts at 1 with its reset already
+  // low at time zero sees no reset edge in simulation and is cleared only by that clock edge.
+  bit link_released = 1'b0;
+  int power_on_link_edges = 0;
 
   always @(posedge link_rst_n) begin
-    link_reset_edges = 0;
+    link_released = 1'b1;
   end
 
   always @(posedge link_clk) begin
     if (link_rst_n !== 1'b1) begin
-      if (checks_enabled && link_reset_edges > 0 && daq_valid !== 1'b0) begin
+      if (checks_enabled && (link_released || power_on_link_edges > 0) && daq_valid !== 1'b0) begin
         fail("daq_valid is high while link_rst_n is asserted");
       end
-      link_reset_edges++;
+      if (!link_released) begin
+        power_on_link_edges++;
+      end
       rx_previous_valid = 1'b0;
     end else if (checks_enabled) begin
       if (rx_previous_valid && !rx_previous_ready && (daq_valid !== 1'b1 || daq_data !== rx_previous_data)) begin
