@@ -117,9 +117,9 @@ reason = "a partition's bc reset pin, which the partition releases through its o
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
-to = ["u_ahb_slave.in_reset"]
+to = ["u_ahb_slave.reset_hold", "u_ahb_slave.reset_level"]
 modes = ["func"]
-reason = "hreadyout's level during reset: the flop sets at hclk edges while hresetn is low and is cleared as soon as hresetn rises, with no synchronizer by design, since AMBA releases hresetn on an hclk edge and the flop only holds hreadyout high"
+reason = "hreadyout's level during reset: reset_hold is set while hresetn is low and is released with D equal to Q, so its release cannot upset it; reset_level is cleared as soon as hresetn rises and released with D = 1 at an unknown phase, and counts in hreadyout only once reset_seen has resampled it on a later hclk edge"
 
 # The partitions' scan inputs, tied low in the RTL and joined to the top's chains at layout, feed
 # only scan data pins that scan_en = 0 deselects inside the partition.

@@ -1146,14 +1146,37 @@ module rof_tb;
     hsize = 3'd2;
   endfunction
 
-  // Check the slave outputs while hresetn is asserted
+  // Check the slave outputs while hresetn is asserted and until the slave's reset has ended
+  // The first edge of the power-on reset is skipped, as for daq_valid. The slave's reset ends two
+  // edges after the pin rises, so hreadyout must be low at those two edges.
+  bit hclk_released = 1'b0;
+  int hclk_release_edges = 0;
+
+  always @(posedge hresetn) begin
+    hclk_released = 1'b1;
+    hclk_release_edges = 0;
+  end
+
+  always @(negedge hresetn) begin
+    if (hclk_released) begin
+      #(1.0);
+      if (checks_enabled && hresetn === 1'b0 && hreadyout !== 1'b1) begin
+        fail("hreadyout is not high 1 ns after hresetn falls");
+      end
+    end
+  end
+
   always @(posedge hclk) begin
     if (hresetn !== 1'b1) begin
-      if (checks_enabled && hclk_reset_edges > 0 && (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
+      if (checks_enabled && (hclk_released || hclk_reset_edges > 0) && (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
         fail("AHB slave is not idle while hresetn is asserted");
       end
       hclk_reset_edges++;
     end else begin
+      if (checks_enabled && hclk_released && hclk_release_edges < 2 && hreadyout !== 1'b0) begin
+        fail("hreadyout is high before the AHB slave's reset has ended");
+      end
+      hclk_release_edges++;
       hclk_reset_edges = 0;
     end
   end

@@ -203,27 +203,50 @@ module rof_ahb_slave (
     end
   end
 
-  // The slave's own reset ends two edges after hresetn rises. hreadyout is high while the pin is
-  // low, and drops as soon as the pin rises until that reset has ended, so a transfer started in
-  // those cycles waits instead of being taken by a slave still in reset. The high level comes
-  // from a flop that sets at hclk edges while the pin is low and clears as soon as it rises, so
-  // no path runs through logic alone from the pin to hreadyout: such a path could not meet the
-  // reset's one-period bound less the port's 9 ns output budget. test_mode releases the flop for
-  // scan.
-  logic in_reset;
-  logic in_reset_clear_n;
+  // hreadyout during hresetn
+  // The slave's own reset ends two edges after hresetn rises. hreadyout is high from the fall of
+  // the pin and low from its rise until that reset has ended, so a transfer started in those
+  // cycles waits instead of being taken by a slave still in reset. No flop can follow both edges
+  // of the pin, and a path through logic alone from the pin could not meet the reset's one-period
+  // bound less the port's 9 ns output budget, so three flops share the work:
+  //   reset_hold   set while the pin is low, cleared the edge after rst_n has risen
+  //   reset_level  set at hclk edges while the pin is low, cleared as soon as it rises
+  //   reset_seen   reset_level seen at an edge, kept until reset_hold clears
+  // The fall reaches hreadyout through the set of reset_hold, and the rise through the clear of
+  // reset_level once reset_seen is high. reset_hold is released with D equal to Q. reset_level
+  // is released with D = 1 at an unknown phase, and reset_seen masks it until the next edge has
+  // resampled it. The pin must stay low for two hclk edges (the specification asks for 16).
+  // test_mode releases both asynchronous controls for scan.
+  logic reset_hold;
+  logic reset_level;
+  logic reset_seen;
+  logic reset_hold_set_n;
+  logic reset_level_clear_n;
 
-  assign in_reset_clear_n = !hresetn || test_mode;
+  assign reset_hold_set_n = hresetn || test_mode;
+  assign reset_level_clear_n = !hresetn || test_mode;
 
-  always_ff @(posedge hclk or negedge in_reset_clear_n) begin
-    if (!in_reset_clear_n) begin
-      in_reset <= 1'b0;
+  always_ff @(posedge hclk or negedge reset_hold_set_n) begin
+    if (!reset_hold_set_n) begin
+      reset_hold <= 1'b1;
     end else begin
-      in_reset <= 1'b1;
+      reset_hold <= !rst_n;
     end
   end
 
-  assign hreadyout = in_reset || (ready_q && rst_n);
+  always_ff @(posedge hclk or negedge reset_level_clear_n) begin
+    if (!reset_level_clear_n) begin
+      reset_level <= 1'b0;
+    end else begin
+      reset_level <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    reset_seen <= reset_level || (reset_seen && reset_hold);
+  end
+
+  assign hreadyout = (reset_hold && !(reset_seen && !reset_level)) || (ready_q && rst_n);
 
   // request held data
   always_ff @(posedge hclk) begin
