@@ -440,9 +440,10 @@ What each reset alone does
 ``hresetn``
    Clears the AHB slave and the hclk half of the bridge. An open bridge request is abandoned. The core
    half sees the request fall and completes its side of the handshake. No event is lost, so there is no
-   cause flag. ``hreadyout`` is high while the ``hresetn`` pin is low, and low from the moment the pin
-   rises until the synchronized reset ends, so that no transfer is taken while the slave is still in
-   reset. The bridge's read data and response are held data without reset, written only when the core
+   cause flag. ``hreadyout`` is high from the fall of the ``hresetn`` pin while it is low, and low from
+   the moment the pin rises until the synchronized reset ends, so that no transfer is taken while the
+   slave is still in reset. At power-on, with the pin low from the start, ``hreadyout`` is defined from
+   the first ``hclk`` edge. The bridge's read data and response are held data without reset, written only when the core
    answers, so an answer that the hclk side sees late after a core reset is the one that was given.
 
 All resets together (power-on) give the same state as each alone. At power-on the pointers are
