@@ -643,6 +643,7 @@ module rof_tb;
   int window_histogram [6] = '{0, 0, 0, 0, 0, 0};
   int fragments_with_data [4] = '{0, 0, 0, 0};
   int fragments_stopped_in [4] = '{0, 0, 0, 0};
+  int records_naming [4] = '{0, 0, 0, 0};
   int bitmaps_partial [4] = '{0, 0, 0, 0};
   int bitmaps_before [4] = '{0, 0, 0, 0};
 
@@ -1020,6 +1021,7 @@ module rof_tb;
       can_no = run_mask[0] || out_mask[1] || fill_mask[0];
       if (mask[p] && !can_yes) fail($sformatf("%s: partition %0d is in the mask but could not take part", where, p));
       if (!mask[p] && !can_no) fail($sformatf("%s: partition %0d is missing from the mask", where, p));
+      if (mask[p]) records_naming[p]++;
     end
 
     // Check every fragment against the samples at the pins
@@ -1544,6 +1546,7 @@ module rof_tb;
       "r6_core_stop": return 800000.0;
       "r7_stop_offsets": return 1500000.0;
       "r8_r10_loss": return 800000.0;
+      "drain_restart": return 400000.0;
       default: return 100000.0;
     endcase
   endfunction
@@ -2955,6 +2958,101 @@ module rof_tb;
     #(6000.0);
   endtask
 
+  // Restart written while the partition drains
+
+  // The output FIFO is full, so partition 2's issued fragments wait and its drain cannot end before
+  // daq_ready rises. Software follows its restart steps and must end with its thresholds in force.
+  task automatic run_drain_restart();
+    int partition = 2;
+    logic [3:0] bit_mask = 4'(1 << partition);
+    realtime stop_done;
+    realtime first_try;
+    realtime done;
+    realtime expiry;
+    realtime link_start;
+    realtime rejoin;
+    logic [31:0] status;
+    ahb_result_t result;
+    int polls_ready = 0;
+    int writes_okay = 0;
+    int naming_before;
+    latency_setting = 100;
+    window_setting = 5;
+    run_setting = 4'hF;
+    set_random_thresholds();
+    data_mode = DATA_RANDOM;
+    power_on();
+    wait_refilled();
+    accept_mode = ACCEPT_RULES;
+    #(5000.0);
+
+    // Fill the output FIFO with the link stopped, then stop partition 2
+    fill_output_fifo("drain restart");
+    progress("partition 2 stopped with its fragments waiting behind a full output FIFO");
+    stop_group(bit_mask, stop_done);
+    expiry = stop_done + DRAIN_TIMEOUT_CYCLES * core_period;
+    reg_read(REG_PART_STATUS, status, result);
+    if (result != AHB_OKAY || status[12 + partition] != 1'b1) begin
+      fail($sformatf("PART_STATUS %08h (%s) after the STOP write, partition 2 not draining", status,
+                     result_name(result)));
+    end
+
+    // Restart it while it still drains
+    progress("0 written to STOP bit 2 while partition 2 drains");
+    stop_setting[partition] = 1'b0;
+    software_write(REG_STOP, {28'd0, stop_setting}, first_try, done);
+    history[OUT_LINE + partition].set(first_try, done, 0);
+    history[FILL_LINE + partition].set(first_try, first_try, 0);
+    seq_restarts[partition].push_back(first_try);
+    unwritten_since_reset[partition] = 0;
+
+    // Poll and write as software would while the stop's reset is still to come
+    for (int k = 0; k < 10; k++) begin
+      reg_read(REG_PART_STATUS, status, result);
+      if (result == AHB_OKAY && status[partition] == 1'b1) polls_ready++;
+      reg_write(partition_register(partition, 0), {22'd0, threshold[partition][0]}, result);
+      if (result == AHB_OKAY) writes_okay++;
+      #(200.0);
+    end
+    if (polls_ready != 0) begin
+      fail($sformatf("PART_STATUS showed partition 2 ready in %0d of 10 polls while its drain could not end",
+                     polls_ready));
+    end
+    if (writes_okay != 0) begin
+      fail($sformatf("%0d of 10 threshold writes to partition 2 ended OKAY while its drain could not end",
+                     writes_okay));
+    end
+    progress($sformatf("during the drain: %0d of 10 polls ready, %0d of 10 threshold writes OKAY", polls_ready,
+                       writes_okay));
+
+    // Start the link, so the drain ends and the stop completes
+    if ($realtime > expiry - 2000.0) fail("bench: the drain restart came too close to the drain time-out");
+    ready_mode = READY_HIGH;
+    link_start = $realtime;
+    rejoin = expiry + 300.0 * core_period + REFILL_CROSSINGS * BC_PERIOD;
+    history[FILL_LINE + partition].set(link_start + (REFILL_CROSSINGS - 4) * BC_PERIOD, rejoin + FILL_MARGIN, 1);
+    rows[partition].close(link_start, expiry + 300.0 * core_period + 2000.0);
+
+    // Follow the restart steps: part_ready, thresholds, RUN
+    wait_part_status(0, bit_mask, bit_mask, 40000.0, "part_ready of partition 2 after the restart");
+    load_thresholds(partition);
+    set_run(run_setting);
+    accept_mode = ACCEPT_RULES;
+    if (rejoin < $realtime + REFILL_CROSSINGS * BC_PERIOD) rejoin = $realtime + REFILL_CROSSINGS * BC_PERIOD;
+    #(rejoin + FILL_MARGIN - $realtime);
+
+    // The thresholds written are in force once the partition has rejoined
+    progress("thresholds of partition 2 read back after it rejoined");
+    for (int i = 0; i < 12; i++) begin
+      expect_read(partition_register(partition, i), {22'd0, threshold[partition][i]}, AHB_OKAY);
+    end
+    naming_before = records_naming[partition];
+    #(150 * BC_PERIOD);
+    if (records_naming[partition] == naming_before) fail("no record named partition 2 after it rejoined");
+    progress($sformatf("%0d records with partition 2 checked against its thresholds",
+                       records_naming[partition] - naming_before));
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": run_workload();
@@ -2969,6 +3067,7 @@ module rof_tb;
       "r6_core_stop": run_r6_core_stop();
       "r7_stop_offsets": run_r7_stop_offsets();
       "r8_r10_loss": run_r8_r10_loss();
+      "drain_restart": run_drain_restart();
       default: begin
         fail({"unknown test ", name});
         $display("BENCH FAIL");

@@ -198,8 +198,9 @@ module rof_clock_reset_ctrl (
 
     assign part_running[p] = state == PART_RUN;
     assign part_abandon[p] = !(state == PART_RUN || state == PART_DRAIN);
-    assign part_access_ok[p] = part_ready_sample[p]
-                               && (state == PART_RUN || state == PART_DRAIN || state == PART_ABANDON);
+    // Refuse configuration accesses from the STOP write until the restart is complete, because
+    // the stop's resets would clear whatever they write, even after a 0 written while draining.
+    assign part_access_ok[p] = part_ready_sample[p] && state == PART_RUN && !stop_request[p];
     assign part_stopped[p] = state == PART_STOPPED;
     assign part_draining[p] = state == PART_DRAIN || state == PART_ABANDON;
   end

@@ -308,7 +308,7 @@ module rof_event_builder (
         INDEX_RUN:          reg_rdata <= {28'd0, run};
         INDEX_STOP:         reg_rdata <= {28'd0, stop};
         INDEX_PART_STATUS:  reg_rdata <= {16'd0, part_draining, part_refilled, part_stopped,
-                                          part_ready};
+                                          part_ready & part_running & ~stop};
         INDEX_EVENT_STATUS: reg_rdata <= {26'd0, event_status};
         INDEX_EVENT_COUNT:  reg_rdata <= event_count;
         INDEX_LOST_COUNT:   reg_rdata <= lost_count_read;
