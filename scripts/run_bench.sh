@@ -7,7 +7,7 @@ out=${ROF_TB_OUT:-build/tb}
 jobs=4
 period=8.510
 runs=(workload random_1mhz stop_restart resets ahb model_cases r1_r2_r4 r3_bursts r5_refill r6_core_stop
-      r7_stop_offsets r8_r10_loss drain_restart)
+      r7_stop_offsets r8_r10_loss drain_restart rejoin_after_run)
 
 # Pick the runs named on the command line, else all of them
 if [ $# -gt 0 ]; then

@@ -1334,7 +1334,7 @@ module rof_tb;
     software_write(REG_RUN, {28'd0, value}, first_try, done);
     run_setting = value;
     for (int p = 0; p < 4; p++) begin
-      history[RUN_LINE + p].set(first_try, done, int'(value[p]));
+      history[RUN_LINE + p].set(first_try, done, int'(value[p] && !stop_setting[p]));
     end
   endtask
 
@@ -1393,7 +1393,10 @@ module rof_tb;
     end
     software_write(REG_STOP, {28'd0, stop_setting}, first_try, done);
     for (int p = 0; p < 4; p++) begin
-      if (group[p]) history[OUT_LINE + p].set(first_try, done, 1);
+      if (group[p]) begin
+        history[OUT_LINE + p].set(first_try, done, 1);
+        history[RUN_LINE + p].set(first_try, done, 0);
+      end
     end
   endtask
 
@@ -1433,6 +1436,7 @@ module rof_tb;
           fail("bench: thresholds were reloaded after the partition could rejoin");
         end
       end
+      if (run_setting[partition]) set_run(run_setting);
     end
   endtask
 
@@ -1547,6 +1551,7 @@ module rof_tb;
       "r7_stop_offsets": return 1500000.0;
       "r8_r10_loss": return 800000.0;
       "drain_restart": return 400000.0;
+      "rejoin_after_run": return 400000.0;
       default: return 100000.0;
     endcase
   endfunction
@@ -2018,6 +2023,7 @@ module rof_tb;
     wait_part_status(0, 4'h7, 4'h7, 20000.0, "drain trial: part_ready after the restarts");
     load_thresholds(0);
     load_thresholds(1);
+    set_run(run_setting);
     if (rejoin < $realtime + REFILL_CROSSINGS * BC_PERIOD) rejoin = $realtime + REFILL_CROSSINGS * BC_PERIOD;
     #(rejoin + FILL_MARGIN - $realtime);
   endtask
@@ -3053,6 +3059,69 @@ module rof_tb;
                        records_naming[partition] - naming_before));
   endtask
 
+  // A restarted partition stays out of events until its RUN bit is set again
+
+  task automatic run_rejoin_after_run();
+    int partition = 1;
+    logic [3:0] bit_mask = 4'(1 << partition);
+    logic [31:0] data;
+    ahb_result_t result;
+    int naming_before;
+    int received_before;
+    realtime ready_time;
+    latency_setting = 100;
+    window_setting = 5;
+    run_setting = 4'hF;
+    set_random_thresholds();
+    data_mode = DATA_RANDOM;
+    power_on();
+    wait_refilled();
+    accept_mode = ACCEPT_RULES;
+    #(5000.0);
+
+    // Stop and restart partition 1 without writing its thresholds or RUN
+    progress("partition 1 stopped and restarted, RUN not written");
+    stop_partition(partition, 1'b1);
+    reg_read(REG_RUN, data, result);
+    if (result != AHB_OKAY || data != {28'd0, run_setting & ~bit_mask}) begin
+      fail($sformatf("RUN read %08h (%s) with partition 1 stopped, expected %08h", data, result_name(result),
+                     {28'd0, run_setting & ~bit_mask}));
+    end
+
+    // A RUN write while the partition is stopped is lost
+    set_run(run_setting);
+    expect_read(REG_RUN, {28'd0, run_setting & ~bit_mask}, AHB_OKAY);
+    restart_partition(partition, 1'b0);
+    wait_part_status(0, bit_mask, bit_mask, 20000.0, "part_ready of partition 1 after the restart");
+    ready_time = $realtime;
+    reg_read(REG_RUN, data, result);
+    if (result != AHB_OKAY || data != {28'd0, run_setting & ~bit_mask}) begin
+      fail($sformatf("RUN read %08h (%s) after the restart, expected %08h", data, result_name(result),
+                     {28'd0, run_setting & ~bit_mask}));
+    end
+
+    // Records from well before the refill to well after it must leave partition 1 out
+    #(4000.0);
+    naming_before = records_naming[partition];
+    received_before = records_received;
+    #(ready_time + (REFILL_CROSSINGS + 200) * BC_PERIOD - $realtime);
+    if (records_naming[partition] != naming_before) begin
+      fail($sformatf("%0d records named partition 1 after its restart and before its RUN bit was set",
+                     records_naming[partition] - naming_before));
+    end
+    progress($sformatf("%0d records while RUN bit 1 was clear, %0d of them with partition 1",
+                       records_received - received_before, records_naming[partition] - naming_before));
+
+    // Load the thresholds and set RUN, after which it rejoins
+    progress("thresholds of partition 1 loaded and RUN set");
+    load_thresholds(partition);
+    set_run(run_setting);
+    naming_before = records_naming[partition];
+    #(150 * BC_PERIOD);
+    if (records_naming[partition] == naming_before) fail("partition 1 did not rejoin once its RUN bit was set");
+    progress($sformatf("%0d records with partition 1 after RUN was set", records_naming[partition] - naming_before));
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": run_workload();
@@ -3068,6 +3137,7 @@ module rof_tb;
       "r7_stop_offsets": run_r7_stop_offsets();
       "r8_r10_loss": run_r8_r10_loss();
       "drain_restart": run_drain_restart();
+      "rejoin_after_run": run_rejoin_after_run();
       default: begin
         fail({"unknown test ", name});
         $display("BENCH FAIL");

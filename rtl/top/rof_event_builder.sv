@@ -214,13 +214,11 @@ module rof_event_builder (
     if (!rst_n) begin
       latency <= 9'd100;
       window  <= 3'd5;
-      run     <= '0;
       stop    <= '0;
     end else if (register_write) begin
       case (write_index)
         INDEX_LATENCY: latency <= write_value[8:0];
         INDEX_WINDOW:  window <= write_value[2:0];
-        INDEX_RUN:     run <= write_value[3:0];
         INDEX_STOP:    stop <= write_value[3:0];
         default: begin
         end
@@ -229,6 +227,23 @@ module rof_event_builder (
   end
 
   assign stop_request = stop;
+
+  // A stop clears RUN bit p and holds it clear from the STOP write until the partition is back in
+  // PART_RUN after its restart. A RUN write in that time is lost, so the partition rejoins only once
+  // software sets RUN again after loading its thresholds.
+  logic [3:0] stop_window;
+
+  assign stop_window = stop | ~part_running;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run <= '0;
+    end else if (register_write && write_index == INDEX_RUN) begin
+      run <= write_value[3:0] & ~stop_window;
+    end else begin
+      run <= run & ~stop_window;
+    end
+  end
 
   // A hardware set and a write of 1 in one cycle leave the bit set.
   logic [5:0] status_set;
