@@ -111,11 +111,13 @@ is named by its ``+test`` argument, and a layout run by the flow script that mak
        and the partition rejoins with reset thresholds.
      - high
      - The partition drives ``part_ready``. The bridge answers ERROR for a partition that is stopped
-       or whose ``part_ready`` is low, and the partition takes part in events only after software
-       has set its ``RUN`` bit.
+       or whose ``part_ready`` is low, and from the ``STOP`` write until the restart is complete. A
+       stop clears the partition's ``RUN`` bit, so the partition takes part in events only after
+       software has set it again.
      - Threshold write and read-back on a stopped partition, ERROR expected, repeated in each of the
-       first 4 core cycles after restart.
-     - passed in run ahb
+       first 4 core cycles after restart. A restart written while the partition drains, with status
+       polls and threshold writes before the stop has completed. A restart without a ``RUN`` write.
+     - passed in runs ahb, drain_restart and rejoin_after_run
    * - R10
      - Latency 100 and daq_ready low for 210 us with accepts queued. The 13-bit crossing count
        wraps, so an accept that waited 8092 to 8595 crossings looks fresh and reads a row rewritten
@@ -237,11 +239,12 @@ is named by its ``+test`` argument, and a layout run by the flow script that mak
        answers ERROR for a partition that is not running, so the partition always rejoins events
        with reset thresholds.
      - medium
-     - ERROR only while the partition is stopped or its ``part_ready`` is low. Accesses are allowed
-       between ``part_ready`` and the setting of its ``RUN`` bit.
+     - ERROR only while the partition's ``part_ready`` bit in ``PART_STATUS`` is 0 (stopped, in reset,
+       or from a ``STOP`` write until the restart is complete). Accesses are allowed between
+       ``part_ready`` and the setting of its ``RUN`` bit.
      - Threshold write and read-back after ``part_ready`` and before ``RUN``, OKAY expected, and
        ERROR while ``part_ready`` is low.
-     - passed in run ahb (case R19)
+     - passed in runs ahb (case R19) and drain_restart
    * - R20
      - The zero-loss guarantee rests on trigger rules that are never stated, so neither a user nor
        the testbench can tell a loss that the design allows from a fault.

@@ -440,7 +440,8 @@ After the resets:
 
 To stop partition *p* (for example for a dead input link):
 
-1. Write 1 to bit *p* of ``STOP``. The builder leaves the partition out of new events at once.
+1. Write 1 to bit *p* of ``STOP``. The builder leaves the partition out of new events at once and
+   clears its ``RUN`` bit, and its ``part_ready`` bit reads 0.
 2. Poll ``PART_STATUS`` until its stopped bit is set. The controller waits for every issued fragment
    of the partition, at most 2048 core cycles, then asserts both partition resets and 32 core cycles
    later closes both clock gates.
@@ -448,8 +449,10 @@ To stop partition *p* (for example for a dead input link):
    by ``STOPPED`` headers and counted as lost. Write 1 to clear it.
 
 To restart it, write 0 to bit *p* of ``STOP``, wait for its ``part_ready`` bit, write its 12
-thresholds and set its ``RUN`` bit. An access to the partition ends with ERROR until ``part_ready``
-is high. The other partitions run on throughout.
+thresholds and set its ``RUN`` bit again. You can write the 0 at any time, also while the partition
+drains: the stop is completed first, and ``part_ready`` stays 0 until the restart is complete. While it
+is 0, an access to the partition ends with ERROR and a 1 written to its ``RUN`` bit is ignored. The
+other partitions run on throughout.
 
 Port budgets
 ------------

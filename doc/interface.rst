@@ -451,7 +451,8 @@ takes effect one core cycle after the core half sees the request.
      - core
      - RW
      - 0
-     - bit *p*: partition *p* takes part in new events
+     - bit *p*: partition *p* takes part in new events. A 1 written to ``STOP`` bit *p* clears bit *p*,
+       which then reads 0 and ignores writes until ``part_ready`` bit *p* is 1 again after the restart
    * - 0x01C
      - ``STOP``
      - core
@@ -463,7 +464,8 @@ takes effect one core cycle after the core half sees the request.
      - core
      - RO
      -
-     - bits 3:0 ``part_ready``, 7:4 stopped, 11:8 refilled, 15:12 draining
+     - bits 3:0 ``part_ready``, 7:4 stopped, 11:8 refilled, 15:12 draining. ``part_ready`` bit *p* is 0
+       from a 1 written to ``STOP`` bit *p* until the restart of partition *p* is complete
    * - 0x024
      - ``EVENT_STATUS``
      - core
@@ -525,8 +527,9 @@ Partition registers (``cfg_addr`` = *i*):
      - 0x0C12
      - constant
 
-An access to partition *p* ends with ERROR while partition *p* is stopped (its clocks are gated) or its
-``part_ready`` is low. It is allowed between ``part_ready`` and the setting of its ``RUN`` bit, so that
+An access to partition *p* ends with ERROR while its ``part_ready`` bit in ``PART_STATUS`` is 0. That bit
+is 0 while the partition's own ``part_ready`` is low, and from a 1 written to its ``STOP`` bit until its
+restart is complete. It is allowed between ``part_ready`` and the setting of its ``RUN`` bit, so that
 you can load the thresholds before the partition takes part in events. The upper 16 bits of a partition
 register read as 0, and a write to ``PART_ID`` ends with ERROR. At the partition's configuration port a
 read returns the value of every earlier write, also one cycle after it.
@@ -543,7 +546,7 @@ Where requests meet
      - the bit stays 1
    * - AHB write to a counter (``LOST_COUNT``, partition error counters) and an increment in one cycle
      - the counter becomes 0, then the increment of that cycle is added, so it reads 1
-   * - AHB access to a partition that is stopped or whose ``part_ready`` is low
+   * - AHB access to a partition whose ``part_ready`` bit is 0
      - ERROR, nothing changes
    * - AHB access to a core register while the core domain is in reset
      - ERROR at once
@@ -571,7 +574,10 @@ Where requests meet
        the old ``LATENCY``
    * - 0 written to a ``STOP`` bit while the partition is still draining
      - the stop is completed (drain or time-out, gates closed, resets asserted), then the restart
-       follows
+       follows. The ``part_ready`` bit stays 0, and accesses to the partition end with ERROR, until the
+       restart is complete. The same holds for a 0 written at any later point of the stop
+   * - ``RUN`` bit *p* written while ``part_ready`` bit *p* is 0 after a ``STOP`` write
+     - bit *p* stays 0, the other bits take the written value, and the write ends OKAY
    * - A threshold write while windows of that partition wait in its window stores
      - the waiting windows keep the bitmaps that they were given as their rows arrived; the new
        threshold applies to rows read after the write

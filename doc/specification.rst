@@ -485,8 +485,8 @@ Partition stop and restart
 
 Writing 1 to ``STOP`` bit *p* stops partition *p*:
 
-1. The builder leaves the partition out of every new event. An event issued in the same cycle still
-   names it.
+1. The builder leaves the partition out of every new event and clears its ``RUN`` bit. An event
+   issued in the same cycle still names it.
 2. The controller waits until every issued fragment of the partition has been taken, with a time-out of
    2048 core cycles.
 3. On a time-out it sets the drain time-out bit and ``STOP_TIMEOUT``, and the builder replaces each
@@ -496,14 +496,20 @@ Writing 1 to ``STOP`` bit *p* stops partition *p*:
    ``PART_STATUS`` shows the partition draining during steps 2 and 3, and stopped once the gates are
    closed.
 
+From the ``STOP`` write until the restart is complete, ``PART_STATUS`` shows ``part_ready`` bit *p* as
+0 and the bridge answers every access to the partition with ERROR, because the resets of the stop
+would clear what it writes, and a 1 written to ``RUN`` bit *p* is ignored.
+
 A ``STOPPED`` header carries the sequence number that the builder expects from the partition when it
-writes the header (0 once the stop has taken the partition's ``part_ready`` low), and does not advance
+writes the header (0 once the stop's reset has taken the partition's own ``part_ready`` low), and does not advance
 it.
 
-Writing 0 to ``STOP`` bit *p* restarts it. The controller opens the gates with the resets asserted
+Writing 0 to ``STOP`` bit *p* restarts it. A 0 written before the gates have closed takes effect once
+they have, so the stop always completes first. The controller opens the gates with the resets asserted
 for 32 core cycles, which covers the crossing of the bc gate enable, releases them, and waits for ``part_ready``. The builder holds the partition's credits
-at 2 and its sequence number at 0 while its ``part_ready`` is low. Software may now load the thresholds. The partition rejoins events
-once its ``RUN`` bit is set and it has refilled, which the controller marks 520 crossings after the
+at 2 and its sequence number at 0 while its ``part_ready`` is low. ``PART_STATUS`` then shows the
+partition ready, and software may load the thresholds and set its ``RUN`` bit, which reads 0 until
+then. The partition rejoins events once its ``RUN`` bit is set and it has refilled, which the controller marks 520 crossings after the
 release of its bc reset. Stopping one partition never disturbs the others.
 
 Verification
