@@ -7,12 +7,28 @@ out=${ROF_TB_OUT:-build/tb}
 jobs=4
 period=8.510
 runs=(workload random_1mhz stop_restart resets ahb model_cases r1_r2_r4 r3_bursts r5_refill r6_core_stop
-      r7_stop_offsets r8_r10_loss)
+      r7_stop_offsets r8_r10_loss power_on_late_link)
+
+# A run named TEST:SEED starts from random values in every flop without reset, drawn from SEED.
+# These runs go through a list of start seeds when named alone.
+random_start_runs=" power_on_late_link "
+start_seeds=($(seq 1 24))
 
 # Pick the runs named on the command line, else all of them
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
+
+entries=()
+for run in "${runs[@]}"; do
+  if [[ $run != *:* && $random_start_runs == *" $run "* ]]; then
+    for start_seed in "${start_seeds[@]}"; do
+      entries+=("$run:$start_seed")
+    done
+  else
+    entries+=("$run")
+  fi
+done
 
 now() {
   date +%s.%N
@@ -71,10 +87,17 @@ echo "run_bench: built in $(seconds_since "$start") s"
 # Run each entry and judge it by its last line
 failed=0
 total_start=$(now)
-for run in "${runs[@]}"; do
-  log="$out/$run.log"
+for run in "${entries[@]}"; do
+  test=${run%%:*}
+  options=()
+  log="$out/$test.log"
+  if [[ $run == *:* ]]; then
+    start_seed=${run#*:}
+    options=("+seed=$start_seed" "+verilator+rand+reset+2" "+verilator+seed+$start_seed")
+    log="$out/${test}_seed$start_seed.log"
+  fi
   start=$(now)
-  "$out/obj/rof_tb" "+test=$run" "+period_ns=$period" > "$log" 2>&1
+  "$out/obj/rof_tb" "+test=$test" "+period_ns=$period" "${options[@]}" > "$log" 2>&1
   status=$?
   last=$(grep -v '^- ' "$log" | tail -n 1)
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" "$log"; then
@@ -84,10 +107,10 @@ for run in "${runs[@]}"; do
     failed=$((failed + 1))
   fi
   figure=$(grep '^FIGURE' "$log" | head -n 1)
-  printf 'run_bench: %-16s %-4s %5s s  %s\n' "$run" "$verdict" "$(seconds_since "$start")" "$figure"
+  printf 'run_bench: %-21s %-4s %5s s  %s\n' "$run" "$verdict" "$(seconds_since "$start")" "$figure"
   if [ "$verdict" = FAIL ]; then
     grep "ERROR\|BENCH FAIL\|%Error" "$log" | head -n 8 | sed 's/^/    /'
   fi
 done
-echo "run_bench: ${#runs[@]} runs, $failed failed, $(seconds_since "$total_start") s in total"
+echo "run_bench: ${#entries[@]} runs, $failed failed, $(seconds_since "$total_start") s in total"
 [ $failed -eq 0 ]

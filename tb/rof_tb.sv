@@ -651,6 +651,7 @@ module rof_tb;
   int last_epoch = -1;
   int last_lost = -1;
   int last_gap = -1;
+  bit last_incomplete = 1'b0;
   logic [7:0] last_flags = '0;
 
   // Accept-count continuity
@@ -1086,6 +1087,7 @@ module rof_tb;
     last_count = count;
     last_epoch = entry.epoch;
     last_lost = lost;
+    last_incomplete = incomplete;
     last_flags = flags;
 
     // Check the cause flags against the resets applied
@@ -1544,6 +1546,7 @@ module rof_tb;
       "r6_core_stop": return 800000.0;
       "r7_stop_offsets": return 1500000.0;
       "r8_r10_loss": return 800000.0;
+      "power_on_late_link": return 300000.0;
       default: return 100000.0;
     endcase
   endfunction
@@ -2808,6 +2811,70 @@ module rof_tb;
     end
   endtask
 
+  // Power-on with the link reset held until records wait in the output FIFO
+
+  task automatic release_at_minimum(int domain);
+    repeat (MIN_RESET_CYCLES[domain]) wait_rise(domain);
+    wait_fall(domain);
+    #(0.2);
+    drive_reset(domain, 1'b1);
+  endtask
+
+  task automatic run_power_on_late_link();
+    int received;
+    real hold_ns;
+    logic [31:0] written;
+    latency_setting = 120;
+    window_setting = 3;
+    run_setting = 4'hF;
+    set_random_thresholds();
+    data_mode = DATA_RANDOM;
+    checks_enabled = 1'b1;
+
+    // Note the link reset here, because a pin that starts low shows no falling edge
+    last_link_reset = $realtime;
+    link_flag_next = 1'b1;
+    progress("power-on: bc_rst_n, core_rst_n and hresetn released at their minimum lengths, link_rst_n held low");
+    fork
+      release_at_minimum(BC);
+      release_at_minimum(CORE);
+      release_at_minimum(HCLK);
+    join
+    software_init();
+
+    // Start the accepts so that the first records are written about 10 us after power-on
+    if ($realtime < 9500.0) #(9500.0 - $realtime);
+    progress("random accepts under the trigger rules at 1 MHz");
+    accept_mode = ACCEPT_RULES;
+    rules_per_mille = 65;
+    hold_ns = 20000.0 + random_below(40001);
+    #(hold_ns);
+    if (records_received != 0) fail("a record left the DAQ port while link_rst_n was low");
+    software_read(REG_EVENT_COUNT, written);
+    if (written == 0) fail("no record was written into the output FIFO while link_rst_n was low");
+    progress($sformatf("%0d accepts driven and %0d records written in %0.1f us, link_rst_n released",
+                       accepts_driven, written, hold_ns / 1000.0));
+    received = records_received;
+    wait_fall(LINK);
+    #(0.2);
+    drive_reset(LINK, 1'b1);
+
+    // Check that the first delivered trailer counts every accept before it and both reset flags
+    wait_next_record(20000.0, "first record after the link release");
+    if (records_received > received) begin
+      if (last_count != accepts_skipped || last_lost != last_count + int'(last_incomplete)
+          || !last_flags[FLAG_CORE_RESET] || !last_flags[FLAG_LINK_RESET]) begin
+        fail({$sformatf("first record after the link release: accept count %0d after %0d accepts, ", last_count,
+                        accepts_skipped),
+              $sformatf("lost %0d (%0d expected), flags %02h (CORE_RESET and LINK_RESET expected)", last_lost,
+                        last_count + int'(last_incomplete), last_flags)});
+      end
+      progress($sformatf("first record after the link release: accept count %0d, lost %0d, flags %02h", last_count,
+                         last_lost, last_flags));
+    end
+    #(10000.0);
+  endtask
+
   // R8 and R10: losses across resets and long stalls
 
   // Poll a counter register until it passes a value
@@ -2969,6 +3036,7 @@ module rof_tb;
       "r6_core_stop": run_r6_core_stop();
       "r7_stop_offsets": run_r7_stop_offsets();
       "r8_r10_loss": run_r8_r10_loss();
+      "power_on_late_link": run_power_on_late_link();
       default: begin
         fail({"unknown test ", name});
         $display("BENCH FAIL");
