@@ -643,6 +643,18 @@ module rof_event_builder (
   logic fresh;
   logic pointer_clear;
 
+  // The link side's delivered pointer is undefined from power-on until its first restart. At the
+  // core release a delivered pointer more than 256 words behind the committed pointer can only be
+  // such a value. The builder then measures its room from the committed pointer and keeps every
+  // record in the ledger until a link restart ends, because the restart drops them all. A pointer
+  // clear does the same from 0.
+  logic       delivered_known;
+  logic [8:0] delivered_base;
+  logic [8:0] delivered_view;
+  logic       restart_done;
+
+  assign delivered_view = delivered_known ? fifo_delivered_pointer : delivered_base;
+
   // The open record keeps its own copy of the head event, so the steps below start at
   // flip-flops. The masks follow the queue entry's.
   logic        head_valid;
@@ -929,7 +941,7 @@ module rof_event_builder (
         unexpected_fragment: assert ((frag_valid_sample & ~grant_open & ~orphan) == 4'd0)
           else $error("fragment word from a partition without a grant");
         if (write_now && record_state != RECORD_HEADER) begin
-          fifo_overrun: assert (9'(write_pointer - fifo_delivered_pointer) < 9'd256)
+          fifo_overrun: assert (9'(write_pointer - delivered_view) < 9'd256)
             else $error("output FIFO written over a record that is not delivered");
         end
         fragment_length: assert (!(word_taken && fragment_words == 4'd10
@@ -1036,7 +1048,19 @@ module rof_event_builder (
   end
 
   always_ff @(posedge clk) begin
-    free_words <= 9'd256 - (write_pointer - fifo_delivered_pointer);
+    if (pointer_clear) begin
+      delivered_known <= 1'b0;
+      delivered_base  <= '0;
+    end else if (pointer_load) begin
+      delivered_known <= 9'(fifo_committed_pointer - fifo_delivered_pointer) <= 9'd256;
+      delivered_base  <= fifo_committed_pointer;
+    end else if (restart_done) begin
+      delivered_known <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_words <= 9'd256 - (write_pointer - delivered_view);
   end
 
   // ledger of records that the link side has not finished
@@ -1075,7 +1099,7 @@ module rof_event_builder (
 
   assign ledger_full = ledger_count == 5'd16;
   assign ledger_retire = restart_state == RESTART_IDLE && ledger_count != 5'd0 && head_current
-                         && 9'(fifo_delivered_pointer - head_end) < 9'd256;
+                         && 9'(delivered_view - head_end) < 9'd256;
   assign rollback_pop = restart_state == RESTART_ROLLBACK && ledger_count != 5'd0 && head_current;
   assign ledger_pop = ledger_retire || rollback_pop;
 
@@ -1119,6 +1143,8 @@ module rof_event_builder (
   assign pointer_clear = restart_quiet && fifo_restart_request && fresh && record_state == RECORD_IDLE;
   assign restart_acknowledge = restart_state == RESTART_SETTLE && settle_count == 4'd15
                                && fifo_publish_idle;
+  assign restart_done = restart_state == RESTART_ACK && delivered_equal && !fifo_restart_request
+                        && fifo_delivered_pointer == fifo_committed_pointer;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1158,8 +1184,7 @@ module rof_event_builder (
         // The delivered pointer jumps to the published one, so it must read equal twice.
         RESTART_ACK: begin
           delivered_equal <= !fifo_restart_request && fifo_delivered_pointer == fifo_committed_pointer;
-          if (delivered_equal && !fifo_restart_request
-              && fifo_delivered_pointer == fifo_committed_pointer) begin
+          if (restart_done) begin
             restart_state    <= RESTART_IDLE;
             fifo_restart_ack <= 1'b0;
           end
