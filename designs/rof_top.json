@@ -93,9 +93,7 @@
       "+test=r5_refill",
       "+test=r6_core_stop",
       "+test=r7_stop_offsets",
-      "+test=r8_r10_loss",
-      "+test=drain_restart",
-      "+test=rejoin_after_run"
+      "+test=r8_r10_loss"
     ]
   },
   "spec": "doc/specification.rst",

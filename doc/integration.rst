@@ -358,7 +358,9 @@ comes back while its reset is still low, and the reset is then held for the mini
      - AHB slave; no event is lost
 
 At power-on, hold all four resets for their minimum lengths. All resets together give the same
-state as each alone (specification, Resets, What each reset alone does).
+state as each alone (specification, Resets, What each reset alone does). You can release
+``link_rst_n`` after the others, for example while the link trains. Records written before its
+release are dropped and counted in the next delivered trailer's lost count.
 
 ``make reset-gating-report`` times every reset tree and the partition clock gates flat across both
 levels, on sign-off's netlists and corner parasitics, in the functional mode at the slow and fast

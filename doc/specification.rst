@@ -276,7 +276,8 @@ the lost count, cause flags and a bit that says whether the record counted itsel
 entries, and the builder waits while it is full). A discarded record adds its lost count, plus 1
 unless it already counted itself, to the next trailer. The link
 side publishes a Gray pointer of the words it has delivered, and a record leaves the ledger when that
-pointer passes its end. A link reset discards the records of the ledger. Their cause flags go back into
+pointer passes its end. While that pointer is undefined after power-on, no record leaves the ledger
+before the link restart. A link reset discards the records of the ledger. Their cause flags go back into
 the pending flags, with ``LINK_RESET``, and the next record's lost count runs from the last delivered
 record, so their accepts are counted.
 
@@ -450,6 +451,11 @@ All resets together (power-on) give the same state as each alone. At power-on th
 undefined, and they are made equal by the steps above: the trigger clears its write pointer, the
 builder takes it as its read pointer, the builder clears its output-FIFO pointers when a link restart
 request arrives before its first record after a core reset, and the link side takes them.
+``link_rst_n`` may be released later than the others. At the core release the builder trusts the
+link side's delivered pointer only when it is at most 256 words behind the committed pointer, and
+otherwise measures its room from the committed pointer until the link restart ends. The records
+written meanwhile stay in the ledger, the restart drops them, and the first record after it counts
+every accept since the core release and carries ``CORE_RESET`` and ``LINK_RESET``.
 
 The partition resets from ``rof_clock_reset_ctrl`` are forced high by ``test_mode``, because the
 sequencer's flip-flops shift in scan.
@@ -723,4 +729,9 @@ flop for ``hreadyout``'s reset level (no path through logic alone from ``hresetn
 reset bound and the port's output budget), the assertions' start conditions (the gate-level runs
 from a random start), and the builder's age limit taken from the registered window (sign-off's RTL
 comparison of the top). After the freeze an RTL change needs a reason from a report, a review
-finding or a failing test, and the commit that makes it names that reason.
+finding or a failing test, and the commit that makes it names that reason. Four such changes were
+made for release 1.1, each for a top testbench run that failed on the frozen RTL: ``hreadyout`` from
+the fall of ``hresetn`` (run ``resets``), ``part_ready`` and partition accesses from a ``STOP`` write
+until the restart is complete (run ``drain_restart``), ``RUN`` cleared by a stop (run
+``rejoin_after_run``), and the output FIFO pointers at a power-on with a late link reset (run
+``power_on_late_link``).

@@ -24,6 +24,9 @@ step signoff-partition-function signoff run signoff/rof_partition.toml --only lo
 step signoff-top-function signoff run signoff/rof_top.toml --only lock,design,bench,mutants,coverage \
   --out build/signoff/ci_rof_top
 
+# Run every entry of the top's bench runner, the random-start seeds included
+step top-bench env ROF_TB_OUT=build/ci/tb bash scripts/run_bench.sh
+
 # Place the partition through global placement with its checks, then synthesize the top on its views
 step flow make --no-print-directory ci-top-synth NUM_CORES=8
 

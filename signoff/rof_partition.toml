@@ -33,8 +33,7 @@ files = ["rtl/top/rof_accept_fifo.sv", "rtl/top/rof_ahb_slave.sv", "rtl/top/rof_
          "tb/rof_tb.sv"]
 plusargs = ["+test=workload", "+test=random_1mhz +seed=1", "+test=stop_restart +seed=2", "+test=resets +seed=3",
             "+test=ahb", "+test=model_cases", "+test=r1_r2_r4 +seed=4", "+test=r3_bursts", "+test=r5_refill",
-            "+test=r6_core_stop", "+test=r7_stop_offsets", "+test=r8_r10_loss", "+test=drain_restart",
-            "+test=rejoin_after_run"]
+            "+test=r6_core_stop", "+test=r7_stop_offsets", "+test=r8_r10_loss"]
 
 # the configuration bus is 16 bits wide for every register at the top; the partition's registers
 # hold 10-bit thresholds and take the low bits

@@ -30,6 +30,13 @@ lef = "$views/rof_partition.lef"
 gds = "$views/6_final.gds"
 lib = { slow = "$views/rof_partition_slow.lib", fast = "$views/rof_partition_fast.lib", typical = "$views/rof_partition_typ.lib" }
 
+# runs of the same bench beyond the twelve that the main bench may hold, which count outside a
+# release only
+[[extra_bench]]
+top = "rof_tb"
+files = ["tb/rof_tb_pkg.sv", "tb/rof_tb.sv"]
+plusargs = ["+test=drain_restart", "+test=rejoin_after_run", "+test=power_on_late_link +seed=1"]
+
 # AHB-Lite: htrans[1] tells a transfer (NONSEQ or SEQ) from IDLE or BUSY, and the slave takes
 # every transfer alike, so htrans[0] is not read
 [[allow]]
