@@ -80,7 +80,9 @@ fourth build's (89a3f47) byte for byte.
 ## What is closed and what is open
 
 Closed: the specification and interface pages, the reference model and its cases, the full RTL
-(frozen), the testbenches (twelve runs at the top, seven at the partition), the per-mode
+(frozen, with four repairs after the freeze), the testbenches (fifteen runs at the top, twelve of
+them in sign-off's bench and three in an extra bench of the top's configuration, and seven at the
+partition), the per-mode
 constraints of both levels, and both levels built by `make` to GDS and signed off under the release
 bars. The partition's own testbench is its bench in sign-off, with a parity run through an SRAM
 model that can invert a stored bit. The partition's ECO selects its cells from the misses that it
@@ -182,5 +184,13 @@ output FIFO's publish hold-off (the four-state reset run kept `daq_valid` unknow
 `hreadyout`'s reset level (no path through logic from `hresetn` could meet the reset bound), the
 assertions' start conditions (gate-level runs from a random start), and the builder's age limit
 derived from its registered window (sign-off's RTL comparison of the top). An RTL change after the
-freeze needs a reason from a report, a review finding or a failing test.
+freeze needs a reason from a report, a review finding or a failing test. Four were made for release
+1.1, each for a top bench run that failed on the frozen RTL and passes after the change:
+
+| Change | Run that failed on the frozen RTL |
+|---|---|
+| `hreadyout` high from the fall of `hresetn` (three flops in `rof_ahb_slave` in place of one) | `resets` |
+| `part_ready` reads 0 and partition accesses end with ERROR from a `STOP` write until the restart is complete | `drain_restart` |
+| a stop clears the partition's `RUN` bit until the restart is complete | `rejoin_after_run` |
+| the event builder ignores an undefined delivered pointer after power-on until the link restart | `power_on_late_link` (24 random start states) |
 
