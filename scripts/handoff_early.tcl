@@ -2,8 +2,9 @@
 #
 # A Liberty arc holds one delay table, and write_timing_model fills it from the longest path
 # from the related pin to the output. Where an output has paths of different lengths, such as
-# hreadyout, whose paths from hclk run through the reset synchronizer (1.80 ns at the slow corner)
-# and through in_reset (2.38 ns), the view gives hold 0.4 ns too optimistic. The early view is
+# hreadyout, whose paths from hclk run through the reset synchronizer and through the AHB slave's
+# reset-level flops (1.80 and 2.38 ns at the slow corner in release 1.0), the view gives hold too
+# optimistic by the difference. The early view is
 # a copy in which each output arc's delay tables are lowered by the difference between the
 # longest and the shortest path through that arc, at the corner of the view, measured in this
 # session for the output's rising and falling transition alike. Constraint arcs (setup and hold
