@@ -146,8 +146,11 @@ detailed_placement
 estimate_parasitics -placement
 
 # Balance the sinks of each clock
+# The output FIFO SRAMs' clock pins can hang near the root of the core_clk tree, up to 2 ns ahead
+# of its latest sinks (1.41 against 3.44 ns on release 1.1's build), and each pass puts one
+# sg13g2_buf_4 of about 0.13 ns in front of them, so the passes allow for that many steps.
 foreach clock {bc_clk core_clk link_clk hclk} {
-  rof_balance_clock $clock 0.30 10 sg13g2_buf_4 {rof_partition}
+  rof_balance_clock $clock 0.30 24 sg13g2_buf_4 {rof_partition}
 }
 detailed_placement
 estimate_parasitics -placement
