@@ -368,7 +368,7 @@ corners. It fails on a negative slack and on a domain or gate that finds no path
 (``make reset-gating-report-selftest``) must see it fail on a 4 ns core_clk and on a gate whose enable
 pin is open.
 
-.. list-table:: Worst recovery and removal slack (ns), release build, make reset-gating-report
+.. list-table:: Worst recovery and removal slack (ns), release 1.1 build, make reset-gating-report
    :header-rows: 1
 
    * - Reset tree
@@ -377,38 +377,45 @@ pin is open.
      - Removal, fast
    * - top core (``u_clock_reset/u_core_reset_sync``)
      - 688
-     - 3.698
-     - 0.402
+     - 3.303
+     - 0.348
    * - top bc
      - 122
-     - 19.141
-     - 0.329
+     - 18.528
+     - 0.543
    * - top link
      - 18
-     - 10.166
-     - 0.353
+     - 10.170
+     - 0.347
    * - top hclk
      - 51
-     - 16.436
-     - 0.500
+     - 15.266
+     - 0.597
    * - each partition's core (``u_partN/u_core_reset_sync``)
      - 233
-     - 4.238
-     - 0.321
+     - 4.260
+     - 0.314
    * - each partition's bc
      - 11
-     - 22.229
-     - 0.316
+     - 22.181
+     - 0.327
    * - into each partition's core synchronizer, worst of four
      - 2
-     - 3.698
-     - 0.641
+     - 3.303
+     - 0.872
    * - into each partition's bc synchronizer, worst of four
      - 4
-     - 4.980
-     - 1.147
+     - 5.217
+     - 1.556
 
-.. list-table:: Partition clock gate enables (ns), release build, make reset-gating-report
+The flops whose asynchronous control is a reset pin itself have no timed recovery or removal,
+because the pin is released at any phase: the two stages of the top's four ``rof_reset_sync`` and the AHB
+slave's ``reset_hold`` and ``reset_level``. Each is safe by its design (a second stage resamples the
+first, ``reset_hold`` is released with D equal to Q, and ``reset_level`` counts in ``hreadyout`` only
+after ``reset_seen`` has resampled it), and sign-off's crossing entries give these reasons. The
+``set_max_delay`` of 8.51 ns from the pins bounds their arrival.
+
+.. list-table:: Partition clock gate enables (ns), release 1.1 build, make reset-gating-report
    :header-rows: 1
 
    * - Gates
@@ -417,15 +424,15 @@ pin is open.
      - Clock at the enable flop, slow / fast
      - Clock at the gate, slow / fast
    * - four bc_clk gates
-     - 20.620
-     - 1.367
-     - 3.287 / 1.516
-     - 0.196 / 0.084
+     - 20.725
+     - 1.338
+     - 3.188 / 1.482
+     - 0.193 / 0.086
    * - four core_clk gates
-     - 4.879
-     - 1.190
-     - 2.737 / 1.235
-     - 0.174 / 0.077
+     - 3.465
+     - 1.561
+     - 3.163 / 1.402
+     - 0.171 / 0.075
 
 Synthesis merged each core gate's enable flop with the identical ``bc_gate_request[p]`` flop, which
 the report names as the enable flop of the core gates.

@@ -2,7 +2,8 @@ Release 1.1 build: spare cells at both levels
 =============================================
 
 Release 1.1 adds islands of spare cells to both levels (the specification's section on spare
-cells) and a metal-only ECO stage that uses them. The release build is ``make signoff`` in a fresh
+cells), a metal-only ECO stage that uses them, and four repairs of the top's RTL made after the
+freeze (attempt 6 below). The release build is ``make signoff`` in a fresh
 clone of the repository, with ``build/`` linked to an empty folder and no sign-off lock beside the
 clone, so that ``lock`` is not applicable:
 
@@ -186,6 +187,70 @@ routing again spent about an hour on its last violations. Those stand at one spo
 of ``u_derandomizer`` at about (668 to 676, 918 to 922) um (shorts on Metal2 between
 ``channel_mouth_*`` buffer nets, their neighbours and VSS, in the first attempt's reports), whose
 nearest island (i22) is 144 um away.
+
+Attempt 6: the top's RTL repairs, 836098a
+-----------------------------------------
+
+Four top bench runs written from the specification and the interface page failed on the frozen RTL
+(a7ca551, whose RTL is 57d6df7's), and the top's RTL was changed for each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - On the frozen RTL
+     - After the change
+   * - ``resets``
+     - ``ERROR: hreadyout is not high 1 ns after hresetn falls`` and ``ERROR: AHB slave is not idle
+       while hresetn is asserted`` at every mid-run ``hresetn``
+     - pass
+   * - ``drain_restart``
+     - 28 errors: ``PART_STATUS showed partition 2 ready in 10 of 10 polls while its drain could not
+       end``, ``10 of 10 threshold writes to partition 2 ended OKAY``, thresholds read back 0
+     - pass, 0 of 10 polls ready, 0 of 10 writes OKAY
+   * - ``rejoin_after_run``
+     - 10 errors: ``5 records named partition 1 after its restart and before its RUN bit was set``
+     - pass
+   * - ``power_on_late_link``
+     - 13 of 24 random start states: ``Assertion failed in rof_tb.dut.u_event_builder.fifo_overrun``;
+       with assertions not stopping the run, seed 1 gave lost 12 of 23 and flags 04
+     - 24 of 24 pass (lost 15 of 15, flags 07 at seed 1)
+
+The top bench also checks ``daq_valid`` again from the first link_clk edge of every link reset but
+the power-on one. That check failed on a copy of the RTL whose ``daq_valid`` falls one link_clk
+cycle late (``resets``, ``r8_r10_loss`` and ``stop_restart``) and passes on the design. All fifteen
+runs pass at RTL (``scripts/run_bench.sh``, 24.2 s with the 24 start states), as do
+``signoff run --only design,bench,mutants,coverage`` of the top and CI at 52be850 (13 steps, about
+13 minutes).
+
+The partition's inputs did not change, so its build, started at the session's beginning from an
+empty ``build/`` with ``make partition-eco partition-abstract`` (the first step of ``make signoff``),
+took 142 minutes, 76 of them in its first detailed routing call (4560 s) and 33 in the ECO session (1955 s). Its ECO
+summary and every recorded figure of its full run equal the fifth build's. ``make signoff`` then
+started at 10:01 UTC on 836098a in the working clone (lock beside it):
+
+.. code-block:: text
+
+   signoff: build-partition passed in 1 s
+   signoff: build-top passed in 2277 s
+     partition-full | SIGNOFF PASS rof_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   signoff: signoff-top-record passed in 329 s
+   signoff: signoff-top-release passed in 1790 s
+   SIGNOFF PASS rof_top: 31 passed; not applicable: frozen, rebuilt, faults
+   signoff: reset-gating-report passed in 171 s
+   signoff: flat-timing passed in 352 s
+   signoff: clock-tree-flat FAILED in 205 s
+   Clock tree slow: FAIL, core_clk skew across the block 0.875 ns, over 0.8 ns
+     core_clk  block  17040  18  2.365  3.240  2.793  0.875
+     u_output_fifo/sram[1].u_sram/u_macro/A_CLK, u_event_builder/frag_data_sample[205]$_DFF_P_/CLK
+   signoff-partition-release: SIGNOFF PASS rof_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   layout-checks | signoff: antenna-strict passed in 1753 s
+
+The tree builder had hung both output FIFO SRAM clock pins near the core_clk root (1.41 ns, against
+3.44 ns for the latest sink in the clock stage's estimate), and the balancing step, one
+``sg13g2_buf_4`` of about 0.13 ns in front of them per pass, stopped after its 10 passes at 2.57 ns.
+The top's full run had passed 27 checks and failed none when the run was stopped to rebuild the
+top. 4184a68 allows 24 passes in the top's clock stage only (flow/rof_top/clock.tcl).
 
 Spare cells
 -----------
