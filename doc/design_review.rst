@@ -328,8 +328,7 @@ the fourth release build of 1.1.
      - The specification states the margin as small. ``make check-spares`` measures every logic
        cell's distance on the final layout and fails over 200 um.
      - ``make check-spares``
-     - 193.2 um in the partition (cover 185 um), 192.3 um in the top (cover 190 um), release 1.1's
-       fifth build
+     - 193.2 um in the partition (cover 185 um), 194.7 um in the top (cover 190 um), release 1.1
    * - S7
      - ``connect near`` picks a spare for each reference cell, so an AND written against two cells
        gets two NAND2, each with an input still tied.
@@ -343,9 +342,9 @@ the fourth release build of 1.1.
      - low
      - The island count follows from the reach. ``make check-spares`` fails outside 1 to 2%. The
        fourth build's top needed 61 islands (2.09%). The top's island now leaves out the OAI21
-       (158 um2 against 167) and its cover is 190 um, which takes 55 islands.
+       (158 um2 against 167) and its cover is 190 um, which takes 55 or 56 islands.
      - ``make check-spares``
-     - closed on the fifth build: 55 islands, 8,681.9 um2, 1.79%, farthest logic cell 192.3 um
+     - closed: release 1.1 has 56 islands, 8,839.8 um2, 1.78%, farthest logic cell 194.7 um
    * - S9
      - The fourth build's top failed sign-off's clocks check on two clock pins at 275.8 ps of slew
        at typical (150 allowed), which the review's first guess put on the spares' legalization.

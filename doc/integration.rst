@@ -377,20 +377,20 @@ pin is open.
      - Removal, fast
    * - top core (``u_clock_reset/u_core_reset_sync``)
      - 688
-     - 3.303
-     - 0.348
+     - 3.185
+     - 0.350
    * - top bc
      - 122
-     - 18.528
-     - 0.543
+     - 18.590
+     - 0.546
    * - top link
      - 18
-     - 10.170
-     - 0.347
+     - 10.061
+     - 0.381
    * - top hclk
      - 51
-     - 15.266
-     - 0.597
+     - 15.354
+     - 0.566
    * - each partition's core (``u_partN/u_core_reset_sync``)
      - 233
      - 4.260
@@ -401,12 +401,12 @@ pin is open.
      - 0.327
    * - into each partition's core synchronizer, worst of four
      - 2
-     - 3.303
-     - 0.872
+     - 3.185
+     - 0.789
    * - into each partition's bc synchronizer, worst of four
      - 4
-     - 5.217
-     - 1.556
+     - 5.357
+     - 1.512
 
 The flops whose asynchronous control is a reset pin itself have no timed recovery or removal,
 because the pin is released at any phase: the two stages of the top's four ``rof_reset_sync`` and the AHB
@@ -424,15 +424,15 @@ after ``reset_seen`` has resampled it), and sign-off's crossing entries give the
      - Clock at the enable flop, slow / fast
      - Clock at the gate, slow / fast
    * - four bc_clk gates
-     - 20.725
-     - 1.338
-     - 3.188 / 1.482
-     - 0.193 / 0.086
+     - 20.673
+     - 1.369
+     - 3.250 / 1.516
+     - 0.192 / 0.084
    * - four core_clk gates
-     - 3.465
-     - 1.561
-     - 3.163 / 1.402
-     - 0.171 / 0.075
+     - 3.507
+     - 1.568
+     - 3.169 / 1.403
+     - 0.171 / 0.074
 
 Synthesis merged each core gate's enable flop with the identical ``bc_gate_request[p]`` flop, which
 the report names as the enable flop of the core gates.
@@ -647,10 +647,10 @@ spare cells gives the plan). Every placed logic cell lies within 200 um of an is
 holds two inverters, two NAND2, two NOR2, an AOI21, an OAI21 (in the partition only), a MUX2, an
 XOR2 and a flop with asynchronous reset, named ``spare_<island>_<role>`` (for example ``spare_i17_nand2_0``), with every
 input tied low through the island's own ``sg13g2_tielo`` cells and every output open. ``make
-check-spares`` prints each island's centre, and runs/release_1_1_spares.txt lists them for the
-fifth build of release 1.1.
+check-spares`` prints each island's centre, and runs/release_1_1_spares.txt lists them for
+release 1.1.
 
-.. list-table:: Spares in the fifth build of release 1.1 (``scripts/check_spares.tcl`` on the final layouts)
+.. list-table:: Spares of release 1.1 (``scripts/check_spares.tcl`` on the final layouts of the 1.1 build)
    :header-rows: 1
 
    * - Level
@@ -664,10 +664,10 @@ fifth build of release 1.1.
      - 7,010.8 um2 (1.31%)
      - 193.2 um
    * - ``rof_top``
-     - 55
-     - 715
-     - 8,681.9 um2 (1.79%)
-     - 192.3 um
+     - 56
+     - 728
+     - 8,839.8 um2 (1.78%)
+     - 194.7 um
 
 To make a change with them, write a change file of plain lines and run the stage on the released
 routed database of the level. A line starting with ``#`` is a comment.

@@ -252,6 +252,79 @@ The tree builder had hung both output FIFO SRAM clock pins near the core_clk roo
 The top's full run had passed 27 checks and failed none when the run was stopped to rebuild the
 top. 4184a68 allows 24 passes in the top's clock stage only (flow/rof_top/clock.tcl).
 
+Attempt 7: 4184a68, the release build
+-------------------------------------
+
+``make signoff`` started again at 11:28 UTC on 4184a68 in the same folder. The content stamps kept
+the partition and the top's synthesis, floorplan and placement, and rebuilt the top from its clock
+stage. The balancing step now ended after 15 passes, with the core_clk sinks from 3.135 to
+3.435 ns in the clock stage's estimate. The step lines:
+
+.. code-block:: text
+
+   signoff: build-partition passed in 1 s
+   signoff: build-top passed in 2101 s
+     partition-full | SIGNOFF PASS rof_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   signoff: signoff-top-record passed in 339 s
+   signoff: signoff-top-release passed in 1714 s
+   SIGNOFF PASS rof_top: 31 passed; not applicable: frozen, rebuilt, faults
+   signoff: reset-gating-report passed in 160 s
+   signoff: flat-timing passed in 351 s
+   signoff: clock-tree-flat passed in 195 s
+     partition-release | SIGNOFF PASS rof_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+     layout-checks | signoff: partition-clock passed in 25 s
+     layout-checks | signoff: antenna-strict passed in 1726 s
+     layout-checks | signoff: scan-shift passed in 1502 s
+
+Beside the run, ``make check-spares``, ``check-spares-selftest`` and ``spare-eco-selftest`` passed on
+the same layouts with folders of their own (``SPARES_WORK``, ``SPARES_SELFTEST``,
+``SPARE_ECO_SELFTEST``): 56 islands in the top, 728 cells, 8,839.8 um2 (1.78%), farthest logic cell
+194.7 um, and the partition as before. At 13:00 UTC, when this record was written, the top's full
+run had passed 27 checks and failed none, with two of the kit's extra DRC decks still running, and
+the layout checks were in ``reset-x``, with the others and ``netlist-stop-restart`` after it. The
+session's stop ends the run, so this ``make signoff`` did not end, and its remaining verdicts are
+not known.
+
+.. list-table:: The top against release 1.0 and the fifth build (sign-off's figures, slow corner unless named)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - 1.1 build 5
+     - 1.1 build 7
+   * - placed cells
+     - 26,549
+     - 27,892
+     - 28,493
+   * - cell area (um2)
+     - 482,567
+     - 500,301
+     - 510,289
+   * - setup, func slow / typ / fast (ns)
+     - +0.618 / +2.944 / +3.292
+     - +0.804 / +2.641 / +3.073
+     - +0.706 / +2.658 / +3.096
+   * - hold, fast / typ / slow (ns)
+     - +0.070 / +0.152 / +0.284
+     - +0.057 / +0.099 / +0.156
+     - +0.069 / +0.141 / +0.185
+   * - power on the workload (mW)
+     - 231.9
+     - 234.4
+     - 236.8
+   * - flat timing, setup slow / hold fast (ns)
+     - +0.417 / +0.092
+     - +0.394 / +0.057
+     - +0.394 / +0.064
+   * - core_clk skew across the block (ns)
+     - 0.666
+     - not recorded
+     - 0.628
+
+The worst setup path moved to ``u_clock_reset/part_ready_sample[3]`` to ``u_event_builder/rd_seq[2]``
+(+0.706 ns), the path on which the partitions' readiness enters the event builder's issue
+logic. The hold figure is a scan path inside ``u_event_builder``.
+
 Spare cells
 -----------
 

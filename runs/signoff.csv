@@ -14,16 +14,16 @@ rof_partition,synth_cells,20848
 rof_partition,timed_endpoints,17066
 rof_partition,wire_length_um,1.92452e+06
 rof_top,bench_event_rate_khz,1680
-rof_top,cell_area_um2,500301
+rof_top,cell_area_um2,510289
 rof_top,core_area_um2,8.51218e+06
 rof_top,die_area_um2,8.6528e+06
-rof_top,excepted_endpoints,976
+rof_top,excepted_endpoints,980
 rof_top,exceptions,32
-rof_top,hold_slack_ns,0.056585
+rof_top,hold_slack_ns,0.068701
 rof_top,max_delays_ns,8.51
 rof_top,period_ns,8.51
-rof_top,power_mw,234.398
-rof_top,setup_slack_ns,0.80361
-rof_top,synth_cells,17560
-rof_top,timed_endpoints,16723
-rof_top,wire_length_um,1.88735e+06
+rof_top,power_mw,236.759
+rof_top,setup_slack_ns,0.706363
+rof_top,synth_cells,17452
+rof_top,timed_endpoints,16772
+rof_top,wire_length_um,1.87639e+06

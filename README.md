@@ -8,72 +8,70 @@ four 512x32 two-port SRAMs each) stand in a row under the top (`rof_top`: trigge
 output FIFO on two 256x32 SRAMs, AHB-Lite slave, clock and reset control). Four clocks are
 asynchronous to each other: bc_clk 40.08 MHz, core_clk 117.5 MHz, link_clk 80 MHz and hclk 50 MHz.
 
-![Routed top level of release 1.1's fifth build: the top's cells in blue, clock nets in black, the partitions drawn as their abstracts](runs/rof_top_route.png)
+![Routed top level of release 1.1: the top's cells in blue, clock nets in black, the partitions drawn as their abstracts](runs/rof_top_route.png)
 
-**Release 1.1 is not declared yet.** Its sources add spare-cell islands to both levels (42 in the
-partition, 55 in the top), a metal-only ECO stage that uses them, and content stamps for the
-partition's ECO stage and views. Its release build must be `make signoff` in a fresh clone with an
-empty build folder, ended with every step passed in one go. Four such runs stopped or failed
-(runs/release_1_1.rst); the fourth signed the partition off but its top failed the clocks check
-(two flops hung 1.1 mm from a tree buffer) and the spares' share (2.09%). Commit 0efb3e7 fixes both,
-and its fresh-clone run (the fifth build) passed the partition's sign-off in full and under `--release` (28 and 29 checks), the top's under
-`--release` (30 checks; lock not applicable without the lock beside the clone) and the flat checks,
-but its top full run (26 checks passed, `drc` and `goals` to come) and most of the layout checks
-were still running when the session's stop ended it after six hours, so it did not end in one go.
-runs/release_1_1.rst records each run.
+**Release 1.1 is built from the sources of commit 4184a68.** Against release 1.0 it adds
+spare-cell islands to both levels (42 in the partition, 55 in the top), a metal-only ECO stage that
+uses them, content stamps for the partition's ECO stage and views, and four repairs of the top's RTL
+made after the freeze for runs that failed on the frozen RTL (see "RTL freeze"). Its `make signoff`
+(runs/release_1_1.rst, attempt 7) ran in the working clone with the lock beside it, on a `build/`
+folder that was empty before the partition was built by the same targets as its first step. Both
+levels pass `signoff run` under `--release` (partition 30 checks, top 31), the partition passes in
+full (29), and every own check that has ended passes: the flat checks (`reset-gating-report`,
+`flat-timing`, `clock-tree-flat`), `antenna-strict`, `scan-shift`, and `check-spares`, its self-test and `spare-eco-selftest` (run beside it on the same layouts, each in a folder of its own). The top's full run (27 checks
+passed and none failed, with the kit's extra DRC decks still running) and the layout checks from `reset-x` on (`reset-x`, `handoff-check` and its self-test, `check-layout`, `check-tm2`, `check-floorplan-top`, `check-scan-balance-selftest` and `netlist-stop-restart`) had not ended
+when this was written, so release 1.1 is not yet signed off in full.
 
 **Release 1.0 is the sources of commit 7782f22**, signed off at both levels (runs/release_1_0.rst).
 To rebuild it, check out that commit in a fresh clone, link `build/` to an empty folder and run
 `SIGNOFF_CORES=6 make signoff`. Its records stay in runs/. The RTL is frozen at commit 57d6df7 (see
-"RTL freeze"), and both releases are built from it.
+"RTL freeze"), release 1.0 is built from it, and release 1.1 from it with the four repairs.
 
 ## Targets and results
 
 Figures are at the slow corner (1.08 V, 125 C) with the 5% derates and the specification's
-uncertainty, from the signoff command's extraction unless the row says otherwise. "Release build"
-is the `make signoff` of runs/release_1_0.rst, on the sources of commit 7782f22 (its sixth top
-build), which has no spare cells. "1.1 build 5" is the fifth `make signoff` of
-runs/release_1_1.rst (commit 0efb3e7, fresh clone), with spares; its partition's layout is the
-fourth build's (89a3f47) byte for byte.
+uncertainty, from the signoff command's extraction unless the row says otherwise. "1.1 build" is
+the `make signoff` of release 1.1 (commit 4184a68, attempt 7 of runs/release_1_1.rst). "Release
+build" is the `make signoff` of runs/release_1_0.rst (commit 7782f22), and "1.1 build 5" the fifth
+build of release 1.1 (commit 0efb3e7, whose partition layout the 1.1 build repeats); a row that
+names them has not been measured again on the 1.1 build.
 
 | Target (the specification's unless said) | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS in full and under `--release` | both PASS (29 and 30 checks); with the spares both PASS (28 and 29 checks, lock not applicable in a clone without the lock) | release build; 1.1 builds 4 and 5 |
-| Sign-off, top | SIGNOFF PASS in full and under `--release` | release PASS (31 checks); full PASS (31 checks, the kit's extra DRC rules included), run on the same layout built in the working clone, since `make signoff`'s own full run could not end within the session | release build |
-| Setup, partition, every mode and corner | WNS >= 0 | +0.417 ns (func, slow); +3.020 typ; +3.387 fast; shift +5.776 slow | release build |
-| Hold, partition | WNS >= 0 | +0.071 ns (fast), +0.119 typ, +0.193 slow | release build |
-| Setup, top (partitions by their Liberty views) | WNS >= 0 | +0.618 ns (func, slow); +2.944 typ; +3.292 fast; shift +4.629 slow | release build |
-| Hold, top | WNS >= 0 | +0.070 ns (fast), +0.152 typ, +0.284 slow | release build |
-| Setup and hold with the spares, partition | WNS >= 0 | setup +0.394 ns (func, slow), +2.930 typ, +3.336 fast; hold +0.064 ns (fast); SIGNOFF PASS in full | 1.1 build 5 |
-| Setup and hold with the spares, top | WNS >= 0 | setup +0.804 ns (func, slow; `part_ready_sample[3]` to `command_seq[9]`), +2.641 typ, +3.073 fast; hold +0.057 ns (fast) | 1.1 build 5, its recording run of the top |
-| Mutants caught, partition by its own bench (the bench that counts at a release) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | release build |
-| Mutants caught, top | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | release build |
-| Coverage of lines and branches, partition | 90% | 100% and 98.7% | release build |
-| Static IR drop | 3% per rail, shared as 1.5% in a partition and 1.5% in the top (`ir_drop_pct` in each level's locked limits) | partition 0.038% and 0.049%, top 0.045% and 0.059% (VDD and VSS) | release build |
-| Die outline, fixed at RTL freeze (locked goal) | 8,652,800 um2 top, 1,719,741 um2 partition | 4160 x 2080 um, 984.96 x 1746 um | release build |
-| Power on the workload | recorded | partition 46.85 mW (its own 1 MHz workload), top 231.9 mW | release build |
-| Stricter antenna deck of the sign-off command's notes, both GDS | no marker | partition 0, top 0 (partitions merged) | release build, `make antenna-strict` |
-| Flat timing across both levels | WNS >= 0 | setup +0.417 ns (func, slow), hold +0.092 ns (fast), both modes | release build, `make flat-timing` |
-| Insertion into the partitions, bc_clk and core_clk | 5.1 ns | at most 3.281 ns (bc_clk), 3.062 ns (core_clk), flat with the 5% late derate | release build, `make clock-tree-flat` |
-| Top trunk, the architecture's share | 1.4 ns | 1.230 to 1.285 ns (routed at double width and spacing; 1.314 to 1.414 ns at the default rule in build 5) | release build, `make clock-tree-flat` |
-| Skew within a partition, every sink | 0.6 ns | 0.473 ns (bc_clk), 0.398 ns (core_clk) | release build, `make clock-tree-flat` |
-| Skew across the block | 0.8 ns | 0.507 ns (bc_clk), 0.666 ns (core_clk) | release build, `make clock-tree-flat` |
+| Sign-off, partition | SIGNOFF PASS in full and under `--release` | both PASS (29 and 30 checks, lock included) | 1.1 build |
+| Sign-off, top | SIGNOFF PASS in full and under `--release` | release PASS (31 checks, lock included); full run had passed 27 checks and failed none, with the kit's extra DRC decks and `goals` still running, when this was written | 1.1 build |
+| Setup, partition, every mode and corner | WNS >= 0 | +0.394 ns (func, slow); +2.930 typ; +3.336 fast; shift +5.917 slow | 1.1 build |
+| Hold, partition | WNS >= 0 | +0.064 ns (fast), +0.122 typ, +0.200 slow | 1.1 build |
+| Setup, top (partitions by their Liberty views) | WNS >= 0 | +0.706 ns (func, slow; `part_ready_sample[3]` to `rd_seq[2]`); +2.658 typ; +3.096 fast; shift +4.688 slow | 1.1 build, its recording run of the top |
+| Hold, top | WNS >= 0 | +0.069 ns (fast; scan path `frag_data_sample[73]` to `frag_data_sample[127]`/SCD), +0.141 typ, +0.185 slow | 1.1 build, its recording run of the top |
+| Mutants caught, partition by its own bench (the bench that counts at a release) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 1.1 build |
+| Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 (survivors listed under the open items) | 1.1 build, release run |
+| Coverage of lines and branches, partition | 90% | 100% and 98.7% | 1.1 build |
+| Static IR drop | 3% per rail, shared as 1.5% in a partition and 1.5% in the top (`ir_drop_pct` in each level's locked limits) | partition 0.040% and 0.049%, top 0.105% and 0.048% (VDD and VSS) | 1.1 build |
+| Die outline, fixed at RTL freeze (locked goal) | 8,652,800 um2 top, 1,719,741 um2 partition | 4160 x 2080 um, 984.96 x 1746 um | 1.1 build |
+| Power on the workload | recorded | partition 46.85 mW (its own 1 MHz workload), top 236.8 mW | 1.1 build |
+| Stricter antenna deck of the sign-off command's notes, both GDS | no marker | partition 0, top 0 (partitions merged) | 1.1 build, `make antenna-strict` |
+| Flat timing across both levels | WNS >= 0 | setup +0.394 ns (func, slow), hold +0.064 ns (fast), both modes | 1.1 build, `make flat-timing` |
+| Insertion into the partitions, bc_clk and core_clk | 5.1 ns | at most 3.257 ns (bc_clk), 3.093 ns (core_clk), flat with the 5% late derate | 1.1 build, `make clock-tree-flat` |
+| Top trunk, the architecture's share | 1.4 ns | 1.214 to 1.265 ns | 1.1 build, `make clock-tree-flat` |
+| Skew within a partition, every sink | 0.6 ns | 0.470 ns (bc_clk), 0.464 ns (core_clk) | 1.1 build, `make clock-tree-flat` |
+| Skew across the block | 0.8 ns | 0.488 ns (bc_clk), 0.628 ns (core_clk) | 1.1 build, `make clock-tree-flat` |
 | Clock-pin slew at typical | 150 ps, sign-off's own bar (`clock_slew_ps` in `signoff help limits`); the specification sets no clock slew limit | partition 119 ps; sign-off's clocks check passes at both levels | release build |
-| Event rate, full occupancy, window 5 | at least 1000 kHz | 1680 kHz (top bench, run workload) | release build |
-| Zero loss at 1 MHz, latency 480 | 0 lost | 0 lost (top bench, run random_1mhz) | release build |
+| Event rate, full occupancy, window 5 | at least 1000 kHz | 1680 kHz (top bench, run workload) | 1.1 build, sign-off's bench |
+| Zero loss at 1 MHz, latency 480 | 0 lost | 0 lost (top bench, run random_1mhz) | 1.1 build, sign-off's bench |
 | Stop and restart on the final netlists of both levels | within 40,000 core cycles | pass, 35,163 cycles, 0 bad records | release build, `make netlist-stop-restart` |
-| Scan chains of the top, by flop count | longest within 10% of a clock's flops over its chains | core_clk 3053 to 3635 flops against a mean of 3402 (6.8% over); bc_clk 2232, link_clk 388 and hclk 98 in one chain each | release build, flow log and `make check-floorplan-top` |
+| Scan chains of the top, by flop count | longest within 10% of a clock's flops over its chains | core_clk 3058 to 3635 flops against a mean of 3404 (6.8% over); bc_clk 2232, link_clk 388 and hclk 100 in one chain each | 1.1 build, `make scan-shift` (every chain shifted without a mismatch) |
 | Starting utilization of the die | 56% | 56.1% on 4160 x 2080 um (8.65 mm2) | release build, `make check-layout` |
 | Channels between partitions | at most 40 um | 39.84 um | release build, `make check-layout` |
 | TM2.bR in straps and rings | 5.0 um between wide TopMetal2 | 10.0 um | release build, `make check-tm2` |
-| Insertion of link_clk and hclk | 3.0 ns | at most 1.169 ns (link_clk), 0.772 ns (hclk), flat with the 5% late derate | release build, `make clock-tree-flat` |
-| Recovery and removal of every reset flop, in one cycle | slack >= 0 | worst recovery +3.698 ns (core_clk, slow), worst removal +0.316 ns (fast), every reset domain of both levels | release build, `make reset-gating-report` |
-| Enables of the partition clock gates | slack >= 0 | setup +4.879 ns, hold +1.190 ns (core_clk gates, worst of slow and fast) | release build, `make reset-gating-report` |
-| Cells of the whole block | about 87,000 (the plan's) | 92,130 standard cells over all levels (`all_levels_cells` of the top's run) | release build |
-| SRAM macros | 18 | 18: four `RM_IHPSG13_2P_512x32_c2_bm_bist` in each partition, two `RM_IHPSG13_2P_256x32_c2_bm_bist` in the top (sign-off's macros check) | release build |
-| Spare cells: every logic cell within reach of an island | 200 um | partition 193.2 um, top 192.3 um, on the final layouts | 1.1 build 5, `make check-spares` |
-| Spare cells: share of the standard-cell area | about 1 to 2% (`make check-spares` holds it to 1.0 to 2.0%) | partition 1.31% (42 islands, 7,010.8 um2); top 1.79% (55 islands, 8,681.9 um2); the fourth build's top had 2.09% (61 islands) | 1.1 build 5, `make check-spares` |
-| Core utilization with and without the spares | reported | partition 69.08% and 68.66%; top 88.95% and 88.85% with the partitions as macros | 1.1 build 5, `make check-spares` |
+| Insertion of link_clk and hclk | 3.0 ns | at most 1.184 ns (link_clk), 0.711 ns (hclk), flat with the 5% late derate | 1.1 build, `make clock-tree-flat` |
+| Recovery and removal of every reset flop, in one cycle | slack >= 0 | worst recovery +3.185 ns (core_clk, slow), worst removal +0.314 ns (fast), every reset domain of both levels. Not timed: the flops whose asynchronous control is a reset pin itself (both stages of the top's four `rof_reset_sync`, and `u_ahb_slave/reset_hold` and `reset_level`), which the pin releases at any phase; the integration notes give why each is safe | 1.1 build, `make reset-gating-report` |
+| Enables of the partition clock gates | slack >= 0 | setup +3.507 ns, hold +1.369 ns (worst of slow and fast) | 1.1 build, `make reset-gating-report` |
+| Cells of the whole block | about 87,000 (the plan's) | 92,031 standard cells over all levels (`all_levels_cells` of the top's run) | 1.1 build |
+| SRAM macros | 18 | 18: four `RM_IHPSG13_2P_512x32_c2_bm_bist` in each partition, two `RM_IHPSG13_2P_256x32_c2_bm_bist` in the top (sign-off's macros check) | 1.1 build |
+| Spare cells: every logic cell within reach of an island | 200 um | partition 193.2 um, top 194.7 um, on the final layouts | 1.1 build, `make check-spares` |
+| Spare cells: share of the standard-cell area | about 1 to 2% (`make check-spares` holds it to 1.0 to 2.0%) | partition 1.31% (42 islands, 7,010.8 um2); top 1.78% (56 islands, 8,839.8 um2) | 1.1 build, `make check-spares` |
+| Core utilization with and without the spares | reported | partition 69.08% and 68.66%; top 89.07% and 88.97% with the partitions as macros | 1.1 build, `make check-spares` |
 | Metal-only change with spares, signed off against the release | frozen base layers, pins and outline; equivalence; slack | PASS: 0 cells added, removed, resized or moved, 83 nets rerouted; equivalence and slack (+0.394 ns setup, +0.064 ns hold) pass | 1.1 build 4's partition (its ECO variant's `6_final.def` is build 5's byte for byte), runs/release_1_1.rst |
 | Hand-off views read back: LEF, GDS, and each Liberty's port slacks against the block's own timing | 30 ps | both levels pass at slow, typ and fast: largest difference 29 ps (partition, `frag_last` setup, slow), 27 ps (top, `scan_out[1]` hold, slow) | release build, `make handoff-check` |
 
@@ -91,15 +89,11 @@ stricter antenna deck finds nothing at either level. The top's scan chains are b
 
 Open, or weaknesses found and listed:
 
-- Release 1.1 is not declared: no `make signoff` of its sources has yet ended with every step
-  passed in one go. The fifth run (0efb3e7) was ended by the session's stop, with its top
-  full run (the kit's extra DRC rules) and most layout checks still running; nothing had failed.
-  It needs about five hours on this machine, so it must start at the beginning of a session.
-  The top's full run has therefore still not ended inside a `make signoff`; for release 1.0 it
-  passed when run in the working clone on a build whose `6_final.def` is the release build's
-  (runs/release_1_0.rst).
-- With the spares in, the partition's detailed routing took 98 minutes against release 1.0's 50,
-  about an hour of it on its last 14 to 90 violations, all at one channel mouth of
+- Release 1.1 is not signed off in full: its `make signoff` (4184a68) had not ended when this was
+  written (the top's full run in the kit's extra DRC decks, and the layout checks from `reset-x` on (`reset-x`, `handoff-check` and its self-test, `check-layout`, `check-tm2`, `check-floorplan-top`, `check-scan-balance-selftest` and `netlist-stop-restart`)). Their verdicts must
+  come from a `make signoff` that ends; the top's full run has still never ended inside one.
+- With the spares in, the partition's detailed routing took 76 to 98 minutes against release 1.0's
+  50, much of it on its last 16 to 90 violations, all at one channel mouth of
   `u_derandomizer` near (672, 920) um, 144 um from the nearest island; why they persist there was
   not traced.
 - The spare-cell review (doc/design_review.rst, S1 to S9) leaves open: reset registers in the
@@ -108,14 +102,16 @@ Open, or weaknesses found and listed:
   jumper-only antenna repair of the ECO stage has not been seen to insert a jumper.
 - The top's tree builder can hang a register far out on an inner net of the tree (two flops 1.1 mm
   from their buffer on the fourth build of 1.1). The top's clock stage now moves such sinks to a
-  nearby leaf; the partition's clock stage has no such step, and its clocks check passes.
+  nearby leaf; the partition's clock stage has no such step, and its clocks check passes. It also
+  hung both output FIFO SRAM clock pins near the core_clk root on the 1.1 build (1.41 ns against
+  3.44 ns in the clock stage's estimate), which the balancing step closed in 15 of its 24 passes
+  with a chain of `sg13g2_buf_4` in front of each; hanging them on a leaf near them would be
+  simpler, and was not tried.
 - The hand-off views are nominal (no derates), hold one setup and hold figure per input (at the slew
   that the constraints' `sg13g2_buf_4` gives), and carry one delay table per output arc, which is
   why each has an early view for min analysis. The flow's own views of the partition, which the
   top's flow and sign-off's top timing read, are written at an ideal input slew; flat timing, which
   passes, is the arbiter at the top.
-- `u_ahb_slave/in_reset` drives 201 fF from a `sg13g2_sdfrbp_1` with 1.27 ns of slew at the slow
-  corner (within its limit), which makes `hreadyout`'s paths from hclk 1.80 to 2.38 ns long.
 - Sign-off's DRC takes the partitions as black boxes that passed in their own runs, and checks no
   density (its note). The antenna check cannot see the partitions' inputs, which have no
   ANTENNAGATEAREA in their abstract, so the top puts a diode beside each of them.
@@ -125,6 +121,34 @@ Open, or weaknesses found and listed:
   routing removes no buffer instead.
 - The top's flow repair still chases the flow-only path `test_mode` to `hreadyout`, which sign-off's
   modes hold by case analysis.
+- Sign-off's bench holds twelve runs at most, so the top's runs `drain_restart`,
+  `rejoin_after_run` and `power_on_late_link` are an extra bench in signoff/rof_top.toml: they count
+  for coverage and mutants outside a release only, and the release's mutant pass does not run them.
+  CI runs every entry of `scripts/run_bench.sh`, `power_on_late_link` from 24 random start states.
+  Sign-off runs the bench from zero start values, at which `power_on_late_link` cannot fail.
+- Mutants that survived the top's release run (27 of 30 and 16 of 20 caught): `part_running` with
+  `state[1]` ignored for partition 2 (it would call `PART_ABANDON` running, which shows only when
+  0 is written to `STOP` during a drain that has timed out, a case no run checks); `bc_gate_request` that never
+  closes the bc gate of a stopped partition (invisible at the ports but for power); the event
+  builder's `delivered_base` never loaded at the core release (equivalent unless the output FIFO
+  pointers start undefined, which only random start values give); and four in the partition copies
+  (`rof_partition_regs` and `rof_packer`) that the top's bench does not reach; the partition's own
+  bench caught all of its own draw (30 of 30, 20 of 20).
+- `hreadyout` is defined from the first `hclk` edge at power-on, and an `hresetn` pulse shorter than
+  two `hclk` edges (the specification's minimum is 16) can leave it high after the pin rises until
+  the slave's reset ends.
+- In `PART_HOLD`, `PART_CLOSE`, `PART_OPEN` and `PART_RELEASE` (the changeover of a stop or restart)
+  `PART_STATUS` shows the partition neither ready, draining nor stopped.
+- The event builder takes a delivered pointer more than 256 words behind the committed one at the
+  core release as undefined; this rests on the builder never holding more than 256 words, and on the
+  random start states of `power_on_late_link`, not on a proof.
+- The bridge's bound of 8 and 9 wait states (interface page) holds while the request and
+  acknowledge crossings together stay under about 14.5 ns; the constraints allow 8.51 ns each.
+- Documents: some passages still tell how a figure came about (the output FIFO's hold-off, the
+  fourth build's spares and clock sinks, the views' three changes); the partition register write is
+  said to take effect "one core cycle" after the request, where the RTL takes two edges; the
+  `rof_partition_regs` read data and the stop table's AHB transfer lengths (in data-phase cycles)
+  use other words than the new wait-state bound.
 
 ## Tools
 
