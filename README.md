@@ -11,7 +11,7 @@ asynchronous to each other: bc_clk 40.08 MHz, core_clk 117.5 MHz, link_clk 80 MH
 ![Routed top level of release 1.1: the top's cells in blue, clock nets in black, the partitions drawn as their abstracts](runs/rof_top_route.png)
 
 **Release 1.1 is built from the sources of commit 4184a68.** Against release 1.0 it adds
-spare-cell islands to both levels (42 in the partition, 55 in the top), a metal-only ECO stage that
+spare-cell islands to both levels (42 in the partition, 56 in the top), a metal-only ECO stage that
 uses them, content stamps for the partition's ECO stage and views, and four repairs of the top's RTL
 made after the freeze for runs that failed on the frozen RTL (see "RTL freeze"). Its `make signoff`
 (runs/release_1_1.rst, attempt 7) ran in the working clone with the lock beside it, on a `build/`
@@ -90,7 +90,8 @@ stricter antenna deck finds nothing at either level. The top's scan chains are b
 Open, or weaknesses found and listed:
 
 - Release 1.1 is not signed off in full: its `make signoff` (4184a68) had not ended when this was
-  written (the top's full run in the kit's extra DRC decks, and the layout checks from `reset-x` on (`reset-x`, `handoff-check` and its self-test, `check-layout`, `check-tm2`, `check-floorplan-top`, `check-scan-balance-selftest` and `netlist-stop-restart`)). Their verdicts must
+  written (the top's full run in the kit's extra DRC decks, and the layout checks from `reset-x`
+  on). Their verdicts must
   come from a `make signoff` that ends; the top's full run has still never ended inside one.
 - With the spares in, the partition's detailed routing took 76 to 98 minutes against release 1.0's
   50, much of it on its last 16 to 90 violations, all at one channel mouth of
