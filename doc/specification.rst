@@ -398,8 +398,8 @@ root. Each partition gets its own bc and core reset from ``rof_clock_reset_ctrl`
 or its software stop) and synchronizes them again locally. Recovery and removal are met in one cycle on
 every reset flop that a synchronized reset drives. The flops that a reset pin drives directly, both
 stages of the top's four synchronizers and the AHB slave's two flops for ``hreadyout``'s reset level,
-are released at any phase by design, and none of them reaches a port or another register before a
-later edge has resampled it or while its value can change.
+are released at any phase by design. Each of them is either released with D equal to Q, or not used
+until a later edge has resampled it.
 
 A reset of one domain clears that domain and the near side of every crossing it owns. The far side of a
 crossing is brought back by a synchronized copy of the reset or by a handshake, never by an asynchronous
