@@ -60,10 +60,10 @@ names them has not been measured again on the 1.1 build.
 | Event rate, full occupancy, window 5 | at least 1000 kHz | 1680 kHz (top bench, run workload) | 1.1 build, sign-off's bench |
 | Zero loss at 1 MHz, latency 480 | 0 lost | 0 lost (top bench, run random_1mhz) | 1.1 build, sign-off's bench |
 | Stop and restart on the final netlists of both levels | within 40,000 core cycles | pass, 35,163 cycles, 0 bad records | release build, `make netlist-stop-restart` |
-| Scan chains of the top, by flop count | longest within 10% of a clock's flops over its chains | core_clk 3058 to 3635 flops against a mean of 3404 (6.8% over); bc_clk 2232, link_clk 388 and hclk 100 in one chain each | 1.1 build, `make scan-shift` (every chain shifted without a mismatch) |
-| Starting utilization of the die | 56% | 56.1% on 4160 x 2080 um (8.65 mm2) | release build, `make check-layout` |
-| Channels between partitions | at most 40 um | 39.84 um | release build, `make check-layout` |
-| TM2.bR in straps and rings | 5.0 um between wide TopMetal2 | 10.0 um | release build, `make check-tm2` |
+| Scan chains of the top, by flop count | longest within 10% of a clock's flops over its chains | core_clk 3058 to 3635 flops against a mean of 3404 (6.8% over); bc_clk 2232, link_clk 388 and hclk 100 in one chain each | 1.1 build, `make scan-shift` (every chain shifted without a mismatch) and `make check-floorplan-top` |
+| Starting utilization of the die | 56% | 56.6% on 4160 x 2080 um (8.65 mm2), within the check's 2 points | 1.1 build, `make check-layout` |
+| Channels between partitions | at most 40 um | 39.84 um | 1.1 build, `make check-layout` |
+| TM2.bR in straps and rings | 5.0 um between wide TopMetal2 | 10.0 um | 1.1 build, `make check-tm2` |
 | Insertion of link_clk and hclk | 3.0 ns | at most 1.184 ns (link_clk), 0.711 ns (hclk), flat with the 5% late derate | 1.1 build, `make clock-tree-flat` |
 | Recovery and removal of every reset flop, in one cycle | slack >= 0 | worst recovery +3.185 ns (core_clk, slow), worst removal +0.314 ns (fast), every reset domain of both levels. Not timed: the flops whose asynchronous control is a reset pin itself (both stages of the top's four `rof_reset_sync`, and `u_ahb_slave/reset_hold` and `reset_level`), which the pin releases at any phase; the integration notes give why each is safe | 1.1 build, `make reset-gating-report` |
 | Enables of the partition clock gates | slack >= 0 | setup +3.507 ns, hold +1.369 ns (worst of slow and fast) | 1.1 build, `make reset-gating-report` |
@@ -73,7 +73,7 @@ names them has not been measured again on the 1.1 build.
 | Spare cells: share of the standard-cell area | about 1 to 2% (`make check-spares` holds it to 1.0 to 2.0%) | partition 1.31% (42 islands, 7,010.8 um2); top 1.78% (56 islands, 8,839.8 um2) | 1.1 build, `make check-spares` |
 | Core utilization with and without the spares | reported | partition 69.08% and 68.66%; top 89.07% and 88.97% with the partitions as macros | 1.1 build, `make check-spares` |
 | Metal-only change with spares, signed off against the release | frozen base layers, pins and outline; equivalence; slack | PASS: 0 cells added, removed, resized or moved, 83 nets rerouted; equivalence and slack (+0.394 ns setup, +0.064 ns hold) pass | 1.1 build 4's partition (its ECO variant's `6_final.def` is build 5's byte for byte), runs/release_1_1.rst |
-| Hand-off views read back: LEF, GDS, and each Liberty's port slacks against the block's own timing | 30 ps | both levels pass at slow, typ and fast: largest difference 29 ps (partition, `frag_last` setup, slow), 27 ps (top, `scan_out[1]` hold, slow) | release build, `make handoff-check` |
+| Hand-off views read back: LEF, GDS, and each Liberty's port slacks against the block's own timing | 30 ps | both levels pass at slow, typ and fast: largest difference 28 ps (partition, `frag_data[28]` setup, slow), 29 ps (top, `scan_out[1]` hold, slow) | 1.1 build, `make handoff-check` |
 
 ## What is closed and what is open
 
