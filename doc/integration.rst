@@ -529,24 +529,24 @@ no AHB transfer hangs. Run it on RTL with ``bash scripts/run_bench.sh stop_resta
 ``+test=stop_restart +seed=2``), and on the final netlists of both levels together with
 ``make netlist-stop-restart``.
 
-.. list-table:: stop_restart, seed 2 (RTL in the release build's top release run; netlists in its make netlist-stop-restart)
+.. list-table:: stop_restart, seed 2 (RTL in the 1.1 build's top release run; netlists in its make netlist-stop-restart)
    :header-rows: 1
 
    * - Figure
      - RTL
      - Netlists
    * - core cycles for the 80 stops
-     - 35,163
-     - 35,163
+     - 35,745
+     - 35,745
    * - accepts, records, words
-     - 1913, 1682, 15,874
+     - 2073, 1834, 15,082
      - the same
    * - lost events reported, records cut by a link reset
-     - 48, 7
+     - 44, 6
      - the same
    * - records with no partition in the mask
-     - 1119
-     - 1119
+     - 1382
+     - 1382
    * - corrupted or misaligned records
      - 0
      - 0
@@ -554,7 +554,7 @@ no AHB transfer hangs. Run it on RTL with ``bash scripts/run_bench.sh stop_resta
      - 0, 0
      - 0, 0
    * - AHB transfers, longest
-     - 365, 7 cycles
+     - 369, 7 cycles
      - the same
    * - resets seen (10 stops and power-on)
      - 11 of each
@@ -568,19 +568,18 @@ What the test does not cover:
 * The stops never overlap, and no AHB transfer is in flight when a clock stops at its pin, because
   the run's only AHB traffic is the software sequence between stops.
 * A clock stays stopped for 50 to 450 ns only, and ``daq_ready`` stays high.
-* Two thirds of the records (1119 of 1682) have an empty partition mask, because a partition refills
+* Three quarters of the records (1382 of 1834) have an empty partition mask, because a partition refills
   for 520 crossings (13 us) after each bc reset or restart while the stops come 1.2 to 3.6 us apart.
 * The thresholds are 0, their reset value, so a partition that rejoined without its thresholds
-  would pass. The ``ahb`` run covers that case instead.
+  would pass. The ``ahb`` and ``drain_restart`` runs cover that case instead.
 * After a core or bc reset the lost count is held only to the accept-count gap as an upper bound.
   The cause flag is checked exactly.
 * No drain time-out happens, so the ``STOPPED`` path is left to the ``r7_stop_offsets`` run.
 * The figures above are seed 2's. ``make netlist-stop-restart`` runs seeds 1 to 10 on the final
-  netlists of both levels; the table below gives release 1.1's. On the route_04 databases seeds 1
-  to 10 passed on RTL within the same range of core cycles (33,483 to 36,369), and release 1.0's
-  build ran seed 2 alone.
+  netlists of both levels; the table below gives release 1.1's. Release 1.0's build ran seed 2
+  alone.
 
-.. list-table:: stop_restart on the final netlists of release 1.1's fifth build, seeds 1 to 10 (``make netlist-stop-restart``, run in a copy at 0efb3e7 whose layouts are that build's byte for byte)
+.. list-table:: stop_restart on the final netlists of release 1.1, seeds 1 to 10 (``make netlist-stop-restart`` on the 1.1 build's layouts)
    :header-rows: 1
 
    * - Seed
@@ -589,54 +588,54 @@ What the test does not cover:
      - Lost, cut, empty mask
      - Bad records
    * - 1
-     - 33,653
-     - 1923, 1674, 14,587
-     - 53, 6, 1169
+     - 35,291
+     - 2012, 1773, 14,950
+     - 47, 6, 1283
      - 0
    * - 2
-     - 35,163
-     - 1913, 1682, 15,874
-     - 48, 7, 1119
+     - 35,745
+     - 2073, 1834, 15,082
+     - 44, 6, 1382
      - 0
    * - 3
-     - 33,483
-     - 1961, 1712, 14,242
-     - 53, 2, 1207
+     - 34,863
+     - 1952, 1694, 15,156
+     - 58, 5, 1197
      - 0
    * - 4
-     - 35,109
-     - 1913, 1662, 15,648
-     - 55, 5, 1171
+     - 35,730
+     - 1989, 1744, 15,525
+     - 53, 5, 1240
      - 0
    * - 5
-     - 34,159
-     - 1852, 1597, 15,161
-     - 65, 5, 1059
+     - 35,941
+     - 1921, 1670, 16,357
+     - 54, 5, 1179
      - 0
    * - 6
-     - 35,733
-     - 1997, 1760, 15,605
-     - 44, 6, 1170
+     - 33,782
+     - 1841, 1595, 14,822
+     - 58, 5, 1059
      - 0
    * - 7
-     - 36,369
-     - 1895, 1641, 16,457
-     - 59, 4, 1088
+     - 36,795
+     - 1915, 1684, 16,883
+     - 42, 8, 1108
      - 0
    * - 8
-     - 35,253
-     - 2001, 1737, 15,705
-     - 71, 3, 1177
+     - 35,237
+     - 1942, 1692, 15,739
+     - 50, 5, 1204
      - 0
    * - 9
-     - 35,916
-     - 2120, 1856, 15,173
-     - 61, 5, 1387
+     - 35,929
+     - 1918, 1675, 16,069
+     - 43, 5, 1181
      - 0
    * - 10
-     - 34,924
-     - 1915, 1664, 15,266
-     - 57, 6, 1125
+     - 36,693
+     - 2024, 1781, 15,943
+     - 47, 6, 1188
      - 0
 
 Spare cells and metal-only changes

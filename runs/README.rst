@@ -44,4 +44,4 @@ routed figures from route_02 on are the signoff command's, with its corner extra
    release 1.1 build 6, rof_partition, 836098a, "GDS (variant eco): SIGNOFF PASS in full (29 checks) and under --release (30), lock included; ECO figures equal build 5's", +0.394, 0, +0.064 (fast), 0, 0, "546,165", release_1_1.rst
    release 1.1 build 6, rof_top, 836098a, "GDS with the RTL repairs: SIGNOFF PASS under --release (31 checks); make clock-tree-flat FAIL (core_clk skew across the block 0.875 ns against 0.8, output FIFO SRAM clocks early); full run stopped", +0.915, 0, +0.084 (fast), 0, 0 (release run), "508,798", release_1_1.rst
    release 1.1 build 7, rof_partition, 4184a68, "same layout as build 6: SIGNOFF PASS in full (29) and under --release (30)", +0.394, 0, +0.064 (fast), 0, 0, "546,165", release_1_1.rst
-   release 1.1 build 7, rof_top, 4184a68, "GDS: SIGNOFF PASS under --release (31 checks); flat checks pass (clock-tree-flat core_clk skew 0.628 ns); full run 27 PASS and 0 failed so far, in the extra DRC decks at the record; layout checks passed so far: scan-shift, and check-spares, its self-test and spare-eco-selftest (run beside it on the same layouts, each in a folder of its own)", +0.706, 0, +0.069 (fast), 0, 0 (release run), "510,289", release_1_1.rst
+   release 1.1 build 7, rof_top, 4184a68, "GDS: SIGNOFF PASS under --release (31 checks); flat checks pass (clock-tree-flat core_clk skew 0.628 ns); full run 27 PASS and 0 failed, in the extra DRC decks at the record; layout checks pass (netlist-stop-restart run beside it)", +0.706, 0, +0.069 (fast), 0, 0 (release run), "510,289", release_1_1.rst

@@ -275,15 +275,27 @@ stage. The balancing step now ended after 15 passes, with the core_clk sinks fro
      layout-checks | signoff: partition-clock passed in 25 s
      layout-checks | signoff: antenna-strict passed in 1726 s
      layout-checks | signoff: scan-shift passed in 1502 s
+     layout-checks | signoff: reset-x passed in 138 s
+     layout-checks | signoff: handoff-check passed in 190 s
+     layout-checks | signoff: handoff-check-selftest passed in 18 s
+     layout-checks | signoff: check-layout passed in 10 s
+     layout-checks | signoff: check-tm2 passed in 5 s
+     layout-checks | signoff: check-floorplan-top passed in 144 s
+     layout-checks | signoff: check-scan-balance-selftest passed in 295 s
+     layout-checks | signoff: spare-eco-selftest passed in 10 s
+     layout-checks | signoff: check-spares passed in 10 s
+     layout-checks | signoff: check-spares-selftest passed in 31 s
 
-Beside the run, ``make check-spares``, ``check-spares-selftest`` and ``spare-eco-selftest`` passed on
-the same layouts with folders of their own (``SPARES_WORK``, ``SPARES_SELFTEST``,
-``SPARE_ECO_SELFTEST``): 56 islands in the top, 728 cells, 8,839.8 um2 (1.78%), farthest logic cell
-194.7 um, and the partition as before. At 13:00 UTC, when this record was written, the top's full
-run had passed 27 checks and failed none, with two of the kit's extra DRC decks still running, and
-the layout checks were in ``reset-x``, with the others and ``netlist-stop-restart`` after it. The
-session's stop ends the run, so this ``make signoff`` did not end, and its remaining verdicts are
-not known.
+Beside the run, ``make check-spares``, ``check-spares-selftest``, ``spare-eco-selftest`` and
+``netlist-stop-restart`` were also run on the same layouts with folders of their own
+(``SPARES_WORK``, ``SPARES_SELFTEST``, ``SPARE_ECO_SELFTEST``, ``STOPSIM``), so that their results
+were known sooner. All passed: 56 islands in the top, 728 cells, 8,839.8 um2 (1.78%), farthest
+logic cell 194.7 um, the partition as before, and stop and restart at seeds 1 to 10 in 33,782 to
+36,795 core cycles with 0 bad records (1093 s; table in the integration notes). At 13:15 UTC, when
+this record was written, the run's own ``netlist-stop-restart`` was running, and the top's full run
+had passed 27 checks and failed none, with the kit's extra DRC decks ``extra0`` and ``extra4`` still
+running (started 12:17). The session's stop ends the run, so this ``make signoff`` did not end, and
+those two verdicts are not known.
 
 .. list-table:: The top against release 1.0 and the fifth build (sign-off's figures, slow corner unless named)
    :header-rows: 1

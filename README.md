@@ -18,8 +18,10 @@ made after the freeze for runs that failed on the frozen RTL (see "RTL freeze").
 folder that was empty before the partition was built by the same targets as its first step. Both
 levels pass `signoff run` under `--release` (partition 30 checks, top 31), the partition passes in
 full (29), and every own check that has ended passes: the flat checks (`reset-gating-report`,
-`flat-timing`, `clock-tree-flat`), `antenna-strict`, `scan-shift`, and `check-spares`, its self-test and `spare-eco-selftest` (run beside it on the same layouts, each in a folder of its own). The top's full run (27 checks
-passed and none failed, with the kit's extra DRC decks still running) and the layout checks from `reset-x` on (`reset-x`, `handoff-check` and its self-test, `check-layout`, `check-tm2`, `check-floorplan-top`, `check-scan-balance-selftest` and `netlist-stop-restart`) had not ended
+`flat-timing`, `clock-tree-flat`) and the layout checks from `antenna-strict` to
+`check-spares-selftest`. `make netlist-stop-restart`, the last of them, passed seeds 1 to 10 when run
+beside it on the same layouts in a folder of its own, and was still running inside it. The top's
+full run had passed 27 checks and failed none, with two of the kit's extra DRC decks still running,
 when this was written, so release 1.1 is not yet signed off in full.
 
 **Release 1.0 is the sources of commit 7782f22**, signed off at both levels (runs/release_1_0.rst).
@@ -59,7 +61,7 @@ names them has not been measured again on the 1.1 build.
 | Clock-pin slew at typical | 150 ps, sign-off's own bar (`clock_slew_ps` in `signoff help limits`); the specification sets no clock slew limit | partition 119 ps; sign-off's clocks check passes at both levels | release build |
 | Event rate, full occupancy, window 5 | at least 1000 kHz | 1680 kHz (top bench, run workload) | 1.1 build, sign-off's bench |
 | Zero loss at 1 MHz, latency 480 | 0 lost | 0 lost (top bench, run random_1mhz) | 1.1 build, sign-off's bench |
-| Stop and restart on the final netlists of both levels | within 40,000 core cycles | pass, 35,163 cycles, 0 bad records | release build, `make netlist-stop-restart` |
+| Stop and restart on the final netlists of both levels | within 40,000 core cycles | pass at seeds 1 to 10, 33,782 to 36,795 cycles, 0 bad records | 1.1 build, `make netlist-stop-restart` (run beside its `make signoff`, in a folder of its own) |
 | Scan chains of the top, by flop count | longest within 10% of a clock's flops over its chains | core_clk 3058 to 3635 flops against a mean of 3404 (6.8% over); bc_clk 2232, link_clk 388 and hclk 100 in one chain each | 1.1 build, `make scan-shift` (every chain shifted without a mismatch) and `make check-floorplan-top` |
 | Starting utilization of the die | 56% | 56.6% on 4160 x 2080 um (8.65 mm2), within the check's 2 points | 1.1 build, `make check-layout` |
 | Channels between partitions | at most 40 um | 39.84 um | 1.1 build, `make check-layout` |
@@ -90,8 +92,8 @@ stricter antenna deck finds nothing at either level. The top's scan chains are b
 Open, or weaknesses found and listed:
 
 - Release 1.1 is not signed off in full: its `make signoff` (4184a68) had not ended when this was
-  written (the top's full run in the kit's extra DRC decks, and the layout checks from `reset-x`
-  on). Their verdicts must
+  written (the top's full run in the kit's extra DRC decks, and `netlist-stop-restart`). Their
+  verdicts must
   come from a `make signoff` that ends; the top's full run has still never ended inside one.
 - With the spares in, the partition's detailed routing took 76 to 98 minutes against release 1.0's
   50, much of it on its last 16 to 90 violations, all at one channel mouth of
