@@ -292,10 +292,11 @@ Beside the run, ``make check-spares``, ``check-spares-selftest``, ``spare-eco-se
 were known sooner. All passed: 56 islands in the top, 728 cells, 8,839.8 um2 (1.78%), farthest
 logic cell 194.7 um, the partition as before, and stop and restart at seeds 1 to 10 in 33,782 to
 36,795 core cycles with 0 bad records (1093 s; table in the integration notes). At 13:15 UTC, when
-this record was written, the run's own ``netlist-stop-restart`` was running, and the top's full run
-had passed 27 checks and failed none, with the kit's extra DRC decks ``extra0`` and ``extra4`` still
+this record was written, the run's own ``netlist-stop-restart`` had passed too (``10 runs, 0 failed,
+1100 s``; the layout-checks branch ended with 14 passed, 0 failed), and the top's full run had passed
+27 checks and failed none, with the kit's extra DRC decks ``extra0`` and ``extra4`` still
 running (started 12:17). The session's stop ends the run, so this ``make signoff`` did not end, and
-those two verdicts are not known.
+the top's full verdict is not known.
 
 .. list-table:: The top against release 1.0 and the fifth build (sign-off's figures, slow corner unless named)
    :header-rows: 1

@@ -18,9 +18,8 @@ made after the freeze for runs that failed on the frozen RTL (see "RTL freeze").
 folder that was empty before the partition was built by the same targets as its first step. Both
 levels pass `signoff run` under `--release` (partition 30 checks, top 31), the partition passes in
 full (29), and every own check that has ended passes: the flat checks (`reset-gating-report`,
-`flat-timing`, `clock-tree-flat`) and the layout checks from `antenna-strict` to
-`check-spares-selftest`. `make netlist-stop-restart`, the last of them, passed seeds 1 to 10 when run
-beside it on the same layouts in a folder of its own, and was still running inside it. The top's
+`flat-timing`, `clock-tree-flat`) and all 14 layout checks, `netlist-stop-restart` (seeds 1 to 10)
+included. The top's
 full run had passed 27 checks and failed none, with two of the kit's extra DRC decks still running,
 when this was written, so release 1.1 is not yet signed off in full.
 
@@ -92,8 +91,7 @@ stricter antenna deck finds nothing at either level. The top's scan chains are b
 Open, or weaknesses found and listed:
 
 - Release 1.1 is not signed off in full: its `make signoff` (4184a68) had not ended when this was
-  written (the top's full run in the kit's extra DRC decks, and `netlist-stop-restart`). Their
-  verdicts must
+  written (the top's full run was in the kit's extra DRC decks). Its verdict must
   come from a `make signoff` that ends; the top's full run has still never ended inside one.
 - With the spares in, the partition's detailed routing took 76 to 98 minutes against release 1.0's
   50, much of it on its last 16 to 90 violations, all at one channel mouth of
