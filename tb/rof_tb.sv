@@ -1210,6 +1210,16 @@ module rof_tb;
     ahb_lock = 1'b0;
   endtask
 
+  // Check every PART_STATUS answer
+  // A draining or stopped partition lies between its STOP write and the end of its restart, so its
+  // part_ready bit must read 0 in the same answer.
+  function automatic void check_part_status(logic [31:0] status);
+    if ((status[3:0] & (status[7:4] | status[15:12])) != 4'd0) begin
+      fail($sformatf("PART_STATUS %08h shows a partition ready while it drains or is stopped", status));
+    end
+    if (status[31:16] != 16'd0) fail($sformatf("PART_STATUS %08h has unused bits set", status));
+  endfunction
+
   // Run one single transfer with a bound on its length
   initial begin : ahb_master
     int cycles;
@@ -1265,6 +1275,9 @@ module rof_tb;
         end
       end
       ahb_idle();
+      if (!request_write && request_address == REG_PART_STATUS && response == AHB_OKAY) begin
+        check_part_status(response_data);
+      end
       ahb_last_cycles = cycles;
       if (cycles > ahb_longest) ahb_longest = cycles;
       if (trace) begin
