@@ -129,20 +129,21 @@ Open, or weaknesses found and listed:
   Sign-off runs the bench from zero start values, at which `power_on_late_link` cannot fail.
 - Mutants that survived the top's release run (27 of 30 and 16 of 20 caught): `part_running` with
   `state[1]` ignored for partition 2 (it would call `PART_ABANDON` running, which shows only when
-  0 is written to `STOP` during a drain that has timed out); `bc_gate_request` that never
-  closes the bc gate of a stopped partition (invisible at the ports but for power); the event
-  builder's `delivered_base` never loaded at the core release (equivalent unless the output FIFO
-  pointers start undefined, which only random start values give); and four in the partition copies
+  0 is written to `STOP` during a drain that has timed out); `bc_gate_request` that never closes
+  the bc gate of a stopped partition (invisible at the ports but for power); the event builder's
+  `delivered_base` never loaded at the core release (equivalent unless the output FIFO pointers
+  start undefined, which only random start values give); and four in the partition copies
   (`rof_partition_regs` and `rof_packer`) that the top's bench does not reach; the partition's own
   bench caught all of its own draw (30 of 30, 20 of 20). The top's bench now checks every
-  `PART_STATUS` answer for a partition shown ready while it drains or is stopped, and its run `ahb`
-  catches the `part_running` mutant in the drain sweep, where partition 2 is restarted during drains
-  that time out. Of the four in the partition copies, the `PARITY_ERRORS` clear needs a parity
-  error, which no port of the top can make; the read strobe taken on writes changes only `hrdata`
-  of a write response, which the interface page leaves undefined; and the two in `rof_packer` are
-  equivalent by reading of the RTL (not proved): the store being packed does not change from
-  `window_ready` until its release, and `SIZE` always comes just before `ROOM` with the bitmap
-  already fixed.
+  `PART_STATUS` answer for a partition shown ready while it drains or is stopped, and its run
+  `ahb` catches the `part_running` mutant in the drain sweep, where partition 2 is restarted
+  during drains that time out. `signoff run signoff/rof_top.toml --only bench,mutants` at commit
+  eb37b20 caught 28 of 30 and 16 of 20, with the other six survivors above. Of the four in the
+  partition copies, the `PARITY_ERRORS` clear needs a parity error, which no port of the top can
+  make; the read strobe taken on writes changes only `hrdata` of a write response, which the
+  interface page leaves undefined; and the two in `rof_packer` are equivalent by reading of the
+  RTL (not proved): the store being packed does not change from `window_ready` until its release,
+  and `SIZE` always comes just before `ROOM` with the bitmap already fixed.
 - `hreadyout` is defined from the first `hclk` edge at power-on, and an `hresetn` pulse shorter than
   two `hclk` edges (the specification's minimum is 16) can leave it high after the pin rises until
   the slave's reset ends.
