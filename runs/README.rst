@@ -45,3 +45,5 @@ routed figures from route_02 on are the signoff command's, with its corner extra
    release 1.1 build 6, rof_top, 836098a, "GDS with the RTL repairs: SIGNOFF PASS under --release (31 checks); make clock-tree-flat FAIL (core_clk skew across the block 0.875 ns against 0.8, output FIFO SRAM clocks early); full run stopped", +0.915, 0, +0.084 (fast), 0, 0 (release run), "508,798", release_1_1.rst
    release 1.1 build 7, rof_partition, 4184a68, "same layout as build 6: SIGNOFF PASS in full (29) and under --release (30)", +0.394, 0, +0.064 (fast), 0, 0, "546,165", release_1_1.rst
    release 1.1 build 7, rof_top, 4184a68, "GDS: SIGNOFF PASS under --release (31 checks); flat checks pass (clock-tree-flat core_clk skew 0.628 ns); full run 27 PASS and 0 failed, in the extra DRC decks at the record; layout checks pass (netlist-stop-restart run beside it)", +0.706, 0, +0.069 (fast), 0, 0 (release run), "510,289", release_1_1.rst
+   release 1.1 build 8, rof_partition, 957d8cc, "layouts of build 7: SIGNOFF PASS in full (29) and under --release (30)", +0.394, 0, +0.064 (fast), 0, 0, "546,165", release_1_1.rst
+   release 1.1 build 8, rof_top, 957d8cc, "layouts of build 7 (release 1.1): SIGNOFF PASS in full (31 checks, extra DRC rules included) and under --release (31); flat and layout checks pass; mutants 28 of 30", +0.706, 0, +0.069 (fast), 0, 0, "510,289", release_1_1.rst

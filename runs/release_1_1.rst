@@ -338,6 +338,53 @@ The worst setup path moved to ``u_clock_reset/part_ready_sample[3]`` to ``u_even
 (+0.706 ns), the path on which the partitions' readiness enters the event builder's issue
 logic. The hold figure is a scan path inside ``u_event_builder``.
 
+Attempt 8: 957d8cc, the release build
+-------------------------------------
+
+957d8cc adds one check to the top bench and changes nothing else that a layout reads: every OKAY
+answer to a ``PART_STATUS`` read must show no partition ready while it drains or is stopped, and
+bits 31:16 must be 0 (interface page, ``PART_STATUS``). With it the run ``ahb`` catches the
+sequencer mutant that reads ``PART_ABANDON`` as ``PART_RUN`` for partition 2, which survived
+attempt 7's mutant check. On a copy of the RTL with that mutant, ``ahb`` failed with 8 such answers
+in its drain sweep; the design passes every entry of ``scripts/run_bench.sh``.
+
+``make signoff`` started at 14:43 UTC on 957d8cc in the same folder as attempt 7, whose run had
+been stopped for this change while its top full run was in the extra DRC decks. The content stamps
+kept both layouts, so only the hand-off views, every sign-off run and the own checks ran again.
+The step lines:
+
+.. code-block:: text
+
+   signoff: build-partition passed in 0 s
+   signoff: build-top passed in 402 s
+     partition-full | SIGNOFF PASS rof_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   signoff: signoff-top-record passed in 231 s
+   signoff: signoff-top-release passed in 1233 s
+   SIGNOFF PASS rof_top: 31 passed; not applicable: frozen, rebuilt, faults
+   signoff: reset-gating-report passed in 115 s
+   signoff: flat-timing passed in 208 s
+   signoff: clock-tree-flat passed in 122 s
+     layout-checks | signoff: antenna-strict passed in 1177 s
+     layout-checks | signoff: scan-shift passed in 1046 s
+     layout-checks | signoff: netlist-stop-restart passed in 769 s
+     layout-checks | signoff: 14 passed, 0 failed
+     partition-release | SIGNOFF PASS rof_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+     top-full | signoff: signoff-top-full passed in 5131 s
+     top-full | SIGNOFF PASS rof_top: 31 passed; not applicable: frozen, rebuilt, faults
+   signoff: 11 passed, 0 failed
+
+The record run wrote the same figures to runs/signoff.csv, and every figure of attempt 7 above
+repeats: flat timing setup +0.394 ns and hold +0.064 ns, core_clk skew across the block 0.628 ns,
+stop and restart at seeds 1 to 10 in 33,782 to 36,795 core cycles with 0 bad records. The top's
+mutant check caught 28 of 30 and 16 of 20, at the release and in the full run, where attempt 7's
+release run caught 27 of 30.
+
+The top's full run passed all 31 checks in 5131 s. Its DRC, with the kit's extra rules, ended
+5125 s into the run without a marker (the partitions and the kit's SRAMs are black boxes there, and
+density is not checked, as its notes say), and its record check passed (16 of 16 figures against the
+record). ``make signoff`` ended at 16:28 UTC with 11 steps passed and none failed, so release 1.1 is
+signed off in full and under ``--release`` at both levels, with every own check passed.
+
 Spare cells
 -----------
 
@@ -538,10 +585,14 @@ fifth build's own run of the check comes late in its layout checks.
 What failed or went unchecked
 -----------------------------
 
-* Release 1.1 is not declared: the fifth build's ``make signoff`` was ended by the session's stop
-  before its top full run and its layout checks ended (above). Nothing in it had failed.
+* The fifth to seventh builds' ``make signoff`` runs were ended by a session's stop or for a
+  change before the top's full run ended. The eighth ended, and its layouts are the seventh
+  build's.
 * The partition's detailed routing with the spares takes about twice release 1.0's time, most of it
-  on a handful of violations at one channel mouth of ``u_derandomizer`` (not traced).
+  on a handful of violations at the east end of the channel between SRAM banks 2 and 3. Traced on
+  the routed database without a routing run: a VSS strap's via stacks, Metal3 used to 16 or 17 of
+  17 tracks, and rows 96% full once the channel-mouth buffers are legalized there (README, open
+  items). No change was tried.
 * ``make spare-eco-selftest``'s fanout case names ``core_reset_n``, which drives eight loads on
   this build. A build in which that net drives fewer would fail the self-test until the case names
   another net.

@@ -10,18 +10,16 @@ asynchronous to each other: bc_clk 40.08 MHz, core_clk 117.5 MHz, link_clk 80 MH
 
 ![Routed top level of release 1.1: the top's cells in blue, clock nets in black, the partitions drawn as their abstracts](runs/rof_top_route.png)
 
-**Release 1.1 is built from the sources of commit 4184a68.** Against release 1.0 it adds
-spare-cell islands to both levels (42 in the partition, 56 in the top), a metal-only ECO stage that
-uses them, content stamps for the partition's ECO stage and views, and four repairs of the top's RTL
-made after the freeze for runs that failed on the frozen RTL (see "RTL freeze"). Its `make signoff`
-(runs/release_1_1.rst, attempt 7) ran in the working clone with the lock beside it, on a `build/`
-folder that was empty before the partition was built by the same targets as its first step. Both
-levels pass `signoff run` under `--release` (partition 30 checks, top 31), the partition passes in
-full (29), and every own check that has ended passes: the flat checks (`reset-gating-report`,
-`flat-timing`, `clock-tree-flat`) and all 14 layout checks, `netlist-stop-restart` (seeds 1 to 10)
-included. The top's
-full run had passed 27 checks and failed none, with two of the kit's extra DRC decks still running,
-when this was written, so release 1.1 is not yet signed off in full.
+**Release 1.1 is the sources of commit 957d8cc, signed off at both levels.** Against release 1.0
+it adds spare-cell islands to both levels (42 in the partition, 56 in the top), a metal-only ECO
+stage that uses them, content stamps for the partition's ECO stage and views, and four repairs of
+the top's RTL made after the freeze for runs that failed on the frozen RTL (see "RTL freeze"). Its
+`make signoff` (runs/release_1_1.rst, attempt 8) ran in the working clone with the lock beside it
+and ended with every step passed: both levels pass `signoff run` in full (partition 29 checks, top
+31) and under `--release` (partition 30, top 31), and so do the flat checks (`reset-gating-report`,
+`flat-timing`, `clock-tree-flat`) and all 14 layout checks. Its layouts were built by the same
+targets from an empty `build/` folder in attempt 7 (commit 4184a68), and the content stamps reused
+them, since 957d8cc changes only the top's testbench.
 
 **Release 1.0 is the sources of commit 7782f22**, signed off at both levels (runs/release_1_0.rst).
 To rebuild it, check out that commit in a fresh clone, link `build/` to an empty folder and run
@@ -32,7 +30,8 @@ To rebuild it, check out that commit in a fresh clone, link `build/` to an empty
 
 Figures are at the slow corner (1.08 V, 125 C) with the 5% derates and the specification's
 uncertainty, from the signoff command's extraction unless the row says otherwise. "1.1 build" is
-the `make signoff` of release 1.1 (commit 4184a68, attempt 7 of runs/release_1_1.rst). "Release
+the `make signoff` of release 1.1 (commit 957d8cc, attempt 8 of runs/release_1_1.rst, on the
+layouts that attempt 7 built at 4184a68). "Release
 build" is the `make signoff` of runs/release_1_0.rst (commit 7782f22), and "1.1 build 5" the fifth
 build of release 1.1 (commit 0efb3e7, whose partition layout the 1.1 build repeats); a row that
 names them has not been measured again on the 1.1 build.
@@ -40,13 +39,13 @@ names them has not been measured again on the 1.1 build.
 | Target (the specification's unless said) | Limit | Result | Run |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS in full and under `--release` | both PASS (29 and 30 checks, lock included) | 1.1 build |
-| Sign-off, top | SIGNOFF PASS in full and under `--release` | release PASS (31 checks, lock included); full run had passed 27 checks and failed none, with the kit's extra DRC decks and `goals` still running, when this was written | 1.1 build |
+| Sign-off, top | SIGNOFF PASS in full and under `--release` | both PASS (31 checks each, lock included) | 1.1 build |
 | Setup, partition, every mode and corner | WNS >= 0 | +0.394 ns (func, slow); +2.930 typ; +3.336 fast; shift +5.917 slow | 1.1 build |
 | Hold, partition | WNS >= 0 | +0.064 ns (fast), +0.122 typ, +0.200 slow | 1.1 build |
 | Setup, top (partitions by their Liberty views) | WNS >= 0 | +0.706 ns (func, slow; `part_ready_sample[3]` to `rd_seq[2]`); +2.658 typ; +3.096 fast; shift +4.688 slow | 1.1 build, its recording run of the top |
 | Hold, top | WNS >= 0 | +0.069 ns (fast; scan path `frag_data_sample[73]` to `frag_data_sample[127]`/SCD), +0.141 typ, +0.185 slow | 1.1 build, its recording run of the top |
 | Mutants caught, partition by its own bench (the bench that counts at a release) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 1.1 build |
-| Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 (survivors listed under the open items) | 1.1 build, release run |
+| Mutants caught, top | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 at the release and in the full run (survivors listed under the open items) | 1.1 build |
 | Coverage of lines and branches, partition | 90% | 100% and 98.7% | 1.1 build |
 | Static IR drop | 3% per rail, shared as 1.5% in a partition and 1.5% in the top (`ir_drop_pct` in each level's locked limits) | partition 0.040% and 0.049%, top 0.105% and 0.048% (VDD and VSS) | 1.1 build |
 | Die outline, fixed at RTL freeze (locked goal) | 8,652,800 um2 top, 1,719,741 um2 partition | 4160 x 2080 um, 984.96 x 1746 um | 1.1 build |
@@ -60,7 +59,7 @@ names them has not been measured again on the 1.1 build.
 | Clock-pin slew at typical | 150 ps, sign-off's own bar (`clock_slew_ps` in `signoff help limits`); the specification sets no clock slew limit | partition 119 ps; sign-off's clocks check passes at both levels | release build |
 | Event rate, full occupancy, window 5 | at least 1000 kHz | 1680 kHz (top bench, run workload) | 1.1 build, sign-off's bench |
 | Zero loss at 1 MHz, latency 480 | 0 lost | 0 lost (top bench, run random_1mhz) | 1.1 build, sign-off's bench |
-| Stop and restart on the final netlists of both levels | within 40,000 core cycles | pass at seeds 1 to 10, 33,782 to 36,795 cycles, 0 bad records | 1.1 build, `make netlist-stop-restart` (run beside its `make signoff`, in a folder of its own) |
+| Stop and restart on the final netlists of both levels | within 40,000 core cycles | pass at seeds 1 to 10, 33,782 to 36,795 cycles, 0 bad records | 1.1 build, `make netlist-stop-restart` |
 | Scan chains of the top, by flop count | longest within 10% of a clock's flops over its chains | core_clk 3058 to 3635 flops against a mean of 3404 (6.8% over); bc_clk 2232, link_clk 388 and hclk 100 in one chain each | 1.1 build, `make scan-shift` (every chain shifted without a mismatch) and `make check-floorplan-top` |
 | Starting utilization of the die | 56% | 56.6% on 4160 x 2080 um (8.65 mm2), within the check's 2 points | 1.1 build, `make check-layout` |
 | Channels between partitions | at most 40 um | 39.84 um | 1.1 build, `make check-layout` |
@@ -82,21 +81,26 @@ Closed: the specification and interface pages, the reference model and its cases
 (frozen, with four repairs after the freeze), the testbenches (fifteen runs at the top, twelve of
 them in sign-off's bench and three in an extra bench of the top's configuration, and seven at the
 partition), the per-mode
-constraints of both levels, and both levels built by `make` to GDS and signed off under the release
-bars. The partition's own testbench is its bench in sign-off, with a parity run through an SRAM
+constraints of both levels, and both levels built by `make` to GDS and signed off in full and under
+the release bars. The partition's own testbench is its bench in sign-off, with a parity run through an SRAM
 model that can invert a stored bit. The partition's ECO selects its cells from the misses that it
 times on the database, and gives a diode to every net within 10% of its antenna limits, so that the
 stricter antenna deck finds nothing at either level. The top's scan chains are balanced by flop count.
 
 Open, or weaknesses found and listed:
 
-- Release 1.1 is not signed off in full: its `make signoff` (4184a68) had not ended when this was
-  written (the top's full run was in the kit's extra DRC decks). Its verdict must
-  come from a `make signoff` that ends; the top's full run has still never ended inside one.
 - With the spares in, the partition's detailed routing took 76 to 98 minutes against release 1.0's
-  50, much of it on its last 16 to 90 violations, all at one channel mouth of
-  `u_derandomizer` near (672, 920) um, 144 um from the nearest island; why they persist there was
-  not traced.
+  50, much of it on its last 16 to 90 violations, all at the east end of the channel between SRAM
+  banks 2 and 3 near (672, 920) um. A trace of the routed database and the router's reports (read
+  only, no routing run) found there a pocket of about 16 x 12 um where a VSS strap on TopMetal1
+  (x 675.3 to 679.3 um) has via stacks down to Metal1 at every VSS rail, the global route's guides use 16
+  to 17 of the 17 Metal3 tracks in each g-cell, and the rows are 96% full once the channel-mouth
+  buffers and diodes are legalized into them (57% after placement), with twice the pins of the
+  lower channel at the same place. From the router's 14th iteration every violation left is a
+  Metal2 short on the pins of four `u_derandomizer` gates there. No spare cell is near. Why release
+  1.0 routed in 50 minutes was not established, since its layout is no longer on disk. Keeping the
+  mouth buffers and the derandomizer cells out of the channels' east ends (a placement blockage)
+  would likely end it, and was not tried.
 - The spare-cell review (doc/design_review.rst, S1 to S9) leaves open: reset registers in the
   partition's SRAM channels have no reset net within reach, a used spare flop is not yet accepted
   by the clock and scan checks, a partition change is not carried into the top's views, and the
@@ -127,23 +131,23 @@ Open, or weaknesses found and listed:
   for coverage and mutants outside a release only, and the release's mutant pass does not run them.
   CI runs every entry of `scripts/run_bench.sh`, `power_on_late_link` from 24 random start states.
   Sign-off runs the bench from zero start values, at which `power_on_late_link` cannot fail.
-- Mutants that survived the top's release run (27 of 30 and 16 of 20 caught): `part_running` with
-  `state[1]` ignored for partition 2 (it would call `PART_ABANDON` running, which shows only when
-  0 is written to `STOP` during a drain that has timed out); `bc_gate_request` that never closes
-  the bc gate of a stopped partition (invisible at the ports but for power); the event builder's
-  `delivered_base` never loaded at the core release (equivalent unless the output FIFO pointers
-  start undefined, which only random start values give); and four in the partition copies
-  (`rof_partition_regs` and `rof_packer`) that the top's bench does not reach; the partition's own
-  bench caught all of its own draw (30 of 30, 20 of 20). The top's bench now checks every
-  `PART_STATUS` answer for a partition shown ready while it drains or is stopped, and its run
-  `ahb` catches the `part_running` mutant in the drain sweep, where partition 2 is restarted
-  during drains that time out. `signoff run signoff/rof_top.toml --only bench,mutants` at commit
-  eb37b20 caught 28 of 30 and 16 of 20, with the other six survivors above. Of the four in the
-  partition copies, the `PARITY_ERRORS` clear needs a parity error, which no port of the top can
-  make; the read strobe taken on writes changes only `hrdata` of a write response, which the
-  interface page leaves undefined; and the two in `rof_packer` are equivalent by reading of the
-  RTL (not proved): the store being packed does not change from `window_ready` until its release,
-  and `SIZE` always comes just before `ROOM` with the bitmap already fixed.
+- Mutants that survived the top's release run (28 of 30 and 16 of 20 caught, 1.1 build):
+  `bc_gate_request` that never closes the bc gate of a stopped partition (the partition's bc reset
+  is held for as long as the gate is closed and every partition output is on core_clk, so it shows
+  only in power and on the partition's clock pin, which sign-off's bench may not probe); the event
+  builder's `delivered_base` never loaded at the core release (equivalent unless the output FIFO
+  pointers start undefined, which only random start values give, while sign-off's bench starts
+  from zero); and four in the partition copies that the top's ports cannot reach. Of those four,
+  the `PARITY_ERRORS` clear needs a parity error, which no port of the top can make; the read
+  strobe taken on writes changes only `hrdata` of a write response, which the interface page leaves
+  undefined; and the two in `rof_packer` are equivalent by reading of the RTL (not proved), since
+  the store being packed does not change from `window_ready` until its release, and `SIZE` always
+  comes just before `ROOM` with the bitmap already fixed. The partition's own bench caught all of
+  its own draw (30 of 30, 20 of 20). The bench's check of every `PART_STATUS` answer (no partition
+  shown ready while it drains or is stopped) catches the `part_running` mutant of partition 2,
+  which reads `PART_ABANDON` as running, in run `ahb`, whose drain sweep restarts partition 2
+  during drains that time out. That catch rests on where the polls fall in an abandon of 1 to about
+  13 core cycles.
 - `hreadyout` is defined from the first `hclk` edge at power-on, and an `hresetn` pulse shorter than
   two `hclk` edges (the specification's minimum is 16) can leave it high after the pin rises until
   the slave's reset ends.
@@ -171,7 +175,7 @@ Python module (`$PYTHON_EXE`), Python 3 with pytest, and the IHP SG13G2 kit in `
 The test command is `make ci` (CI calls it through `.ci/run`). It checks the model, runs
 `signoff run --only lock,design,bench,mutants,coverage` at both levels, takes the partition through
 global placement with its checks, synthesizes the top, runs the project's own checks and their
-self-tests, and runs `signoff run --early` at both levels, in about 13 to 15 minutes (766 s at commit 0efb3e7, 873 s at c16cdbb).
+self-tests, and runs `signoff run --early` at both levels, in about 11 to 15 minutes (766 s at commit 0efb3e7, 873 s at c16cdbb, 670 s at 1ee1e2e in a clean clone).
 
 `make signoff` rebuilds both levels from the sources to GDS and the hand-off views, and then runs
 `signoff run` on each level in full and under the release bars (`--release`), and the project's own
