@@ -208,13 +208,11 @@ when the check names all four. ``make signoff`` runs it after the check.
      - pass
      - 0.101 / 0.091
 
-A positive error is optimistic. The top's views passed only after three changes (first in release build 5):
-the early views, for ``hreadyout``, whose one delay table was 0.441 ns optimistic for hold at slow; a
-buffer beside every input port, since ``daq_ready`` and ``hwdata[29]`` reached their first buffer
-over long wires (0.12 and 0.04 ns); and a buffer beside every partition input, since a
-``sg13g2_buf_2`` drove 237 fF of top wire into the scan inputs of the partitions, far from the one
-input slew that the partition's view holds (0.2 ns). Writing the views without the driving cell, at
-the slew that it gives, took the last 25 ps from the scan inputs.
+A positive error is optimistic. Three measures keep the top's views within the bar. The early views
+serve ``hreadyout``, whose one delay table is optimistic for hold at slow. Every input port has a
+buffer beside it, so that no input reaches its first buffer over a long wire. Every partition input
+has a buffer beside it too, so that the partitions' scan inputs see about the one input slew that
+the partition's view holds (0.2 ns) rather than a long top wire.
 
 The view's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the top are not usable for
 balancing: take the insertion from the clock table below.

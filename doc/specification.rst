@@ -197,8 +197,7 @@ Data flow in the top
    cuts a publication. A publication takes about 10 link cycles before the next one can start. No
    publication starts for 15 core cycles after a core reset or a pointer clear, so that an
    acknowledge still on its way back, or unknown since power-on, has drained through both
-   synchronizers first. Without this hold-off the four-state reset simulation kept ``daq_valid``
-   unknown after reset.
+   synchronizers first.
 
 ``rof_ahb_slave`` (hclk)
    The AHB-Lite slave and the hclk half of the request and acknowledge bridge to the core domain.
@@ -633,8 +632,8 @@ the FIFO SRAMs east of the centre, where trunk buffers were moved up to 133 um o
 delayed at the tap of their tree to the mean latency of the partitions' registers. Before that,
 every register clock pin that the tree builder left on an inner net of the top's trees more than
 250 um from the net's driver is moved to the nearest leaf of the same tree that drives fewer than
-eight pins and stands within 200 um (``rof_rehang_far_sinks`` in flow/rof_top/clock.tcl), since a
-sink hung 1.1 mm out failed sign-off's clock slew bar on release 1.1's fourth build.
+eight pins and stands within 200 um (``rof_rehang_far_sinks`` in flow/rof_top/clock.tcl), because
+the long wire to such a sink breaks sign-off's clock slew bar.
 
 Spare cells
 -----------
@@ -658,8 +657,8 @@ strip below them, which holds the partitions' pin buffers.
 
 Each island holds the cells below, named ``spare_<island>_<role>`` with islands numbered ``i00``
 upwards from the south-west, so that a change file names a spare by its island and role. The top's
-islands leave out ``o21ai_0``: the plan asks for an AOI21 or an OAI21, and with both the top's
-spares came to 2.09% of its standard-cell area on release 1.1's fourth build.
+islands leave out ``o21ai_0`` to keep the top's spares within 2% of its standard-cell area, since the
+plan asks for an AOI21 or an OAI21, not both.
 
 .. list-table::
    :header-rows: 1

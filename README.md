@@ -158,11 +158,10 @@ Open, or weaknesses found and listed:
   random start states of `power_on_late_link`, not on a proof.
 - The bridge's bound of 8 and 9 wait states (interface page) holds while the request and
   acknowledge crossings together stay under about 14.5 ns; the constraints allow 8.51 ns each.
-- Documents: some passages still tell how a figure came about (the output FIFO's hold-off, the
-  fourth build's spares and clock sinks, the views' three changes); the partition register write is
-  said to take effect "one core cycle" after the request, where the RTL takes two edges; the
-  `rof_partition_regs` read data and the stop table's AHB transfer lengths (in data-phase cycles)
-  use other words than the new wait-state bound.
+- Documents: the partition register write is said to take effect "one core cycle" after the
+  request, where the RTL takes two edges; the `rof_partition_regs` read data and the stop table's
+  AHB transfer lengths (in data-phase cycles) use other words than the new wait-state bound. The
+  design review and the "RTL freeze" section keep the history of their findings on purpose.
 
 ## Tools
 
