@@ -382,7 +382,7 @@ release run caught 27 of 30.
 The top's full run passed all 31 checks in 5131 s. Its DRC, with the kit's extra rules, ended
 5125 s into the run without a marker (the partitions and the kit's SRAMs are black boxes there, and
 density is not checked, as its notes say), and its record check passed (16 of 16 figures against the
-record). ``make signoff`` ended at 16:28 UTC with 11 steps passed and none failed, so release 1.1 is
+record). ``make signoff`` ended at 16:27 UTC with 11 steps passed and none failed, so release 1.1 is
 signed off in full and under ``--release`` at both levels, with every own check passed.
 
 Spare cells
