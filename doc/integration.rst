@@ -551,8 +551,8 @@ no AHB transfer hangs. Run it on RTL with ``bash scripts/run_bench.sh stop_resta
    * - drain time-outs, ``STOPPED`` fragments
      - 0, 0
      - 0, 0
-   * - AHB transfers, longest
-     - 369, 7 cycles
+   * - AHB transfers, most wait states in one
+     - 369, 6 (7 data-phase cycles)
      - the same
    * - resets seen (10 stops and power-on)
      - 11 of each

@@ -406,12 +406,20 @@ of unused bits return 0.
 Registers marked *hclk* answer in one wait state. The others live in the core domain and are reached
 through a request and acknowledge bridge. At the rated clocks, when no reset, stop or time-out meets
 it, such a transfer has at most 8 wait states for a core register and 9 for a partition register, of
-which up to 2 wait for the previous bridge transfer's handshake to finish. It ends
-with ERROR at once, without a request, while the core domain is in reset, and after a time-out of 64
-``hclk`` cycles, counted from the address phase, if the core does not answer. A transfer that ended by time-out may or may not have
-been carried out. The bridge takes one request at a time. A timed-out request stays open until the core answers it or
-enters reset, and a transfer that arrives while it is open ends with ERROR at once. A register write
-takes effect one core cycle after the core half sees the request.
+which up to 2 wait for the previous bridge transfer's handshake to finish, while the handshake delay
+stays under 14.47 ns; under 17.45 ns, the figures are 9 and 10, of which up to 3. The handshake delay
+is the sum of the request and the acknowledge crossing, each counted from its launching flop's clock
+pin and with the setup time, and of the clock skew, within each domain, from the flop that launches one
+crossing to the synchronizer that takes the other. The constraints allow each crossing 8.51 ns, 17.02
+ns together, which leaves 0.43 ns for the skew under the figures of 9 and 10. The release 1.1 layout
+has 0.78 and 0.81 ns, and a handshake delay of 1.58 ns, at the slow corner (``make bridge-handshake``).
+A transfer ends with ERROR at once, without a request, while the core domain is in reset, and after a
+time-out of 64 ``hclk`` cycles, counted from the address phase, if the core does not answer. A transfer
+that ended by time-out may or may not have been carried out. The bridge takes one request at a time. A
+timed-out request stays open until the core answers it or enters reset, and a transfer that arrives
+while it is open ends with ERROR at once. A register write, to a core or a partition register alike,
+takes effect at the second ``core_clk`` edge after the one at which the core half takes the request
+from its synchronizer, no later than the edge at which it raises the acknowledge.
 
 .. list-table::
    :header-rows: 1

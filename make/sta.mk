@@ -146,3 +146,15 @@ clock-tree-flat-selftest:
 	  awk -v real="$$real" -v late="$$late" 'BEGIN { exit !(real != "" && late != "" && late >= real + 0.5) }' || \
 	  { echo "clock-tree-flat-selftest: the delay cell did not lengthen the trunk by 0.5 ns"; exit 1; }
 	@echo "clock-tree-flat-selftest: the late trunk rejected"
+
+# The bridge's handshake delay at the slow corner and the wait states that it gives (a report for
+# the interface page's bound, not part of sign-off)
+BRIDGE_WORK = $(STA_WORK)/bridge_handshake
+.PHONY: bridge-handshake
+bridge-handshake:
+	rm -rf $(BRIDGE_WORK)
+	mkdir -p $(BRIDGE_WORK)
+	$(call sta-copies,$(BRIDGE_WORK),slow)
+	$(call sta-env,$(BRIDGE_WORK),slow,$(STA_SDC_func),$(BRIDGE_WORK)/rof_top.v) \
+	  $(STA_RUN) $(ROOT)/scripts/bridge_handshake.tcl > $(BRIDGE_WORK)/report.txt 2>&1; \
+	  status=$$?; cat $(BRIDGE_WORK)/report.txt; exit $$status

@@ -156,12 +156,8 @@ Open, or weaknesses found and listed:
 - The event builder takes a delivered pointer more than 256 words behind the committed one at the
   core release as undefined; this rests on the builder never holding more than 256 words, and on the
   random start states of `power_on_late_link`, not on a proof.
-- The bridge's bound of 8 and 9 wait states (interface page) holds while the request and
-  acknowledge crossings together stay under about 14.5 ns; the constraints allow 8.51 ns each.
-- Documents: the partition register write is said to take effect "one core cycle" after the
-  request, where the RTL takes two edges; the `rof_partition_regs` read data and the stop table's
-  AHB transfer lengths (in data-phase cycles) use other words than the new wait-state bound. The
-  design review and the "RTL freeze" section keep the history of their findings on purpose.
+- Documents: the design review and the "RTL freeze" section keep the history of their findings on
+  purpose.
 
 ## Tools
 
@@ -198,6 +194,7 @@ are in runs/release_1_0.rst.
 | `make netlist-stop-restart` | the bench's stop and restart run on both levels' final netlists together |
 | `make flat-timing` | setup and hold across the hierarchy in OpenSTA, both modes, slow and fast |
 | `make clock-tree-flat` | insertion, skew and clock slew over every sink of the block |
+| `make bridge-handshake` | the AHB bridge's request and acknowledge crossings and clock skew at the slow corner, flat, and the wait states of a bridge transfer that they give (a report for the interface page, not part of sign-off) |
 | `make check-layout`, `make check-tm2` | utilization, channel widths and the TM2.bR spacing rule |
 | `make check-spares` | the spare-cell islands of both final layouts: roles, ties, supplies, dont_touch and placement, every logic cell within 200 um of an island, and the spares' share of the standard-cell area (1 to 2%) |
 | `make partition-spare-eco`, `make top-spare-eco` | a metal-only change with the spare cells, from a change file (`SPARE_ECO_CHANGE=FILE`) on the released routed database, as the flow variant `spare_eco`; `signoff/rof_partition_spare_eco.toml` signs the partition's variant off with the frozen check (doc/integration.rst) |
