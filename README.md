@@ -170,7 +170,7 @@ Python module (`$PYTHON_EXE`), Python 3 with pytest, and the IHP SG13G2 kit in `
 The test command is `make ci` (CI calls it through `.ci/run`). It checks the model, runs
 `signoff run --only lock,design,bench,mutants,coverage` at both levels, takes the partition through
 global placement with its checks, synthesizes the top, runs the project's own checks and their
-self-tests, and runs `signoff run --early` at both levels, in about 11 to 15 minutes (766 s at commit 0efb3e7, 873 s at c16cdbb, 670 s at 1ee1e2e and 557 s at 0a1c7d0, each in a clean clone).
+self-tests, and runs `signoff run --early` at both levels, in about 11 to 15 minutes (766 s at commit 0efb3e7, 873 s at c16cdbb, 670 s at 1ee1e2e, 557 s at 0a1c7d0 and 517 s at 208d724, each in a clean clone).
 
 `make signoff` rebuilds both levels from the sources to GDS and the hand-off views, and then runs
 `signoff run` on each level in full and under the release bars (`--release`), and the project's own
